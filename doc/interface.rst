@@ -335,13 +335,13 @@ A BIST_START beat is obeyed by the top:
 ``test_bist_done`` rises within 20,000 cycles of the cycle in which the BIST_START beat is taken (about
 2,700 in this design). The macros of engine e are numbered for its fail bits:
 
-====  =========================================
-bit   macro
-====  =========================================
-0-3   hash bank 0 to 3 (128x64)
-4-11  history bank b data low (4+2b) and high (5+2b)
-12-15 history bank 0 to 3 parity (256x32)
-====  =========================================
+======  =========================================
+bits    macro
+======  =========================================
+0-3     hash bank 0 to 3 (128x64)
+4-11    history bank b data low (4+2b) and high (5+2b)
+12-15   history bank 0 to 3 parity (256x32)
+======  =========================================
 
 Reset
 -----

@@ -1,0 +1,203 @@
+Design review
+=============
+
+Before design work started, reviewers who had no part in the plan read only the requirements and the
+plan and tried to break it. They worked concrete cases through it step by step, recomputed its budgets,
+and reported only faults they could show with a failing case. The plan was then fixed, and the
+interface specification carries the fixes. Later work that changes the architecture gets the same
+review. The second table holds the review of the changes that the interface specification made to the
+plan.
+
+Each row names the run or flow step that must show its fix. The bench runs are workload, stalls,
+lengths, matches, config, bist and reset on the top, and latency on the engine alone. The table does
+not record results, which are kept with the runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR-1
+     - A bucket still holds a position whose ring slot was rewritten one cycle before the read, so a
+       copy at offset 32,768 compares the input with itself and passes the checker.
+     - serious
+     - The filter and the checker require every row read to be written and not yet overwritten at that
+       read. The first review left the largest offset to be derived. The overwrite rule now makes it
+       32,704 + (P mod 32) + i, at most 32,735.
+     - matches (repeats at offsets 32,768 - 96 to 32,768, no offset above 32,735)
+   * - DR-2
+     - A 48 KB zero block gives a legal long copy whose span reaches outside the last 32 KB, and a
+       whole-span rule stops it.
+     - serious
+     - Window checks are made per read. At END the checker requires an offset of 1 to 32,735, a source
+       start inside the block and a clean record of reads.
+     - matches (64 KB zero block, repeated 96-byte records)
+   * - DR-3
+     - Two byte-0 matches at offsets 8 and 24, the lowest bank wins, and the running match at offset 8
+       ends early.
+     - serious
+     - E8 reports byte-0 proofs apart from the best START. The interface specification widened the
+       first review's fix: any granted byte-0 candidate at the running offset proves a word, and the
+       continuation offset comes from word k-6's match or word k-5's best START.
+     - matches (one START and one END per block)
+   * - DR-4
+     - In 96-byte records the continuation needs the bank that the row write holds, is dropped, and the
+       match ends every 32 bytes.
+     - serious
+     - Changed from the first review's order. The grant order is now second-try row write,
+       continuation, first-try row write, hash candidates. A row write is tried at max(L-5, F) and in
+       the next slot. A byte-0 hash candidate at the running offset also proves a word.
+     - matches (offsets 1 to 200 against the model's token stream)
+   * - DR-5
+     - END and LIT leave together at a word boundary, the sink drops ready for a cycle, and a one-entry
+       skid buffer loses a token.
+     - serious
+     - A 16-entry token FIFO at the engine output. The second review tightened the reservation:
+       ``word_ready`` needs free entries to exceed the words in flight by at least two.
+     - stalls
+   * - DR-6
+     - A BIST start beat in the middle of a block either hangs the stream or zeroes rows under the open
+       block.
+     - serious
+     - Changed after the second review. The top first sends an ABORT word to each engine with an open
+       block, then waits for the drain, and the rest of the packet is discarded up to its ``tlast``.
+     - bist
+   * - DR-7
+     - After reset the first block reads unwritten hash buckets, and X spreads to the history address,
+       the SRAM model and token valid.
+     - serious
+     - The engine clears every bucket after reset and after each BIST run, before ``word_ready`` first
+       rises, and ``s_axis_tready`` first rises 160 cycles after reset.
+     - reset, and the four-state simulation after reset
+   * - DR-8
+     - The 400 ps output budget counted from the clock pin leaves no room after the insertion delay.
+     - serious as reported, not a fault
+     - No change to the design. Port budgets count from the mean clock arrival, so insertion delay
+       cancels. Latency targets are 350 ps trunk and 300 ps engine tree at SS, and port registers
+       stand next to their pins.
+     - timing at SS in ``func`` and ``bist`` (port budgets) and flat timing of both levels
+   * - DR-9
+     - A 20 um spine band puts the west pins and about 420 lengthwise wires on M4 and M6, over half the
+       tracks before any cell.
+     - serious
+     - Spine band 30 um (38% of its M4 and M6 tracks), west column 20 um, east column 10 um. Top about
+       714 x 238 um, engine about 337 x 104 um.
+     - top global route with no overflow in the band, and its track use in the run record
+   * - DR-10
+     - A configuration beat between two blocks overtakes the first and hits it, and a STATUS token
+       overtakes its tokens.
+     - minor
+     - Configuration words travel down the engine's word path. The interface specification adds that
+       a configuration beat inside an open packet is dropped.
+     - config
+   * - DR-11
+     - The filter removes every out-of-window candidate, so the checker's window failure is unreachable.
+     - minor
+     - INJ_POSITION replaces a START's source position after its compare, so its offset becomes 0.
+     - config (expects CTRL ERROR with the window bit)
+   * - DR-12
+     - The kit's SRAM models OR a write into the old word, and the register file's model has the wrong
+       ports.
+     - minor
+     - The project writes its own models from the Liberty pins.
+     - bist on RTL and on the final netlist
+   * - DR-13
+     - A block that follows another at once writes its row 0 where the earlier block's last read
+       points.
+     - minor
+     - Free-running positions and a ring history. The interface specification adds that a block starts
+       at the next row boundary after the previous one ends.
+     - lengths (back-to-back blocks with repeats across the boundary)
+   * - DR-14
+     - The collar selects are untimed in both modes but flip at 1 GHz, so a flip next to a write can
+       miss it.
+     - minor
+     - Selects change only with every macro idle two cycles before and after, which is the written
+       reason the paths are untimed. An RTL assertion checks it.
+     - bist, with the assertion
+   * - DR-15
+     - A source that sends whole blocks one after another runs at 8 GB/s.
+     - minor
+     - The interface specification states that the source interleaves the engines' packets beat by
+       beat.
+     - workload (32 GB/s), lengths (one engine alone at 8 GB/s)
+   * - DR-16
+     - The spine between north and south engines can be read as a channel wider than 10 um.
+     - minor
+     - The spine band is the top's placement region, not a channel.
+     - floorplan check (gaps between the engines on each side)
+   * - DR-17
+     - No bump pitch was given, so the 2.0% top share could not be checked.
+     - minor
+     - Each rail on a 40 um grid of 16 um pads, VDD and VSS offset by 20 um, sources on the M9 straps
+       under the pads.
+     - ir at both levels
+   * - DR-18
+     - East engines off the top's M5 grid by half a pitch, and the correction makes the channel 10.024
+       um.
+     - minor
+     - Partition origins on a 0.432 um grid (M5 pitch and site width), with the channel at most 10 um.
+     - floorplan check (pins on the top's tracks in both orientations)
+
+The first review also noted, without calling it a fault, that the bank grant plus the address into the
+macro setup is close to the cycle at SS. The plan allows the grant a stage of its own, and the latency
+budget has room for it.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 30 18
+
+   * - id
+     - case
+     - outcome
+     - fix
+     - covered by
+   * - S-1
+     - A match starts at byte 4 of word w with offset 4,096 and length 5, after an earlier word won at
+       offset 1,024. Word w+1's continuation is read at 1,024 and all eight bytes match there, so the
+       old rule extends the 4,096 copy with bytes proven at another offset. The copy is wrong and
+       passes every check.
+     - fixed
+     - A word is covered only by a byte-0 proof whose offset equals the running offset (the interface
+       specification, section Decision). Otherwise the match ends at the coverage proven by the
+       starting word's own compare.
+     - matches (edited-field case)
+   * - S-2
+     - A full row arrives every four cycles while the continuation needs the same bank in every cycle,
+       so a row write that waits for a free bank is never made before the next row replaces it.
+     - fixed
+     - A row write is tried at max(L-5, F) and in the next slot, where it outranks the continuation, so
+       every row is written by its second try. A refused continuation is dropped, and the match ends at
+       its proven coverage.
+     - matches (offsets 1 to 200 and the model's token stream)
+   * - S-3
+     - A covered run ends at a word boundary while the sink stalls. The word makes two tokens and a new
+       word is accepted in the same cycle, so the FIFO reservation is one entry short.
+     - fixed
+     - ``word_ready`` needs free entries to exceed the words in flight by at least two.
+     - stalls
+   * - S-4
+     - A BIST start beat arrives in the middle of a block. The engine holds the block's last words
+       until the next word arrives, but that word stands behind the start beat, so the drain never
+       finishes.
+     - fixed
+     - The top first sends an ABORT word to each engine with an open block. It ends the block with the
+       words received, and only then does the top wait for the drain.
+     - bist
+   * - S-5
+     - A reset arrives in the middle of a block, the source carries on with the block's remaining
+       beats, and the engine compresses them as a complete and valid block.
+     - fixed in the specification
+     - ``rst_n`` resets the source's packet state too, and the first beat for each engine after reset
+       begins a new block.
+     - reset

@@ -1,0 +1,512 @@
+Plan
+====
+
+The LZ match stage is the match and copy path of an inline LZ77 compressor on the write path of an
+all-flash array controller. The controller carries two of these blocks, each in a strip between the
+PCIe controller and the flash back end. A 256-bit AXI4-Stream of data blocks enters at the west edge.
+The spine deals each block to one of four engines, each engine turns its block into literal and copy
+tokens against a 32 KB window, and four 80-bit token streams leave at the east edge. Every copy carries
+mod-3 residues of its length and offset, and a checker stops a token whose residues, history parity or
+source window are wrong before it is committed. Memory BIST (March C-) and scan are built in. The kit
+is ASAP7 and the clock is 1.0 GHz.
+
+What is seen at the ports and registers is defined in the interface specification, which is the
+authority where this plan and it differ. This plan covers how the block is built, placed, clocked and
+powered, and derives its sizes and budgets.
+
+Names
+-----
+
+==========================  ===============================================================
+item                        name
+==========================  ===============================================================
+top level                   ``lzc_top``
+hardened partition          ``lzc_engine``, instances ``u_engine0`` to ``u_engine3``
+clock                       ``clk`` (port and SDC clock)
+reset                       ``rst_n``, active low, synchronous to ``clk``
+timing modes                ``func``, ``bist``, ``shift``
+compare depth               ``COMPARE_BYTES``, 12 planned, 8 to 16 accepted
+supply nets                 ``VDD``, ``VSS``
+==========================  ===============================================================
+
+Data flow
+---------
+
+Each engine takes one 8-byte word per cycle, so the four engines together take one 32-byte beat per
+cycle (32 GB/s). That rate needs a source that interleaves the engines' packets beat by beat with
+``s_axis_tdest`` rotating, which the interface specification assumes in section Data packets. One engine
+fed alone runs at a quarter of it.
+
+The spine registers the input in a two-entry skid buffer, decodes configuration beats, and deals data
+beats into a two-beat buffer per engine. A serializer per engine hands its engine one word per cycle.
+Configuration beats for an engine travel down that engine's word path as one configuration word, so
+they take effect between the blocks around them. Tokens come back through the spine to output
+registers at the east edge.
+
+Engine pipeline
+---------------
+
+Positions are free-running 16-bit byte counts. A block starts at the next multiple of 32 after the end
+of the previous block, so every block starts at a row boundary and its rows never share a history row
+with the block before it.
+
+The pipeline advances by words, not by cycles. All stages shift when E0 takes a new word. Stages that
+hold words of a block whose last word has been accepted shift every cycle and leave a bubble behind
+them. Otherwise the stages hold. The words of a block therefore always sit in consecutive stages, and
+the token stream does not depend on gaps in the input. When word k is in E5, words k+1 to k+5 of its
+block have been accepted or the block has ended. A configuration word or an ABORT word takes one slot.
+The pipeline never waits for the token sink.
+
+=====  ================  ================================================================================
+stage  name              work
+=====  ================  ================================================================================
+E0     port              port register for the accepted word, position P, bytes into the filling row
+E1     hash              key and 9-bit hash of the four bytes at P+i (i = 0 to 7), using word k+1 from E0
+E2     hash request      per hash bank the lowest i takes part, bucket read issued to the register file
+E3     hash read         bucket registered at the macro output
+E4     candidates        in-flight inserts forwarded, P+i inserted as way 0, window filter, continuation
+                         offset selected, bank needs and addresses prepared
+E5     history request   bank grant, access issued as the word moves to E6
+E6     history read      macro access, rows and parity (4 x 288 bits) registered at the macro outputs
+E7     align             aligner b takes the rows of banks b and b+1 (mod 4) and extracts ``COMPARE_BYTES``
+                         bytes and their parity bits at the candidate's source
+E8     compare           leading equal bytes against the input (words k+1 and k+2 from E7 and E6), parity
+                         flags, byte-0 proofs, best START candidate
+E9     decide            extend or end the running match, start a match, or make LIT, with the running
+                         length and its residue in the same cycle
+E10    check             END checked, token formed, a failing END replaced by CTRL ERROR
+E11    output            token FIFO of 16 entries, whose head register drives ``tok_data``
+=====  ================  ================================================================================
+
+E9 is the loop of the engine. The coverage, running length and length residue are updated there in one
+cycle, and nothing else shares that cycle. The bank grant over 17 candidates (four buckets of four ways and the
+continuation) and the row writes, plus the address through the collar mux into the macro setup, is the
+tightest path at SS. If it does not fit, the grant moves into a
+stage of its own, and the latency budget below has room for two added stages.
+
+Hash lookup
+~~~~~~~~~~~
+
+The hash, the bank and bucket split, and the rule that only the lowest byte per hash bank takes part are
+those of the interface specification, section Hash lookup and insert. A lookup must see every insert of
+every earlier word and none of its own word's, so E4 forwards the inserts that have not yet reached the
+macro, including one written in the same cycle as the read.
+
+Candidates and the continuation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E4 keeps a candidate only when its source starts inside the block, every row holding its
+``COMPARE_BYTES`` source bytes was written in a slot before the word's own, and its first source row
+is within the overwrite limit. The engine counts the rows written for the current block, since rows are
+written in order. A row written in the slot just before counts, so both cases are prepared at E4 and
+selected at E5.
+
+Word k also gets a continuation candidate at byte 0. Its offset is that of the running match after word
+k-6 has been decided, or else that of word k-5's best START candidate, or else word k has none. Both
+come from registers when word k is in E4, because word k-5 is deciding in E9 at that time. Only words of
+the same block count.
+
+Row writes and the bank grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input words fill a 32-byte staging row. A complete row moves to a pending register. Let L be the last
+word of row R and F the first word of the block. The write of R is tried in the slot of word
+``max(L-5, F)``, when word L has been accepted, and if refused it is made in the next slot. Parity is
+computed at the write, one even bit per byte.
+
+Each history bank serves one request per slot. The grant order is:
+
+1. a row write in its second try
+2. the continuation
+3. a row write in its first try
+4. the valid hash candidates, by i and then by way
+
+A request that finds one of its banks taken is refused. A refused continuation or hash candidate is
+dropped. If no granted candidate proves the word at the running offset, the running match ends at the
+coverage already proven. Because the second try outranks
+the continuation, every row of a block that has a second slot is written, and the write frontier
+advances only when the write happens.
+
+Compare, decision and check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E8 reports two things per word: the byte-0 proofs and the best START candidate. A byte-0 proof is a
+granted candidate at byte 0, the continuation or a hash candidate, whose offset equals the running
+offset. A word is covered only by the coverage carried from earlier compares or by such a proof. A
+candidate at another offset never extends the match, even if all its bytes compare equal.
+
+E10 checks every END before it enters the FIFO. The checks are parity over every byte the match used,
+both residues recomputed against the carried ones, and the window (offset 1 to 32,735 and a source start
+inside the block). A failing END becomes CTRL ERROR, and the rest of that block makes no token, so the
+controller stores the block uncompressed. Three configuration opcodes flip a stored parity bit, shift
+a residue, or replace a source position, so each check can be made to fail in a test.
+
+Token FIFO
+~~~~~~~~~~
+
+``word_ready`` is high only while the FIFO's free entries exceed the words accepted and not yet turned
+into tokens by at least two. One spare entry covers the second token of a word that ends a covered run,
+and one covers the word accepted in the same cycle. With the sink ready we expect at most 11 words in E0
+to E10 (13 with the two added stages) and at most one waiting token. The 15 free entries then exceed the
+words in flight by at least two, so 16 entries keep ``word_ready`` high.
+
+Memories
+--------
+
+Each engine has 16 macros, 64 in all.
+
+=======================  =======================  =====  ================  =========================================
+memory                   macro                    count  size (um)         content
+=======================  =======================  =====  ================  =========================================
+hash bank 0 to 3         ``fakeregfile_128x64``   4      8.36 x 33.6       128 buckets of four 16-bit positions
+history data low, high   ``fakeram_256x128``      8      16.72 x 84.0      row bytes 0 to 15 and 16 to 31
+history parity           ``fakeram7_256x32``      4      8.36 x 42.0       even parity bit of each row byte
+=======================  =======================  =====  ================  =========================================
+
+The hash register file has one read and one write port, so a lookup and an insert go in the same
+cycle. History row r is in bank r mod 4 at address (r/4) mod 256, and the ring of 1,024 rows covers the
+32 KB window. Read data is registered at the macro output in both modes, and that register is both the
+functional read register and the collar's compare point.
+
+The kit's SRAM simulation models OR a write into the old word, and the register file's model has the
+wrong ports. We write our own models from the Liberty pins, and reading an unwritten word gives X in
+four-state simulation.
+
+Spine
+-----
+
+The top holds the spine in three regions.
+
+- West column: input skid buffer, configuration decoder, dealer with a two-beat buffer and serializer
+  per engine, reset pipeline, BIST controller.
+- Spine band: two skid stages on the words of the east engines and on the tokens of the west engines,
+  each stage spanning under 200 um. Ready and valid are registered at every stage. The BIST broadcast is
+  pipelined to the same depth for all four engines, so every engine sees an operation in the same cycle.
+- East column: token output registers.
+
+The latency from the west pins to an engine need not be equal between engines. Only the BIST broadcast
+must be.
+
+Memory BIST
+-----------
+
+The controller runs March C- on all 64 macros at once, one operation per cycle over addresses 0 to 255.
+It broadcasts each operation (read or write, address, data polarity, compare enable) over the pipelined
+bus. Each collar registers the operation next to its macro, drives the macro through its input mux, and
+compares after the read register. A 128-deep macro ignores addresses 128 and up. The collar's input mux
+is the only test logic on a functional memory path.
+
+A BIST_START beat is handled as the interface specification describes in section Memory BIST:
+
+1. ``s_axis_tready`` goes low.
+2. Each engine with an open packet gets an ABORT word, which ends the block after the words received.
+3. Once every engine has taken every word sent to it, the engines get 32 cycles to drain.
+4. The collar selects move to the BIST side with every macro idle two cycles before and after.
+5. The 2,560 operations run, and the selects move back under the same idle rule.
+6. ``test_bist_done`` and ``test_bist_fail`` are set, every engine sends CTRL BIST with its 16 fail bits
+   and clears its hash banks, and ``s_axis_tready`` rises.
+
+The ABORT word is needed because the engine holds the last words of an open block until the next word
+of that block arrives. Without it, the drain in step 3 would wait for beats that stand behind the start
+beat. An RTL assertion checks the idle rule at every select change, because the select-to-macro paths
+are untimed.
+
+Scan
+----
+
+Every flop is an ASAP7 scan flop (SDFH). These have no asynchronous reset, so every reset in the design
+is synchronous, and they have only a QN output, so a chain can invert between cells. Scan is inserted
+after synthesis by the project's own script and stitched by location after global placement.
+
+=====================  ======  ==========================================  ====================================
+level                  chains  ports                                       length rule
+=====================  ======  ==========================================  ====================================
+``lzc_engine``         8       ``test_si[7:0]``, ``test_so[7:0]``          none over 1.1 times the level's mean
+``lzc_top`` (own)      6       ``test_si[5:0]``, ``test_so[5:0]``          none over 1.1 times the level's mean
+=====================  ======  ==========================================  ====================================
+
+Engine e's chain j is on top ports ``test_si[6+8e+j]`` and ``test_so[6+8e+j]``. ``test_se`` also
+enables every clock gate. The scan ports stand in the RTL with ``test_so`` tied low, so the RTL and the
+LEF of each level agree.
+
+Clocks and reset
+----------------
+
+There is one clock, ``clk``, at 1.0 GHz in ``func`` and ``bist`` and 100 MHz in ``shift``. Nothing is
+asynchronous. ``func`` and ``bist`` differ by case analysis on the registers that drive the collar
+selects. The select-to-macro paths are untimed in both modes because the selects change only with every
+macro idle for two cycles before and after. ``shift`` holds ``test_se`` at 1.
+
+The top's tree is a trunk along the spine from the west clock pin, with a tap at the middle of each
+engine's spine edge and clusters for the spine's own flops. The clusters are balanced against the
+engines' insertion delay as their timing views give it. Each engine builds its own tree. Flat timing
+across both levels with extracted parasitics is the judge.
+
+``rst_n`` is registered at the pin and pipelined to every engine, and the spine's own logic is reset by
+the registered copy. ``s_axis_tready`` first rises 160 cycles after ``rst_n`` is sampled high, which
+covers the reset pipeline and the 128-cycle clear of the hash banks.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is a strip of about 337 x 104 um, drawn here in R0 with its pin edge north, facing the spine.
+It routes M1 to M6.
+
+- The 16 macros stand in one row along the south edge. Each parity macro (42 um) is stacked on its hash
+  bank (33.6 um), so the pair fits the 84 um height of a data macro. The row is 167.2 um of macro width
+  (8 x 16.72 + 4 x 8.36).
+- All macro pins are on the macro's west edge on M4. Each pin edge faces a logic channel that holds its
+  collar and read register, and mirrored pairs (MY) share one channel.
+- Banks 0 and 1 are in the west half and banks 2 and 3 in the east half. The aligners, compare tree,
+  decision and checker sit in a central column, so no row travels more than about 170 um.
+- The hash unit and input registers are at the west end along the pin edge, and the token FIFO at its
+  east end, so words flow west to east.
+- Pins are on the north edge only, on M5. Input pins are at the west end and token pins at the east end.
+  ``clk`` is in the middle of the edge. The 204 signal pins use about 3% of the 7,020 M5 tracks along
+  the 337 um edge.
+
+The MX copies must put their pins and straps on the same top tracks as the R0 copies. The snapped
+height is therefore an even number of placement rows and a multiple of the M6 strap pitch, and the pins
+lie on the top's M5 track grid.
+
+Top
+~~~
+
+The top is about 714 x 238 um (3:1). Its long edges face the neighbours and carry no pins.
+
+=================  ===========  ===========  ===========================
+instance           place        orientation  origin before snapping (um)
+=================  ===========  ===========  ===========================
+``u_engine0``      south-west   R0           (20, 0)
+``u_engine1``      north-west   MX           (20, 134)
+``u_engine2``      south-east   R0           (367, 0)
+``u_engine3``      north-east   MX           (367, 134)
+=================  ===========  ===========  ===========================
+
+- A west column 20 um wide holds the input and test pins and the dealer.
+- An east column 10 um wide holds the token pins and output registers.
+- The spine band is 30 um tall through the middle. It is the top's placement region and not a channel.
+- The channel between the two engines on each side is 10 um.
+- The engines block M1 to M6. The top routes signals up to M7 and keeps M8 and M9 for the supply mesh.
+
+Partition origins are snapped to 0.432 um in x, the common multiple of the site width (0.054 um) and
+the M5 pitch (0.048 um). For example, west origins at x = 19.872 um, east origins at x = 366.768 um and
+an engine width of 336.96 um give a channel of 9.936 um. The y origins are snapped so that the rows and
+the M6 straps line up in both orientations.
+
+Power grid
+----------
+
+- The engine's grid runs on M1 and M2 rails with M5 and M6 straps. The M5 straps cross the macros and
+  connect their M4 supply pins. The M6 straps are the engine's supply pins, and its drop is judged from
+  them.
+- The top adds M7 straps over the engines, joined to the engines' M6 straps, and a mesh to M9.
+- The top is fed from package bumps. Each rail is on a 40 um grid of 16 um pads, VDD and VSS offset by
+  20 um in both directions, with source points on the M9 straps under each pad. Over 714 x 238 um that
+  is about 100 pads per rail, and no point is more than about 28 um (half the diagonal of a 40 um cell)
+  from a pad of each rail.
+
+Estimated macro power is 4 mW per 256x128, 3 mW per 128x64 and 1.5 mW per 256x32. That is 50 mW per
+engine (8 x 4 + 4 x 3 + 4 x 1.5) and 200 mW for the block. With logic the estimate is about 2.3 W/mm2
+over the top, or about 0.39 W.
+
+Budgets
+-------
+
+No figure in this section is measured yet. Each is planned, estimated, or derived from planned figures,
+and the run records replace them as the flow produces results.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+Utilization is (standard cells + macros) / core, measured by the project's floorplan check, and the
+target is 52%.
+
+- Macros: 8 x (16.72 x 84) + 4 x (8.36 x 42) + 4 x (8.36 x 33.6) = 11,236 + 1,404 + 1,124 = 13,764 um2.
+- Standard cells: about 4,500 um2. This is an estimate from the planned 27,000 cells and is to be
+  replaced by the area of the first synthesis.
+- Core: (13,764 + 4,500) / 0.52 = 35,123 um2, about 35,000 um2.
+- Height: the 84 um macro row plus a 20 um strip along the pin edge for the hash unit, input registers,
+  token FIFO and pin escapes, so 104 um.
+- Width: 35,123 / 104 = 338 um, planned as 337 um (35,048 um2, 52.1% at the estimated cell area).
+
+When the first synthesis gives the real cell area, the width is recomputed the same way and the top
+outline below follows it.
+
+Top outline, columns and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Width: 20 (west column) + 337 + 10 (channel) + 337 + 10 (east column) = 714 um.
+- Height: 104 + 30 (spine band) + 104 = 238 um.
+- Aspect ratio: 714 / 238 = 3.0.
+
+The channel is the gap between the two engines on one side of the spine, 367 - (20 + 337) = 10 um, at
+the 10 um limit before snapping and 9.936 um after it.
+
+Spine band
+~~~~~~~~~~
+
+Every lengthwise wire in the band runs east-west. The engines block M1 to M6 and M7 runs north-south,
+M2 is left to the spine's cells and M8 and M9 carry the supply mesh, so the lengthwise wires can use
+only M4 and M6. The track pitches from the ASAP7 technology LEF are 0.048 um on M4 and 0.064 um on M6.
+
+- Tracks per um of band height: 1 / 0.048 + 1 / 0.064 = 20.83 + 15.63 = 36.46.
+- Wires crossing the middle: the east engines' words (2 x 72 = 144), the west engines' tokens
+  (2 x 82 = 164), the BIST broadcast and the east engines' fail bits (15 + 32 = 47), the east engines'
+  scan ports (33) and resets and clock (3), so about 390. We plan for 420, which leaves room for the
+  top's own scan chains and spare wires.
+- We keep lengthwise wires under 40% of the tracks, to leave the rest for the spine's cells, pin escapes
+  and straps. The height must then be at least 420 / (0.40 x 36.46) = 28.8 um, so 30 um.
+- At 30 um the band has 625 (M4) + 468 (M6) = 1,093 tracks, and 420 wires use 38% of them. At 20 um it
+  would have 416 + 312 = 728 tracks, and the same wires would use 58% before any cell is placed.
+
+The west pins also use only M4 and M6, and they are placed on the west edge within the band's span.
+There are 375 signal pins (``clk``, ``rst_n``, 294 stream ports, ``test_se``, 76 scan ports and 2 BIST
+result ports). On the band's 1,093 tracks that is a pin on about every third track (34%). The 328 token
+pins on the east edge (4 x 82) take 30%.
+
+Clock latency and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets at SS are 350 ps for the top's trunk to the farthest engine tap and 300 ps for an engine's
+tree, so about 650 ps from the clock pin to an engine register. The spine's clusters are balanced to
+the same figure. These are targets, to be replaced by the clock tree's measured figures.
+
+Port budgets count from the mean clock arrival at the registers, not from the clock pin. Counted from
+the pin, an east output register clocked at about 650 ps would have 1,000 - 400 - 650 = -50 ps to reach
+its pin. Counted from the mean arrival, the insertion delay cancels and only the skew between a port
+register and the mean is left. Port registers therefore stand next to their pins and are clocked close
+to the mean, which the sign-off clock check judges.
+
+==========================  =========================================  ====================================
+level                       port                                       budget, from the mean arrival
+==========================  =========================================  ====================================
+``lzc_top``                 every input                                500 ps input delay
+``lzc_top``                 every output                               400 ps output delay
+``lzc_top``                 scan ports in ``shift``                    40% of the 10 ns period (4 ns)
+``lzc_engine`` (planned)    inputs other than ``tok_ready``            500 ps input delay
+``lzc_engine`` (planned)    ``tok_ready``                              400 ps input delay
+``lzc_engine`` (planned)    every output                               500 ps output delay
+==========================  =========================================  ====================================
+
+The engine's budgets split each cycle between a register of the top next to the engine pin and the
+engine's port register. ``tok_ready`` gets a smaller input delay because it drives the FIFO pop without
+a port register.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% per rail. The drops of the two levels add along the supply path, so the
+limit is shared between them. The engine holds 1.0%, judged from its M6 straps, and the top 2.0%, from
+the bump sources to the engines' M6 straps and the spine's cells. The macro powers are estimates, so the drop
+figures rest on estimates too.
+
+Latency
+~~~~~~~
+
+The limit is 15 cycles from the last word a token depends on, taken at the engine's word port, to that
+token at its token port. That word is k+2 or the block's last word, whichever comes first, as defined
+in the interface specification, section Latency. We count with the sink ready and the FIFO head
+register loaded directly when the FIFO is empty.
+
+==================================================================  ================
+case                                                                cycles (planned)
+==================================================================  ================
+word k+2 taken in cycle c, word k in E2 in c+1 and in E11 in c+10   10
+last word L taken in cycle c, in E0 in c+1 and in E11 in c+12       12
+a token one cycle behind a word that made END and its own token     13
+the same with the two added stages                                  15
+==================================================================  ================
+
+A word that makes END and its own token puts its second token one cycle late, and the tokens behind it
+wait that cycle too, so the worst case is 13 cycles. The two added stages would reach the limit and no
+further. The engine
+bench's latency run measures the real figure.
+
+BIST run
+~~~~~~~~
+
+The limit is 20,000 cycles from the cycle in which the BIST_START beat is taken to ``test_bist_done``.
+
+============================================================  ==================
+step                                                          cycles (planned)
+============================================================  ==================
+buffered words and ABORT words reach the engines              about 15
+drain                                                         32
+select change, idle before and after                          4
+March C- (10 operations x 256 addresses)                      2,560
+broadcast, collar, read register, compare, select change      about 15
+total                                                         about 2,630
+============================================================  ==================
+
+We quote about 2,700 to allow for pipeline depth not yet fixed, which is under 14% of the limit. The
+drain needs the token sinks to keep taking tokens, since an engine with a full FIFO takes no word. The bist
+run measures the figure.
+
+Cycle
+~~~~~
+
+A register-to-register path has 1,000 - 30 = 970 ps after setup uncertainty. Its cells and nets are
+timed 5% slow, so their underated delay must stay within 970 / 1.05 = 924 ps. The SRAM Liberty models
+are typical-only (0.7 V, 25 C), so their arcs carry 10% at every corner. The 218 ps clock-to-output is
+timed as 240 ps and the 50 ps setup as 55 ps. The read side fits easily because the data is registered
+at the macro pin. The address side, grant plus collar mux into a 55 ps setup, is the one to watch.
+Figures that rest on these SRAM models are estimates. Hold is checked at SS and at FF with 8 ps of
+uncertainty.
+
+Largest offset
+~~~~~~~~~~~~~~
+
+A row is overwritten by the row 1,024 after it. A row is written no earlier than the slot of its last
+word less five, so the rows written before word k's slot end at most at word k+4, in row ``row(P) + 1``
+at the latest. So row ``row(P) - 1023`` may already be overwritten,
+and the first source row must be at least ``row(P) - 1022`` (the interface specification, section
+Candidates and the window). The source start is then at least ``32 x (row(P) - 1022) =
+P - (P mod 32) - 32,704``, and the offset of a candidate at byte i is at most
+
+``D = P + i - S <= 32,704 + (P mod 32) + i``
+
+Words start at multiples of 8, so P mod 32 is at most 24, and i is at most 7. The largest offset is
+32,704 + 24 + 7 = 32,735, and the checker rejects any offset above it. The smallest of these limits,
+at P mod 32 = 0 and i = 0, is 32,704.
+
+Cells and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates are 27,000 cells per engine and 14,000 in the top's own logic, 122,000 in all. SLVT cells
+are at most 32% of the cells at each level, about 8,640 per engine and 4,480 in the top at the
+estimated counts.
+
+Summary
+~~~~~~~
+
+=======================  ==============================================  ===========
+budget                   figure                                          state
+=======================  ==============================================  ===========
+engine outline           337 x 104 um at 52%                             estimated
+top outline              714 x 238 um                                    planned
+spine band               30 um, 38% of M4 and M6 tracks                  planned
+channel                  10 um at most                                   limit
+clock latency            350 ps trunk, 300 ps engine tree at SS          target
+cycle                    970 ps, 5% derate, SRAM arcs 10%                limit
+engine latency           13 cycles worst case, limit 15                  planned
+BIST                     about 2,700 cycles, limit 20,000                planned
+largest offset           32,735                                          specified
+cells                    27,000 per engine, 14,000 top, 122,000 total    estimated
+SLVT                     at most 32% at each level                       limit
+IR drop                  1.0% engine + 2.0% top                          limit
+macro power              50 mW per engine                                estimated
+=======================  ==============================================  ===========
+
+Compare depth
+-------------
+
+``COMPARE_BYTES`` is 12 as planned, and any value from 8 to 16 is accepted. It changes the aligners,
+the compare tree and the parity paths, and so moves the engine's size more than any other choice, while
+the throughput stays one word per cycle at every depth. The depth is set from the cell count of the
+first synthesis, before the outline above is fixed.
+
+Cell count of ``lzc_engine`` at ``COMPARE_BYTES`` = 12 from the first synthesis: not yet measured.
