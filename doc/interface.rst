@@ -346,8 +346,10 @@ bits    macro
 Reset
 -----
 
-While ``rst_n`` is low, ``s_axis_tready`` and every ``m_tokN_valid`` are low, and stay low until the
-engines have released their reset and cleared their hash banks: ``s_axis_tready`` first rises 160 cycles
+``rst_n`` is registered at its pin before it acts, so ``s_axis_tready`` is low from the first cycle
+after ``rst_n`` is sampled low and every ``m_tokN_valid`` from the second (the east output registers
+take the registered copy). Both stay low while ``rst_n`` is low and until the engines have released
+their reset and cleared their hash banks: ``s_axis_tready`` first rises 160 cycles
 after the first cycle in which ``rst_n`` is sampled high, if the reset was held for at least 4 cycles. A
 reset loses every block in flight and every token not yet taken, abandons a BIST run (``test_bist_done``
 and ``test_bist_fail`` return to 0), disarms every injection, clears the STATUS counters, and sets every

@@ -1,0 +1,46 @@
+// Reset register at the pin, its copies for the spine and engines, and the input release count.
+module lzc_reset_pipeline (
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       spine_rst_n,
+  output logic [3:0] engine_rst_n,
+  output logic       input_enable
+);
+
+  // s_axis_tready rises at count 160 after the pin is first sampled high; this register leads it by one.
+  localparam logic [7:0] ENABLE_COUNT = 8'd158;
+
+  logic       pin_q;
+  logic       engine_q1;
+  logic       engine_q2;
+  logic [7:0] count;
+  logic       enable_q;
+
+  // PIPELINE
+  // One chain feeds all four engines, so they leave reset in the same cycle; the last register sits between the pairs.
+  always_ff @(posedge clk) begin
+    pin_q <= rst_n;
+    engine_q1 <= pin_q;
+    engine_q2 <= engine_q1;
+  end
+
+  // RELEASE COUNT
+  always_ff @(posedge clk) begin
+    if (!pin_q) begin
+      count <= 8'd0;
+      enable_q <= 1'b0;
+    end else begin
+      if (!enable_q) begin
+        count <= count + 8'd1;
+      end
+      if (count == ENABLE_COUNT) begin
+        enable_q <= 1'b1;
+      end
+    end
+  end
+
+  assign spine_rst_n = pin_q;
+  assign engine_rst_n = {4{engine_q2}};
+  assign input_enable = enable_q;
+
+endmodule

@@ -1,0 +1,44 @@
+include = "signoff/lzc_top.limits.toml"
+design = "designs/lzc_top.json"
+patience = 4
+
+[files]
+synth = "build/lzc_top/synth.v"
+odb = "build/lzc_top/final.odb"
+gds = "build/lzc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzc_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lzc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzc_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "lzc_engine"
+lef = "build/lzc_engine/lzc_engine.lef"
+gds = "build/lzc_engine/final.gds"
+lib = { slow = "build/lzc_engine/lzc_engine_SS.lib", typical = "build/lzc_engine/lzc_engine_TT.lib", fast = "build/lzc_engine/lzc_engine_FF.lib" }
+
+[[inserted]]
+hold = { test_se = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; test_se also opens every clock gate"
