@@ -1,0 +1,57 @@
+proc snap {value grid {direction near}} {
+  set steps [expr {$value / $grid}]
+  switch $direction {
+    up { set steps [expr {ceil($steps - 1e-6)}] }
+    down { set steps [expr {floor($steps + 1e-6)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  return [format %.3f [expr {$steps * $grid}]]
+}
+
+# Nearest M5 track, from the platform's track offset and pitch.
+proc track_x {x} {
+  return [format %.3f [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]]
+}
+
+# Instances of one master, in name order (bank 0 first).
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set insts {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend insts [lindex $entry 1]
+  }
+  return $insts
+}
+
+# Port names for each pattern in turn, buses in bit order.
+proc ports_in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {![llength $matched]} {
+      error "floorplan: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+proc check_all_ports_placed {names} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $names} {
+      error "floorplan: port [$bterm getName] has no place on the pin edge"
+    }
+  }
+}

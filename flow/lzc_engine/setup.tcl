@@ -1,0 +1,53 @@
+# DESIGN
+set design lzc_engine
+set sdc_file constraints/lzc_engine.sdc
+
+# SYNTHESIS
+set blackbox_modules {}
+set synth_macro_libs {}
+set keep_hierarchy 1
+set keep_min_cost 0
+set clock_gate_min_flops 4
+set synth_period_ps 1000
+
+# FLOORPLAN
+set target_utilization 0.52
+set placement_growth 1.12
+set die_width auto
+set die_height 103.68
+set core_margin 0.54
+set macro_channel 9.72
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layer M5
+set pin_edge north
+set pin_groups {
+  west {rst_n word_valid word_ready word_last word_cfg word_bytes* word_data* bist_sel bist_op_* bist_clear bist_end bist_fail* test_se test_si* test_so*}
+  middle {clk}
+  east {tok_ready tok_valid tok_data*}
+}
+set macro_halo 1.0
+
+# POWER
+set supply_pins 1
+# Strap centres sit on M5 and M6 tracks (0.012 + 0.048 n and 0.016 + 0.064 n from the die origin), the
+# pitches are whole numbers of tracks, and each pair's second strap is a whole number of tracks from its first.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.688
+set m5_strap_first_x 1.740
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.376
+set m6_strap_first_y 1.808
+
+# SCAN
+set chain_count 8
+set chain_first_port 0
+
+# PLACEMENT
+set place_density 0.60
+
+# VIEWS
+set extra_lefs {}
+set extra_libs {slow {} fast {}}

@@ -1,0 +1,77 @@
+# OUTLINE
+# Engine origins lie on the 0.432 um grid that the sites (0.054 um) and M5 tracks (0.048 um) share, so
+# every engine pin is on a top M5 track. The channel between the two engines of a row is the widest
+# multiple of that grid within the limit. The north row is mirrored (MX), so its M6 straps land on the
+# top's tracks (0.016 + 0.064 n) when its origin y plus the engine height is 0.032 more than a multiple
+# of 0.064, with the origin also on the 0.27 um row grid.
+set engine_master [[ord::get_db] findMaster lzc_engine]
+set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
+set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
+set channel [snap $max_channel 0.432 down]
+set column_x(west) [snap $west_column 0.432 up]
+set column_x(east) [expr {$column_x(west) + $engine_width + $channel}]
+set die_width [snap [expr {$column_x(east) + $engine_width + $east_column}] 0.432 up]
+
+set row_y(south) 0.0
+set row_y(north) ""
+set best 1e9
+for {set rows [expr {int(($engine_height + $spine_band - 10) / 0.27)}]} {$rows * 0.27 < $engine_height + $spine_band + 10} {incr rows} {
+  set y [expr {$rows * 0.27}]
+  set phase [expr {fmod(round(($y + $engine_height) * 1000) - 32, 64)}]
+  set miss [expr {abs($y - $engine_height - $spine_band)}]
+  if {$phase == 0 && $miss < $best} {
+    set row_y(north) [format %.3f $y]
+    set best $miss
+  }
+}
+if {$row_y(north) eq ""} {
+  error "floorplan: no north row origin puts the mirrored straps on track"
+}
+set die_height [format %.3f [expr {$row_y(north) + $engine_height}]]
+set band [expr {$row_y(north) - $engine_height}]
+puts [format "outline: %s x %s um, engines %.3f x %.3f, west column %.3f, channel %.3f, east column %.3f, spine band %.3f" \
+  $die_width $die_height $engine_width $engine_height $column_x(west) $channel \
+  [expr {$die_width - $column_x(east) - $engine_width}] $band]
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_margin $core_margin $core_right $core_top" -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# ENGINES
+# Each engine's pin edge faces the spine: the south row in R0, the north row mirrored about x.
+dict for {name slot} $engine_slots {
+  lassign $slot row column orient
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "lzc_engine"} {
+    error "floorplan: no engine $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $column_x($column)] [ord::microns_to_dbu $row_y($row)]
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+# Inputs, scan and BIST pins are on the west edge and the token streams on the east edge, each group
+# centred on the spine band. The long edges carry none. The clock pin takes the middle of the west
+# edge's group, where the trunk along the spine starts.
+set pin_pitch [expr {4 * 0.048}]
+set band_middle [expr {($engine_height + $row_y(north)) / 2}]
+set all_pins {}
+dict for {edge patterns} $pin_groups {
+  if {$edge ni {west east}} {
+    error "floorplan: the top has pins on its west and east edges only"
+  }
+  set pins [ports_in_order $patterns]
+  if {$edge eq "west"} {
+    set pins [linsert $pins [expr {[llength $pins] / 2}] $clock_port]
+  }
+  lappend all_pins {*}$pins
+  set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+  set y [expr {$band_middle - [llength $pins] * $pin_pitch / 2}]
+  foreach pin $pins {
+    set y [format %.3f [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]]
+    place_pin -pin_name $pin -layer $pin_layer -location [list $x $y] -pin_size {0.24 0.024}
+    set y [expr {$y + $pin_pitch}]
+  }
+}
+check_all_ports_placed $all_pins

@@ -1,0 +1,68 @@
+# DESIGN
+set design lzc_top
+set sdc_file constraints/lzc_top.sdc
+
+# SYNTHESIS
+set blackbox_modules {lzc_engine}
+set synth_macro_libs {}
+set keep_hierarchy 0
+set keep_min_cost 0
+set clock_gate_min_flops 4
+set synth_period_ps 1000
+
+# FLOORPLAN
+# Columns and band are the plan's: a 20 um west column for the input pins and dealer, a 10 um east
+# column for the token registers, and a 30 um spine band between the two rows of engines.
+set west_column 20.0
+set east_column 10.0
+set spine_band 30.0
+set max_channel 10.0
+set core_margin 0.54
+set engine_slots {
+  u_engine0 {south west R0}
+  u_engine1 {north west MX}
+  u_engine2 {south east R0}
+  u_engine3 {north east MX}
+}
+set macro_halo 1.0
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer M4
+set clock_port clk
+set pin_groups {
+  west {rst_n s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tdest* s_axis_tkeep* s_axis_tdata* test_se test_si* test_so* test_bist_done test_bist_fail}
+  east {m_tok2_* m_tok0_* m_tok1_* m_tok3_*}
+}
+
+# POWER
+set supply_pins 0
+# The M7 straps land on the engines' M6 pins. M8 and M9 carry the bump grid: each rail has 16 um pads
+# on a 40 um grid, VDD and VSS 20 um apart in both directions, and an M9 strap under every pad column.
+set bump_pitch 40.0
+set bump_size 16.0
+set bump_offset 20.0
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.688
+set m5_strap_first_x 1.740
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.376
+set m6_strap_first_y 1.808
+set m7_strap_width 0.544
+set m7_strap_spacing 0.416
+set m7_strap_pitch 10.24
+set m7_strap_first_x 2.016
+set m8_strap_width 1.6
+set m9_strap_width 1.6
+
+# SCAN
+set chain_count 6
+set chain_first_port 0
+
+# PLACEMENT
+set place_density 0.60
+
+# VIEWS
+set extra_lefs [list $::env(ENGINE_DIR)/lzc_engine.lef]
+set extra_libs [dict create slow [list $::env(ENGINE_DIR)/lzc_engine_slow.lib] fast [list $::env(ENGINE_DIR)/lzc_engine_fast.lib]]

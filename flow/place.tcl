@@ -1,0 +1,38 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+load_stage pdn
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so the outside sees one known load and drive.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+set lengths [scan_stitch $chain_count $chain_first_port $level_dir/scan_chains.map]
+puts "scan: chains of [join $lengths {, }] flops"
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage place
+write_stage_report place
+set report [open $level_dir/place.rpt a]
+puts $report "scan_chains        [join $lengths { }]"
+close $report
+
+# PATHS AND PICTURE
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $level_dir/place_setup_ends.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} > $level_dir/place_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $level_dir/place_hold_ends.rpt
+save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/*} false} -display_option {{Shape Types/Routing/*} false} $level_dir/place.png

@@ -1,0 +1,675 @@
+module lzc_engine_tb;
+  import lzc_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LATENCY_LIMIT = 15;
+  localparam int CLEAR_LIMIT   = 1000;
+
+  // CLOCK, RESET AND PORTS
+  real         period_ns;
+  logic        clk;
+  logic        rst_n;
+  logic [63:0] word_data;
+  logic [3:0]  word_bytes;
+  logic        word_last;
+  logic        word_cfg;
+  logic        word_valid;
+  wire         word_ready;
+  wire  [79:0] tok_data;
+  wire         tok_valid;
+  logic        tok_ready;
+  logic        bist_sel;
+  logic        bist_op_valid;
+  logic        bist_op_write;
+  logic [7:0]  bist_op_addr;
+  logic        bist_op_data;
+  logic        bist_op_compare;
+  logic        bist_clear;
+  logic        bist_end;
+  wire  [15:0] bist_fail;
+  logic        test_se;
+  logic [7:0]  test_si;
+  wire  [7:0]  test_so;
+
+  lzc_engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .word_data       (word_data),
+    .word_bytes      (word_bytes),
+    .word_last       (word_last),
+    .word_cfg        (word_cfg),
+    .word_valid      (word_valid),
+    .word_ready      (word_ready),
+    .tok_data        (tok_data),
+    .tok_valid       (tok_valid),
+    .tok_ready       (tok_ready),
+    .bist_sel        (bist_sel),
+    .bist_op_valid   (bist_op_valid),
+    .bist_op_write   (bist_op_write),
+    .bist_op_addr    (bist_op_addr),
+    .bist_op_data    (bist_op_data),
+    .bist_op_compare (bist_op_compare),
+    .bist_clear      (bist_clear),
+    .bist_end        (bist_end),
+    .bist_fail       (bist_fail),
+    .test_se         (test_se),
+    .test_si         (test_si),
+    .test_so         (test_so)
+  );
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // WORDS
+  typedef struct {
+    bit [63:0] data;
+    int        bytes;
+    bit        last;
+    bit        cfg;
+    int        gap;
+  } word_t;
+
+  word_t       word_queue [$];
+
+  function automatic void add_block(const ref byte unsigned data[$], input int gap_chance = 0,
+                                    input bit aborted = 1'b0);
+    for (int first = 0; first < data.size(); first += 8) begin
+      word_t word;
+      word.bytes = (data.size() - first < 8) ? data.size() - first : 8;
+      word.data = '0;
+      for (int j = 0; j < word.bytes; j++)
+        word.data[8 * j +: 8] = data[first + j];
+      word.last = !aborted && (first + 8 >= data.size());
+      word.cfg = 1'b0;
+      word.gap = (gap_chance > 0 && stim.pick(1, 100) <= gap_chance) ? stim.pick(1, 20) : 0;
+      word_queue.push_back(word);
+    end
+    if (aborted)
+      add_word_cfg(OP_ABORT);
+  endfunction
+
+  function automatic void add_word_cfg(bit [7:0] opcode);
+    word_t word;
+    word.data = {56'd0, opcode};
+    word.bytes = 8;
+    word.last = 1'b1;
+    word.cfg = 1'b1;
+    word.gap = 0;
+    word_queue.push_back(word);
+  endfunction
+
+  // BENCH STATE
+  block_source stim;
+  engine_model model;
+  byte unsigned open_bytes [$];
+  bit          open_block;
+  int          open_words;
+  block_t      inputs [$];                // blocks in order, for the decoder
+  bit          input_aborted [$];
+  int          input_kind [$];            // 0 block, 1 STATUS, 2 BIST, 3 ABORT alone
+  expected_t   expected [$];
+  token_t      received [$];
+  int          received_at [$];
+  token_t      group [$];
+  token_t      closed [$];                // tokens of finished groups that wait for their input
+  int          closed_sizes [$];
+  int          group_length;
+  int          decoded_completed;
+  int          decoded_failed;
+  bit [15:0]   expected_fail_bits;
+
+  int          word_taken_at [int];       // by block * 65536 + word
+  int          block_words [int];
+  int          latency_max;
+  bit          measuring;
+
+  int          cycle;
+  int          errors;
+  int          cycle_limit;
+  int          last_progress;
+  bit          in_reset;
+  int          reset_cycles;
+  bit          cleared;
+
+  word_t       current;
+  bit          have_current;
+  int          gap_left;
+
+  int          ready_mode;
+  int          drop_left;
+  bit          held_valid;
+  token_t      held_data;
+  int          head_seen_at;
+
+  function automatic void fail(string reason);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, reason);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  // MODEL FEED
+  function automatic void take_model_tokens();
+    while (model.tokens.size() > 0)
+      expected.push_back(model.tokens.pop_front());
+    compare_tokens();
+  endfunction
+
+  function automatic void close_block(bit aborted);
+    block_t block;
+    block = to_block(open_bytes);
+    inputs.push_back(block);
+    input_aborted.push_back(aborted);
+    input_kind.push_back(0);
+    block_words[model.block_count] = open_words;
+    check_groups();
+    model.run_block(block, aborted);
+    open_bytes.delete();
+    open_block = 1'b0;
+    open_words = 0;
+    take_model_tokens();
+  endfunction
+
+  function automatic void word_accepted(word_t word, int taken_at);
+    last_progress = cycle;
+    if (word.cfg) begin
+      if (word.data[7:0] == OP_ABORT && open_block) begin
+        close_block(1'b1);
+        return;
+      end
+      model.config_word(word.data[7:0]);
+      if (word.data[7:0] == OP_STATUS)
+        input_kind.push_back(1);
+      else if (word.data[7:0] == OP_ABORT)
+        input_kind.push_back(3);
+      check_groups();
+      take_model_tokens();
+      return;
+    end
+    word_taken_at[model.block_count * 65536 + open_words] = taken_at;
+    open_block = 1'b1;
+    open_words++;
+    for (int j = 0; j < word.bytes; j++)
+      open_bytes.push_back(word.data[8 * j +: 8]);
+    if (word.last)
+      close_block(1'b0);
+  endfunction
+
+  // SCOREBOARD
+  function automatic void compare_tokens();
+    while (received.size() > 0 && expected.size() > 0) begin
+      token_t seen;
+      int seen_at;
+      expected_t want;
+      seen = received.pop_front();
+      seen_at = received_at.pop_front();
+      want = expected.pop_front();
+      if (seen !== want.token)
+        fail($sformatf("block %0d word %0d: expected %s, seen %s", want.block, want.word, token_text(want.token),
+                       token_text(seen)));
+      else if (measuring && want.word >= 0) begin
+        int depends;
+        int latency;
+        depends = want.word + 2;
+        if (depends > block_words[want.block] - 1)
+          depends = block_words[want.block] - 1;
+        latency = seen_at - word_taken_at[want.block * 65536 + depends];
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("block %0d word %0d: token %0d cycles after word %0d was taken", want.block, want.word,
+                         latency, depends));
+      end
+    end
+  endfunction
+
+  // ERROR can leave before the rest of its block has been taken, so a group of tokens waits
+  // until its input is complete.
+  function automatic void check_groups();
+    while (closed_sizes.size() > 0 && input_kind.size() > 0 && (input_kind[0] != 0 || inputs.size() > 0)) begin
+      int size;
+      size = closed_sizes.pop_front();
+      group.delete();
+      for (int t = 0; t < size; t++)
+        group.push_back(closed.pop_front());
+      check_group();
+    end
+  endfunction
+
+  function automatic void check_group();
+    int kind;
+    kind = input_kind.pop_front();
+    case (kind)
+      0: begin
+        string reason;
+        int copies;
+        int largest;
+        bit ended_by_error;
+        block_t block;
+        bit aborted;
+        block = inputs.pop_front();
+        aborted = input_aborted.pop_front();
+        if (!decode_block(group, block, aborted, reason, copies, largest, ended_by_error))
+          fail($sformatf("block of %0d bytes does not decode: %s", block.size(), reason));
+        decoded_completed++;
+        if (ended_by_error)
+          decoded_failed++;
+      end
+      1: begin
+        token_t want;
+        want = ctrl_token(CODE_STATUS, {32'd0, 16'(decoded_failed), 16'(decoded_completed)});
+        if (group.size() != 1 || group[0] != want)
+          fail($sformatf("STATUS expected %s, seen %s", token_text(want), token_text(group[group.size() - 1])));
+      end
+      2: begin
+        if (group.size() != 1 || group[0] != ctrl_token(CODE_BIST, {48'd0, expected_fail_bits}))
+          fail($sformatf("BIST result expected with fail bits %04h, seen %s", expected_fail_bits,
+                         token_text(group[group.size() - 1])));
+      end
+      default: begin
+        if (group.size() != 1 || group[0] != ctrl_token(CODE_ABORT, 64'd0))
+          fail($sformatf("ABORT expected alone, seen %s", token_text(group[group.size() - 1])));
+      end
+    endcase
+  endfunction
+
+  function automatic void token_taken(token_t token, int seen_at);
+    last_progress = cycle;
+    received.push_back(token);
+    received_at.push_back(seen_at);
+    compare_tokens();
+    closed.push_back(token);
+    if (token[77]) begin
+      closed_sizes.push_back(group_length + 1);
+      group_length = 0;
+      check_groups();
+    end else begin
+      group_length++;
+    end
+  endfunction
+
+  // CYCLE PROCESS
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    bit take;
+    bit ready;
+
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+      $finish;
+    end
+    if (cycle - last_progress > 20000) begin
+      $display("BENCH FAIL: no transfer for 20000 cycles at cycle %0d", cycle);
+      $finish;
+    end
+
+    // The first reset cycles are not judged, so flops that start from random states in gate
+    // simulation have been reset.
+    if (in_reset) begin
+      reset_cycles++;
+      if (reset_cycles > 4 && (word_ready !== 1'b0 || tok_valid !== 1'b0))
+        fail("word_ready or tok_valid high during reset");
+    end else if (!cleared) begin
+      if (tok_valid !== 1'b0)
+        fail("tok_valid high before word_ready rose");
+      if (word_ready === 1'b1)
+        cleared = 1'b1;
+    end
+
+    // source
+    if (!have_current && word_queue.size() > 0) begin
+      current = word_queue.pop_front();
+      have_current = 1'b1;
+      gap_left = current.gap;
+    end
+    if (have_current && gap_left > 0) begin
+      gap_left--;
+      word_valid = 1'b0;
+    end else begin
+      word_valid = have_current;
+    end
+    word_data = have_current ? current.data : '0;
+    word_bytes = have_current ? 4'(current.bytes) : 4'd0;
+    word_last = have_current ? current.last : 1'b0;
+    word_cfg = have_current ? current.cfg : 1'b0;
+    take = word_valid && word_ready === 1'b1 && !in_reset;
+    if (take) begin
+      word_accepted(current, cycle + 1);
+      have_current = 1'b0;
+    end
+
+    // sink
+    if (!in_reset && held_valid && (tok_valid !== 1'b1 || tok_data !== held_data))
+      fail("tok_data changed while tok_valid was high and tok_ready low");
+    ready = 1'b1;
+    if (drop_left > 0) begin
+      ready = 1'b0;
+      drop_left--;
+    end else if (ready_mode == 1) begin
+      int roll;
+      roll = stim.pick(0, 999);
+      if (roll < 80)
+        ready = 1'b0;
+      if (roll >= 50 && roll < 75)
+        drop_left = 1;
+      else if (roll >= 75 && roll < 80)
+        drop_left = 49;
+    end
+    tok_ready = ready;
+    held_valid = 1'b0;
+    if (!in_reset && tok_valid === 1'b1) begin
+      if (head_seen_at < 0)
+        head_seen_at = cycle;
+      if (ready) begin
+        token_taken(tok_data, head_seen_at);
+        head_seen_at = -1;
+      end else begin
+        held_valid = 1'b1;
+        held_data = tok_data;
+      end
+    end
+  end
+
+  // RESET
+  task automatic reset_engine(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_cycles = 0;
+    cleared = 1'b0;
+    have_current = 1'b0;
+    word_queue.delete();
+    model.reset();
+    expected.delete();
+    received.delete();
+    received_at.delete();
+    group.delete();
+    closed.delete();
+    closed_sizes.delete();
+    group_length = 0;
+    inputs.delete();
+    input_aborted.delete();
+    input_kind.delete();
+    open_bytes.delete();
+    open_block = 1'b0;
+    open_words = 0;
+    decoded_completed = 0;
+    decoded_failed = 0;
+    held_valid = 1'b0;
+    head_seen_at = -1;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+    repeat (CLEAR_LIMIT) begin
+      @(negedge clk);
+      if (cleared)
+        break;
+    end
+    if (!cleared) begin
+      $display("BENCH FAIL: word_ready did not rise after reset");
+      $finish;
+    end
+    last_progress = cycle;
+  endtask
+
+  task automatic drain(int settle = 100);
+    int quiet;
+    quiet = 0;
+    while (quiet < settle) begin
+      @(negedge clk);
+      quiet++;
+      if (have_current || word_queue.size() > 0 || expected.size() > 0 || received.size() > 0 ||
+          closed.size() > 0 || input_kind.size() > 0)
+        quiet = 0;
+      if (cycle - last_progress > 5000)
+        break;
+    end
+    if (expected.size() > 0)
+      fail($sformatf("%0d expected tokens never arrived, first %s", expected.size(), token_text(expected[0].token)));
+    if (received.size() > 0)
+      fail($sformatf("%0d tokens beyond the model, first %s", received.size(), token_text(received[0])));
+    if (input_kind.size() > 0)
+      fail($sformatf("%0d inputs without their final token", input_kind.size()));
+    if (closed.size() > 0)
+      fail($sformatf("%0d tokens with no input behind them, first %s", closed.size(), token_text(closed[0])));
+  endtask
+
+  // MEMORY BIST
+  // The bench plays the top's controller: selects change only with every macro idle for two
+  // cycles on each side, and the last compare is given time to pass the read registers.
+  task automatic bist_operation(bit write, int address, bit polarity, bit compare);
+    @(negedge clk);
+    bist_op_valid = 1'b1;
+    bist_op_write = write;
+    bist_op_addr = 8'(address);
+    bist_op_data = polarity;
+    bist_op_compare = compare;
+  endtask
+
+  task automatic bist_idle(int cycles);
+    @(negedge clk);
+    bist_op_valid = 1'b0;
+    bist_op_write = 1'b0;
+    bist_op_compare = 1'b0;
+    repeat (cycles - 1) @(negedge clk);
+  endtask
+
+  task automatic bist_run(bit faulty);
+    repeat (32) @(negedge clk);
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    bist_idle(4);
+    bist_sel = 1'b1;
+    bist_idle(4);
+    if (!faulty) begin
+      for (int a = 0; a < 256; a++)
+        bist_operation(1'b1, a, 1'b0, 1'b0);
+      for (int a = 0; a < 256; a++) begin
+        bist_operation(1'b0, a, 1'b0, 1'b1);
+        bist_operation(1'b1, a, 1'b1, 1'b0);
+      end
+      for (int a = 0; a < 256; a++) begin
+        bist_operation(1'b0, a, 1'b1, 1'b1);
+        bist_operation(1'b1, a, 1'b0, 1'b0);
+      end
+      for (int a = 255; a >= 0; a--) begin
+        bist_operation(1'b0, a, 1'b0, 1'b1);
+        bist_operation(1'b1, a, 1'b1, 1'b0);
+      end
+      for (int a = 255; a >= 0; a--) begin
+        bist_operation(1'b0, a, 1'b1, 1'b1);
+        bist_operation(1'b1, a, 1'b0, 1'b0);
+      end
+      for (int a = 0; a < 256; a++)
+        bist_operation(1'b0, a, 1'b0, 1'b1);
+    end else begin
+      // zeros written and ones expected, so every macro must fail
+      for (int a = 0; a < 256; a++)
+        bist_operation(1'b1, a, 1'b0, 1'b0);
+      for (int a = 0; a < 256; a++)
+        bist_operation(1'b0, a, 1'b1, 1'b1);
+    end
+    bist_idle(16);
+    if (bist_fail !== (faulty ? 16'hFFFF : 16'h0000))
+      fail($sformatf("bist_fail %04h after the %s pass", bist_fail, faulty ? "failing" : "March C-"));
+    bist_sel = 1'b0;
+    bist_idle(4);
+    expected_fail_bits = faulty ? 16'hFFFF : 16'h0000;
+    model.bist_end(expected_fail_bits);
+    input_kind.push_back(2);
+    check_groups();
+    take_model_tokens();
+    bist_end = 1'b1;
+    @(negedge clk);
+    bist_end = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    byte unsigned data[$];
+    ready_mode = 1;
+    for (int b = 0; b < 24; b++) begin
+      data.delete();
+      case (b % 4)
+        0: stim.add_mixed(data, stim.pick(1, 3000));
+        1: stim.add_aligned(data, stim.pick(100, 1500));
+        2: stim.add_text(data, stim.pick(20, 1200));
+        default: stim.add_mixed(data, stim.pick(200, 2500));
+      endcase
+      add_block(data, (b % 3 == 0) ? 10 : 0);
+      case (b)
+        3: add_word_cfg(OP_STATUS);
+        5: add_word_cfg(OP_INJ_RESIDUE);
+        8: add_word_cfg(OP_INJ_PARITY);
+        11: add_word_cfg(OP_INJ_POSITION);
+        14: add_word_cfg(8'h42);
+        17: add_word_cfg(OP_ABORT);
+        default: ;
+      endcase
+    end
+
+    // A block cut by ABORT, then STATUS. The top only cuts a block after whole beats, so the cut
+    // falls on a row boundary, where every row write has its usual slots.
+    data.delete();
+    stim.add_mixed(data, 32 * 19);
+    add_block(data, 0, 1'b1);
+    add_word_cfg(OP_STATUS);
+    drain();
+
+    // a block whose first copy reads byte 0 of row 0, after INJ_PARITY
+    data.delete();
+    stim.add_random(data, 8);
+    stim.add_copy(data, 8, 40);
+    stim.add_mixed(data, 300);
+    add_word_cfg(OP_INJ_PARITY);
+    add_block(data);
+    add_block(data);
+    add_word_cfg(OP_STATUS);
+    drain();
+    ready_mode = 0;
+  endtask
+
+  task automatic test_latency();
+    byte unsigned data[$];
+    measuring = 1'b1;
+    for (int b = 0; b < 16; b++) begin
+      data.delete();
+      case (b % 4)
+        0: stim.add_mixed(data, stim.pick(1, 2000));
+        1: stim.add_aligned(data, stim.pick(64, 1500));
+        2: stim.add_random(data, stim.pick(1, 80));
+        default: stim.add_text(data, stim.pick(100, 1500));
+      endcase
+      add_block(data);
+    end
+    drain();
+    measuring = 1'b0;
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic test_bist();
+    byte unsigned data[$];
+    data.delete();
+    stim.add_mixed(data, 1500);
+    add_block(data);
+    drain();
+    bist_run(1'b0);
+    data.delete();
+    stim.add_mixed(data, 1500);
+    add_block(data);
+    drain();
+    bist_run(1'b1);
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    repeat (8) @(negedge clk);
+    if (bist_fail !== 16'h0000)
+      fail($sformatf("bist_fail %04h after bist_clear", bist_fail));
+    data.delete();
+    stim.add_mixed(data, 1500);
+    add_block(data);
+    add_word_cfg(OP_STATUS);
+    drain();
+  endtask
+
+  // RUN
+  initial begin
+    string test;
+    int seed;
+
+    rst_n = 1'b0;
+    word_valid = 1'b0;
+    word_data = '0;
+    word_bytes = '0;
+    word_last = 1'b0;
+    word_cfg = 1'b0;
+    tok_ready = 1'b1;
+    bist_sel = 1'b0;
+    bist_op_valid = 1'b0;
+    bist_op_write = 1'b0;
+    bist_op_addr = '0;
+    bist_op_data = 1'b0;
+    bist_op_compare = 1'b0;
+    bist_clear = 1'b0;
+    bist_end = 1'b0;
+    test_se = 1'b0;
+    test_si = '0;
+    cycle = 0;
+    errors = 0;
+    cycle_limit = 100000;
+    last_progress = 0;
+    in_reset = 1'b1;
+    reset_cycles = 0;
+    cleared = 1'b0;
+    have_current = 1'b0;
+    gap_left = 0;
+    ready_mode = 0;
+    drop_left = 0;
+    held_valid = 1'b0;
+    head_seen_at = -1;
+    latency_max = 0;
+    measuring = 1'b0;
+    expected_fail_bits = '0;
+    open_block = 1'b0;
+    open_words = 0;
+    decoded_completed = 0;
+    decoded_failed = 0;
+    group_length = 0;
+    model = new();
+    model.trace = $test$plusargs("trace");
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stim = new(seed);
+
+    reset_engine(8);
+    case (test)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "bist":     test_bist();
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
