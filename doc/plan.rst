@@ -504,9 +504,26 @@ macro power              50 mW per engine                                estimat
 Compare depth
 -------------
 
-``COMPARE_BYTES`` is 12 as planned, and any value from 8 to 16 is accepted. It changes the aligners,
-the compare tree and the parity paths, and so moves the engine's size more than any other choice, while
-the throughput stays one word per cycle at every depth. The depth is set from the cell count of the
-first synthesis, before the outline above is fixed.
+``COMPARE_BYTES`` is 9. Any value from 8 to 16 is accepted by the RTL, and the depth changes the
+aligners, the compare tree and the parity paths, while the throughput stays one word per cycle at every
+depth. We synthesized the engine at three depths with the project's synthesis script (ASAP7, SS
+libraries, LVT and RVT, flops mapped to DFFHQN) and counted the cells of ``lzc_engine``:
 
-Cell count of ``lzc_engine`` at ``COMPARE_BYTES`` = 12 from the first synthesis: not yet measured.
+===============  ==========  ===============  ====================
+``COMPARE_BYTES``  cells       buffers and ties  cell area (um2)
+===============  ==========  ===============  ====================
+8                79,168      14,256           8,696
+9                78,541      13,852           8,640
+12               84,197      14,632           9,222
+===============  ==========  ===============  ====================
+
+The cell area excludes the 13,764 um2 of macros. Every depth is near three times the planned 27,000
+cells. The register count (about 8,000 flops, each with an inverter on its QN output) and the candidate
+filter (26,000 cells at depth 12) account for most of the difference. We therefore correct the planned
+size to about 79,000 cells per engine rather than change the design to meet the estimate.
+
+The nearest count to the plan is at depth 8, but a depth of 8 cannot start a match at byte 0 of a word.
+A START at byte i needs at least 9 - i equal bytes (the interface specification, section Decision), and
+an 8-byte compare proves at most 8. A zero block then gives no copy at all, and the residue injection
+finds no match to corrupt. Depth 9 is the smallest that keeps starts at byte 0, and it also gave the
+smallest count, so it is the chosen value. The reference model and both testbenches run at this depth.

@@ -5,6 +5,11 @@ load_stage pdn
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# SYNTHESIS BUFFERS
+# ABC buffers every wide fanout in chains of BUFx2 that cost up to 300 ps on the worst paths. Placement
+# buffers again from real positions. No clock tree exists yet, so every buffer may go.
+remove_buffers
+
 # PORT BUFFERS
 # Every port that switches gets its own buffer, so the outside sees one known load and drive.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
@@ -20,10 +25,18 @@ puts "scan: chains of [join $lengths {, }] flops"
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+write_stage_report place_legal
+
+# SETUP REPAIR
+# Setup is repaired at SS. Hold waits for the clock tree.
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+global_connect
 write_stage place
 write_stage_report place
 set report [open $level_dir/place.rpt a]
@@ -34,5 +47,5 @@ close $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $level_dir/place_setup_ends.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} > $level_dir/place_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $level_dir/place_hold_ends.rpt
-save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Instances/Physical/*} false} -display_option {{Shape Types/Routing/*} false} $level_dir/place.png
+save_image -width 1600 -display_option {{Nets/*} false} -display_option {{Instances/*} true} \
+  -display_option {{Instances/Physical/*} false} -display_option {{Misc/Detailed view} true} $level_dir/place.png

@@ -47,6 +47,9 @@ set chain_first_port 0
 
 # PLACEMENT
 set place_density 0.60
+set setup_margin_ps 20
+set repair_passes 10
+set max_utilization 0.70
 
 # VIEWS
 set extra_lefs {}

@@ -1,0 +1,46 @@
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks on both levels, the engine through global placement with the flow's own
+# checks, the floorplan check, sign-off's early checks on both levels, and each own check against a bad input.
+SIGNOFF_OUT = $(BUILD)/signoff
+
+$(ENGINE)/gpl.key: $(ENGINE)/pdn.odb FORCE
+	$(call stamp,flow/gpl.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+$(ENGINE)/gpl.odb: $(ENGINE)/gpl.key
+	$(call stage,lzc_engine,gpl)
+
+engine-gpl: $(ENGINE)/gpl.odb
+
+ci-bench:
+	signoff run signoff/lzc_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/engine_bench
+	signoff run signoff/lzc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench
+
+CHECK_RUN = $(OPENROAD)
+
+ci-engine-checks: $(ENGINE)/gpl.odb
+	CHECK_LEVEL=lzc_engine CHECK_ODB=$(ENGINE)/gpl.odb CHECK_SETTINGS=flow/lzc_engine/setup.tcl $(CHECK)
+	@if CHECK_LEVEL=lzc_engine CHECK_ODB=$(ENGINE)/gpl.odb CHECK_SETTINGS=tests/cases/floorplan/engine_token_pin_west.tcl $(CHECK) > $(ENGINE)/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed engine_token_pin_west.tcl"; exit 1; fi
+	@echo "check_floorplan refused engine_token_pin_west.tcl"
+	LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) CHECK_ODB=$(ENGINE)/gpl.odb CHECK_SDC=constraints/lzc_engine.sdc \
+	  $(OPENROAD) scripts/check_constraints.tcl > $(ENGINE)/constraints.log 2>&1 || { tail -20 $(ENGINE)/constraints.log; exit 1; }
+	scripts/check_sdc_log.sh $(ENGINE)/constraints.log
+	@for case in engine_unmatched engine_no_clock; do \
+	  if LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) CHECK_ODB=$(ENGINE)/gpl.odb CHECK_SDC=tests/cases/sdc/$$case.sdc \
+	    $(OPENROAD) scripts/check_constraints.tcl > $(ENGINE)/constraints_$$case.log 2>&1 \
+	    && scripts/check_sdc_log.sh $(ENGINE)/constraints_$$case.log > /dev/null; then \
+	    echo "constraint checks passed $$case.sdc"; exit 1; fi; \
+	  echo "constraint checks refused $$case.sdc"; \
+	done
+	@for case in supply_open macro_unfixed macro_outside; do \
+	  LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) CHECK_ODB=$(ENGINE)/gpl.odb CHECK_CASE=$$case \
+	    $(OPENROAD) scripts/test_flow_checks.tcl > $(ENGINE)/test_$$case.log 2>&1 || { tail -5 $(ENGINE)/test_$$case.log; exit 1; }; \
+	  grep '^test:' $(ENGINE)/test_$$case.log; \
+	done
+
+ci-early: $(ENGINE)/gpl.odb $(TOP)/synth.v
+	signoff run signoff/lzc_engine.toml --early $(ENGINE)/gpl.odb --out $(SIGNOFF_OUT)/engine_early
+	signoff run signoff/lzc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/top_early
+
+ci: ci-bench ci-engine-checks ci-early
+
+.PHONY: engine-gpl ci-bench ci-engine-checks ci-early ci
