@@ -30,7 +30,10 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=bist"
+      "+test=bist",
+      "+test=proofs",
+      "+test=rows",
+      "+test=fifo"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,8 @@ review. The second table holds the review of the changes that the interface spec
 plan.
 
 Each row names the run or flow step that must show its fix. The bench runs are workload, stalls,
-lengths, matches, config, bist and reset on the top, and latency on the engine alone. The table does
+lengths, matches, records, config, bist and reset on the top, and workload, latency, bist, proofs, rows
+and fifo on the engine alone. The table does
 not record results, which are kept with the runs.
 
 First review
@@ -171,7 +172,8 @@ Second review
      - A word is covered only by a byte-0 proof whose offset equals the running offset (the interface
        specification, section Decision). Otherwise the match ends at the coverage proven by the
        starting word's own compare.
-     - matches (edited-field case)
+     - proofs on the engine alone (word 601 after a START at offset 4,096, its eight bytes equal at
+       1,024), matches (edited-field case)
    * - S-2
      - A full row arrives every four cycles while the continuation needs the same bank in every cycle,
        so a row write that waits for a free bank is never made before the next row replaces it.
@@ -179,13 +181,15 @@ Second review
      - A row write is tried at max(L-5, F) and in the next slot, where it outranks the continuation, so
        every row is written by its second try. A refused continuation is dropped, and the match ends at
        its proven coverage.
-     - matches (offsets 1 to 200 and the model's token stream)
+     - rows on the engine alone (offset 32,632, both tries of 38 row writes against the
+       continuation, then copies that read every row), matches (offsets 1 to 200)
    * - S-3
      - A covered run ends at a word boundary while the sink stalls. The word makes two tokens and a new
        word is accepted in the same cycle, so the FIFO reservation is one entry short.
      - fixed
      - ``word_ready`` needs free entries to exceed the words in flight by at least two.
-     - stalls
+     - fifo on the engine alone (END and LIT pushed with 14 entries held and the sink stalled, and
+       the FIFO full at the end of the stall), stalls
    * - S-4
      - A BIST start beat arrives in the middle of a block. The engine holds the block's last words
        until the next word arrives, but that word stands behind the start beat, so the drain never
@@ -193,11 +197,13 @@ Second review
      - fixed
      - The top first sends an ABORT word to each engine with an open block. It ends the block with the
        words received, and only then does the top wait for the drain.
-     - bist
+     - bist (a second start beat, for engine 1, right behind a beat inside its block, with engines 0
+       and 2 inside blocks and engine 3 between blocks)
    * - S-5
      - A reset arrives in the middle of a block, the source carries on with the block's remaining
        beats, and the engine compresses them as a complete and valid block.
      - fixed in the specification
      - ``rst_n`` resets the source's packet state too, and the first beat for each engine after reset
        begins a new block.
-     - reset
+     - reset (the source carries on after a reset that cuts two blocks and two discards, and a STATUS
+       beat comes first on one engine)

@@ -90,6 +90,7 @@ module lzc_engine_tb;
       word.gap = (gap_chance > 0 && stim.pick(1, 100) <= gap_chance) ? stim.pick(1, 20) : 0;
       word_queue.push_back(word);
     end
+    blocks_queued++;
     if (aborted)
       add_word_cfg(OP_ABORT);
   endfunction
@@ -104,6 +105,19 @@ module lzc_engine_tb;
     word_queue.push_back(word);
   endfunction
 
+  // DIRECTED TOKEN WINDOWS
+  // The tokens that a block makes for words first to last, written out by hand for a directed case.
+  class token_window;
+    string  name;
+    int     first;
+    int     last;
+    token_t tokens [$];
+    int     offset;                       // when set, every copy at this offset instead of tokens
+    int     cover_first;                  // and these source bytes all read by the copies
+    int     cover_last;
+    token_window next;                    // a further window in the same block
+  endclass
+
   // BENCH STATE
   block_source stim;
   engine_model model;
@@ -113,6 +127,10 @@ module lzc_engine_tb;
   block_t      inputs [$];                // blocks in order, for the decoder
   bit          input_aborted [$];
   int          input_kind [$];            // 0 block, 1 STATUS, 2 BIST, 3 ABORT alone
+  token_window input_windows [$];
+  token_window windows [int];             // by block number since reset
+  int          blocks_queued;
+  int          windows_passed;
   expected_t   expected [$];
   token_t      received [$];
   int          received_at [$];
@@ -143,6 +161,8 @@ module lzc_engine_tb;
 
   int          ready_mode;
   int          drop_left;
+  int          tokens_seen;
+  int          most_held;
   bit          held_valid;
   token_t      held_data;
   int          head_seen_at;
@@ -169,6 +189,7 @@ module lzc_engine_tb;
     inputs.push_back(block);
     input_aborted.push_back(aborted);
     input_kind.push_back(0);
+    input_windows.push_back(windows.exists(model.block_count) ? windows[model.block_count] : null);
     block_words[model.block_count] = open_words;
     check_groups();
     model.run_block(block, aborted);
@@ -255,10 +276,14 @@ module lzc_engine_tb;
         bit ended_by_error;
         block_t block;
         bit aborted;
+        token_window window;
         block = inputs.pop_front();
         aborted = input_aborted.pop_front();
+        window = input_windows.pop_front();
         if (!decode_block(group, block, aborted, reason, copies, largest, ended_by_error))
           fail($sformatf("block of %0d bytes does not decode: %s", block.size(), reason));
+        for (; window != null; window = window.next)
+          check_window(window);
         decoded_completed++;
         if (ended_by_error)
           decoded_failed++;
@@ -281,8 +306,93 @@ module lzc_engine_tb;
     endcase
   endfunction
 
+  // The word of each token follows from the bytes decoded before it. An END that leaves no trailing
+  // bytes and is not last belongs to the word whose own token follows it.
+  function automatic void check_window(token_window window);
+    token_t seen [$];
+    int position;
+    int offset;
+    int read_from [$];
+    int read_to [$];
+    position = 0;
+    offset = 0;
+    foreach (group[t]) begin
+      token_t token;
+      int word;
+      token = group[t];
+      case (token[79:78])
+        KIND_LIT: begin
+          word = position / 8;
+          position += int'(token[76:73]);
+        end
+        KIND_START: begin
+          word = position / 8;
+          position += int'(token[76:74]);
+          offset = int'(token[73:59]) + 1;
+        end
+        KIND_END: begin
+          if (position / 8 >= window.first && position / 8 <= window.last) begin
+            read_from.push_back(position - offset);
+            read_to.push_back(position - offset + int'(token[73:58]) - 1);
+          end
+          position += int'(token[73:58]) + int'(token[76:74]);
+          word = (token[76:74] == 3'd0 && !token[77]) ? position / 8 : (position - 1) / 8;
+        end
+        default: word = (position > 0) ? (position - 1) / 8 : 0;
+      endcase
+      if (word >= window.first && word <= window.last)
+        seen.push_back(token);
+    end
+
+    if (window.offset > 0) begin
+      int covered;
+      foreach (seen[t]) begin
+        if (seen[t][79:78] == KIND_START && int'(seen[t][73:59]) + 1 != window.offset) begin
+          fail($sformatf("%s: %s, expected offset %0d", window.name, token_text(seen[t]), window.offset));
+          return;
+        end
+      end
+      covered = 0;
+      for (int b = window.cover_first; b <= window.cover_last; b++) begin
+        foreach (read_from[c]) begin
+          if (b >= read_from[c] && b <= read_to[c]) begin
+            covered++;
+            break;
+          end
+        end
+      end
+      if (covered != window.cover_last - window.cover_first + 1) begin
+        fail($sformatf("%s: copies read %0d of the %0d bytes %0d to %0d", window.name, covered,
+                       window.cover_last - window.cover_first + 1, window.cover_first, window.cover_last));
+        return;
+      end
+      windows_passed++;
+      $display("%s: %0d copies at offset %0d read all bytes %0d to %0d", window.name, read_from.size(), window.offset,
+               window.cover_first, window.cover_last);
+      return;
+    end
+
+    if (seen.size() != window.tokens.size()) begin
+      fail($sformatf("%s: %0d tokens for words %0d to %0d, expected %0d", window.name, seen.size(), window.first,
+                     window.last, window.tokens.size()));
+      foreach (seen[t])
+        $display("  seen %s", token_text(seen[t]));
+      return;
+    end
+    foreach (seen[t]) begin
+      if (seen[t] !== window.tokens[t]) begin
+        fail($sformatf("%s: token %0d expected %s, seen %s", window.name, t, token_text(window.tokens[t]),
+                       token_text(seen[t])));
+        return;
+      end
+    end
+    windows_passed++;
+    $display("%s: words %0d to %0d give the %0d expected tokens", window.name, window.first, window.last, seen.size());
+  endfunction
+
   function automatic void token_taken(token_t token, int seen_at);
     last_progress = cycle;
+    tokens_seen++;
     received.push_back(token);
     received_at.push_back(seen_at);
     compare_tokens();
@@ -400,6 +510,9 @@ module lzc_engine_tb;
     inputs.delete();
     input_aborted.delete();
     input_kind.delete();
+    input_windows.delete();
+    windows.delete();
+    blocks_queued = 0;
     open_bytes.delete();
     open_block = 1'b0;
     open_words = 0;
@@ -604,6 +717,211 @@ module lzc_engine_tb;
     drain();
   endtask
 
+  // DIRECTED CASES
+  function automatic int key_bank(const ref byte unsigned data[$], input int at);
+    bit [8:0] hash;
+    hash = hash_key({data[at + 3], data[at + 2], data[at + 1], data[at]});
+    return int'(hash[8:7]);
+  endfunction
+
+  // A byte of a word is looked up and inserted only if no lower byte of the word maps to its hash
+  // bank, so the lower bytes are drawn again until none does.
+  function automatic void make_lowest(ref byte unsigned data[$], input int at);
+    bit clash;
+    do begin
+      clash = 1'b0;
+      for (int j = at & ~7; j < at; j++)
+        if (key_bank(data, j) == key_bank(data, at))
+          clash = 1'b1;
+      if (clash)
+        for (int j = at & ~7; j < at; j++)
+          data[j] = 8'(stim.next());
+    end while (clash);
+  endfunction
+
+  function automatic void set_random(ref byte unsigned data[$], input int first, input int count);
+    for (int j = first; j < first + count; j++)
+      data[j] = 8'(stim.next());
+  endfunction
+
+  function automatic void set_copy(ref byte unsigned data[$], input int first, input int count, input int offset);
+    for (int j = first; j < first + count; j++)
+      data[j] = data[j - offset];
+  endfunction
+
+  function automatic void set_other(ref byte unsigned data[$], input int at, input byte unsigned value);
+    if (data[at] == value)
+      data[at] = value + 8'd1;
+  endfunction
+
+  task automatic expect_windows(int passed);
+    if (windows_passed != passed)
+      fail($sformatf("%0d of %0d token windows checked and passed", windows_passed, passed));
+  endtask
+
+  // Word 600 starts a copy at byte 4 with offset 4,096 and length 5, and word 596 won at offset
+  // 1,024 before it. All eight bytes of word 601 equal the bytes 1,024 back, where its continuation
+  // reads, but only its byte 0 is proven at 4,096, so the copy ends there with seven trailing bytes.
+  task automatic test_proofs();
+    byte unsigned data[$];
+    token_window window;
+    int w;
+    int p;
+
+    w = 600;
+    p = 8 * w;
+    data.delete();
+    stim.add_fill(data, p + 64, 8'h00);
+
+    // source at 4,096 back: word 88, byte 4
+    set_random(data, 704, 16);
+    // source at 1,024 back for word 596, and for word 601's continuation
+    set_random(data, p - 1056, 10);
+    set_random(data, p - 1016, 9);
+
+    // words 590 to 595 break the zero run, so no match runs into word 596
+    set_random(data, p - 80, 48);
+    set_copy(data, p - 32, 9, 1024);
+    set_random(data, p - 23, 23);
+    set_other(data, p - 1047, data[p - 23]);
+
+    // word 600 and 601
+    set_random(data, p, 4);
+    set_copy(data, p + 4, 4, 4096);
+    set_copy(data, p + 8, 9, 1024);
+    data[p + 8 - 4096] = data[p + 8];
+    set_other(data, p + 9 - 4096, data[p + 9]);
+    set_random(data, p + 17, 47);
+    make_lowest(data, p + 4 - 4096);
+    make_lowest(data, p + 4);
+
+    window = new();
+    window.name = "proof at the running offset";
+    window.first = w - 4;
+    window.last = w + 1;
+    window.tokens = '{start_token(0, 1024, 2'd1, 64'd0),
+                      end_token(1'b0, 7, 9, pack_bytes(data, p - 23, 7)),
+                      lit_token(1'b0, 8, pack_bytes(data, p - 16, 8)),
+                      lit_token(1'b0, 8, pack_bytes(data, p - 8, 8)),
+                      start_token(4, 4096, 2'd1, pack_bytes(data, p, 4)),
+                      end_token(1'b0, 7, 5, pack_bytes(data, p + 9, 7))};
+    windows[blocks_queued] = window;
+    add_block(data);
+    drain();
+    expect_windows(1);
+  endtask
+
+  // With an offset of 120 mod 128 the continuation needs the bank of row R in the slots of both
+  // tries of its write (words 4R-2 and 4R-1), so each match ends after one byte of word 4R-1 and
+  // starts again at word 4R. Later words copy the region and the words ahead of it from 1,408 back,
+  // which reads every row of the region and finds it only if it was written. The offset 32,632 has
+  // no second period inside the window.
+  task automatic test_rows();
+    byte unsigned data[$];
+    token_window rows;
+    token_window far;
+    int first_row;
+    int last_row;
+
+    data.delete();
+    stim.add_random(data, 1408);
+    stim.add_fill(data, 32576 - 1408, 8'h00);
+    stim.add_random(data, 64);
+    set_other(data, 32576, 8'h00);
+    stim.add_copy(data, 32632, 1280);
+    stim.add_random(data, 64);
+    stim.add_copy(data, 1408, 1344);
+    stim.add_random(data, 64);
+    set_other(data, 35328, data[33920]);
+
+    first_row = 1022;
+    last_row = 1059;
+    rows = new();
+    rows.name = "row writes against the continuation";
+    rows.first = 4 * first_row;
+    rows.last = 4 * last_row + 3;
+    for (int r = first_row; r <= last_row; r++) begin
+      rows.tokens.push_back(start_token(0, 32632, 2'd1, 64'd0));
+      rows.tokens.push_back(end_token(1'b0, 7, 25, pack_bytes(data, 32 * r + 25, 7)));
+    end
+
+    far = new();
+    far.name = "copies from every row of the region";
+    far.first = 33984 / 8;
+    far.last = 35328 / 8;
+    far.offset = 1408;
+    far.cover_first = 32 * first_row;
+    far.cover_last = 32 * (last_row + 1) - 1;
+    rows.next = far;
+    windows[blocks_queued] = rows;
+    add_block(data);
+    drain();
+    expect_windows(2);
+  endtask
+
+  // The sink stalls before a block of literal words, a copy and a word that makes END and LIT,
+  // followed by a configuration word or a short block and then a block that stays open. Every word
+  // of the first two is taken during the stall only if the FIFO has room for all of their tokens,
+  // which then leave in consecutive cycles. The FIFO ends full when the END and LIT pair is pushed
+  // with 14 entries held and the next word is taken in the same cycle.
+  task automatic stall_pass(int lead, int copy, int follow, bit measure);
+    byte unsigned data[$];
+    int blocks;
+    int held;
+    int taken;
+
+    blocks = model.block_count;
+    data.delete();
+    stim.add_random(data, 8 * lead);
+    stim.add_copy(data, 8 * lead, 8 * copy);
+    stim.add_random(data, 8);
+    drop_left = 60;
+    add_block(data);
+    data.delete();
+    case (follow)
+      0: add_word_cfg(OP_STATUS);
+      1: stim.add_random(data, 8);
+      default: stim.add_random(data, 16);
+    endcase
+    if (follow > 0)
+      add_block(data);
+    data.delete();
+    stim.add_random(data, 8 * 12);
+    add_block(data);
+
+    while (drop_left > 0)
+      @(negedge clk);
+    held = expected.size();
+    taken = tokens_seen;
+    repeat (held + 2) @(negedge clk);
+    if (measure) begin
+      if (model.block_count == blocks || tokens_seen - taken < held)
+        fail($sformatf("stall after %0d literal words and a copy of %0d: block %0staken, %0d tokens held, %0d taken after it",
+                       lead, copy, (model.block_count == blocks) ? "not " : "", held, tokens_seen - taken));
+      if (held > most_held)
+        most_held = held;
+    end
+    drain(20);
+  endtask
+
+  task automatic test_fifo();
+    int shapes [3][2];
+    shapes = '{'{11, 2}, '{11, 3}, '{12, 2}};
+    foreach (shapes[s])
+      for (int follow = 0; follow < 3; follow++)
+        stall_pass(shapes[s][0], shapes[s][1], follow, 1'b1);
+    $display("most tokens held at the end of a stall: %0d", most_held);
+    if (most_held != 16)
+      fail($sformatf("the stalls filled %0d of the 16 FIFO entries", most_held));
+
+    // the same blocks under random sink drops
+    ready_mode = 1;
+    for (int follow = 0; follow < 3; follow++)
+      stall_pass(12, 2, follow, 1'b0);
+    ready_mode = 0;
+    drain();
+  endtask
+
   // RUN
   initial begin
     string test;
@@ -647,6 +965,9 @@ module lzc_engine_tb;
     decoded_completed = 0;
     decoded_failed = 0;
     group_length = 0;
+    windows_passed = 0;
+    tokens_seen = 0;
+    most_held = 0;
     model = new();
     model.trace = $test$plusargs("trace");
 
@@ -661,6 +982,9 @@ module lzc_engine_tb;
       "workload": test_workload();
       "latency":  test_latency();
       "bist":     test_bist();
+      "proofs":   test_proofs();
+      "rows":     test_rows();
+      "fifo":     test_fifo();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 

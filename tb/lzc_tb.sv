@@ -134,7 +134,7 @@ module lzc_tb;
     end
   endfunction
 
-  function automatic beat_t config_beat(int engine, bit [7:0] opcode);
+  function automatic beat_t config_beat(int engine, bit [7:0] opcode, int label = 0);
     beat_t beat;
     beat.data = {8'h5A, 240'd0, opcode};
     beat.keep = 32'h0000_0001;
@@ -142,7 +142,7 @@ module lzc_tb;
     beat.dest = 2'(engine);
     beat.user = 1'b1;
     beat.measure = 1'b0;
-    beat.label = 0;
+    beat.label = label;
     beat.gap = 0;
     return beat;
   endfunction
@@ -177,6 +177,7 @@ module lzc_tb;
   // BENCH STATE
   class source_item;
     int      kind;
+    int      engine;
     block_t  data;
     bit      aborted;
     int      label;
@@ -213,6 +214,7 @@ module lzc_tb;
   bit          reset_power_on;
   int          cycle_limit;
   int          last_progress;
+  int          beats_taken;
 
   // source
   beat_t       current;
@@ -260,6 +262,7 @@ module lzc_tb;
     source_item item;
     item = new();
     item.kind = ITEM_BLOCK;
+    item.engine = engine;
     item.data = to_block(open_bytes[engine]);
     item.aborted = aborted;
     item.label = open_label[engine];
@@ -271,10 +274,12 @@ module lzc_tb;
     take_model_tokens(engine);
   endfunction
 
-  function automatic void push_item(int engine, int kind);
+  function automatic void push_item(int engine, int kind, int label = 0);
     source_item item;
     item = new();
     item.kind = kind;
+    item.engine = engine;
+    item.label = label;
     items[engine].push_back(item);
     check_groups(engine);
   endfunction
@@ -283,6 +288,7 @@ module lzc_tb;
     int engine;
     engine = int'(beat.dest);
     last_progress = cycle;
+    beats_taken++;
     if (first_accept_cycle < 0)
       first_accept_cycle = cycle + 1;
 
@@ -308,7 +314,7 @@ module lzc_tb;
       end else if (!open_packet[engine] && !discarding[engine] && opcode >= OP_INJ_PARITY && opcode <= OP_STATUS) begin
         model[engine].config_word(opcode);
         if (opcode == OP_STATUS)
-          push_item(engine, ITEM_STATUS);
+          push_item(engine, ITEM_STATUS, beat.label);
         take_model_tokens(engine);
       end
       return;
@@ -384,7 +390,11 @@ module lzc_tb;
       end
       ITEM_STATUS: begin
         token_t want;
-        want = ctrl_token(CODE_STATUS, {32'd0, 16'(decoded_failed[engine]), 16'(decoded_completed[engine])});
+        // a labelled STATUS beat carries the expected count of completed blocks, plus one
+        if (item.label > 0)
+          want = ctrl_token(CODE_STATUS, {48'd0, 16'(item.label - 1)});
+        else
+          want = ctrl_token(CODE_STATUS, {32'd0, 16'(decoded_failed[engine]), 16'(decoded_completed[engine])});
         if (group[engine].size() != 1 || group[engine][0] != want)
           fail($sformatf("engine %0d: STATUS expected %s, seen %s", engine, token_text(want),
                          token_text(group[engine][group[engine].size() - 1])));
@@ -948,11 +958,63 @@ module lzc_tb;
       fail("BIST result set before any run");
     drain();
     bist_cycles = bist_done_cycle - bist_start_cycle;
-    $display("FIGURE bist_cycles %0d", bist_cycles);
     if (bist_done_cycle < 0)
       fail("BIST never finished");
     if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
       fail("BIST result not held after the run");
+
+    // The start beat, for engine 1, follows a beat of engine 1 that is not its block's last. Engines
+    // 0 and 2 are inside blocks and engine 3 has just ended one.
+    begin
+      int first;
+      int aborted [4];
+      int rotation [4];
+      int cycles;
+      first = finished.size();
+      rotation = '{3, 0, 2, 1};
+      data.delete();
+      stim.add_mixed(data, 192);
+      add_packet(3, data);
+      for (int e = 0; e < 3; e++) begin
+        data.delete();
+        stim.add_mixed(data, 2048);
+        add_packet(e, data);
+      end
+      for (int b = 0; b < 6; b++)
+        foreach (rotation[j])
+          beat_queue.push_back(lane[rotation[j]].pop_front());
+      beat_queue.push_back(config_beat(1, OP_BIST_START));
+      for (int e = 0; e < 4; e++) begin
+        data.delete();
+        stim.add_mixed(data, 640);
+        add_packet(e, data);
+        // every engine has completed five blocks, aborted ones included
+        lane[e].push_back(config_beat(e, OP_STATUS, 6));
+      end
+      interleave();
+      drain();
+
+      cycles = bist_done_cycle - bist_start_cycle;
+      $display("BIST after a start beat inside a block of engine 1: %0d cycles", cycles);
+      if (bist_done_cycle < 0 || test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
+        fail("BIST after a start beat inside a block of engine 1 did not pass");
+      if (cycles > bist_cycles)
+        bist_cycles = cycles;
+      aborted = '{0, 0, 0, 0};
+      for (int f = first; f < finished.size(); f++) begin
+        source_item item;
+        item = finished[f];
+        if (item.kind == ITEM_BLOCK && item.aborted) begin
+          aborted[item.engine]++;
+          if (item.error_token != ctrl_token(CODE_ABORT, 64'd0))
+            fail($sformatf("engine %0d: block cut by BIST ends with %s", item.engine, token_text(item.error_token)));
+        end
+      end
+      if (aborted[0] != 1 || aborted[1] != 1 || aborted[2] != 1 || aborted[3] != 0)
+        fail($sformatf("blocks ended by ABORT on engines 0 to 3: %0d %0d %0d %0d, expected 1 1 1 0", aborted[0],
+                       aborted[1], aborted[2], aborted[3]));
+    end
+    $display("FIGURE bist_cycles %0d", bist_cycles);
   endtask
 
   task automatic test_reset();
@@ -1003,6 +1065,55 @@ module lzc_tb;
       fail($sformatf("first beat after reset taken at cycle %0d, s_axis_tready rose at %0d",
                      first_accept_cycle, ready_rise_cycle));
     drain();
+
+    // The source carries on after a reset. Engines 0 and 1 are discarding the rest of packets cut by
+    // BIST and engines 2 and 3 are inside blocks, so the next beat for each engine must begin a new
+    // block. The next beat for engine 3 is a STATUS beat, which must not be dropped.
+    begin
+      int mark;
+      int place;
+      for (int e = 0; e < 2; e++) begin
+        data.delete();
+        stim.add_mixed(data, 2048);
+        add_packet(e, data);
+      end
+      interleave(8);
+      beat_queue.push_back(config_beat(0, OP_BIST_START));
+      for (int e = 2; e < 4; e++) begin
+        data.delete();
+        stim.add_mixed(data, 2048);
+        add_packet(e, data);
+      end
+      interleave();
+      do
+        @(negedge clk);
+      while (!bist_running);
+      while (bist_running)
+        @(negedge clk);
+      mark = beats_taken;
+      while (beats_taken < mark + 40)
+        @(negedge clk);
+      if (!discarding[0] || !discarding[1] || !open_packet[2] || !open_packet[3])
+        fail("engines not discarding or inside blocks at the reset");
+
+      if (have_current) begin
+        beat_queue.push_front(current);
+        have_current = 1'b0;
+      end
+      place = 0;
+      while (place < beat_queue.size() && beat_queue[place].dest != 2'd3)
+        place++;
+      beat_queue.insert(place, config_beat(3, OP_STATUS, 1));
+      for (int e = 0; e < 4; e++)
+        beat_queue.push_back(config_beat(e, OP_STATUS, 2));
+      reset_dut(6, 1'b0);
+      @(negedge clk);
+      @(negedge clk);
+      if (first_accept_cycle != ready_rise_cycle + 1)
+        fail($sformatf("first beat after the second reset taken at cycle %0d, s_axis_tready rose at %0d",
+                       first_accept_cycle, ready_rise_cycle));
+      drain();
+    end
   endtask
 
   // RUN
@@ -1036,6 +1147,7 @@ module lzc_tb;
     bist_done_low = 1'b0;
     cycle_limit = 200000;
     last_progress = 0;
+    beats_taken = 0;
     have_current = 1'b0;
     gap_left = 0;
     ready_mode = 0;
