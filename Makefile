@@ -14,7 +14,8 @@ TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
 ENGINE = $(BUILD)/lzc_engine
 TOP = $(BUILD)/lzc_top
 FLOW_LIB = flow/lib/kit.tcl flow/lib/common.tcl
-ENGINE_VIEWS = $(ENGINE)/lzc_engine.lef $(ENGINE)/lzc_engine_slow.lib $(ENGINE)/lzc_engine_fast.lib
+ENGINE_CORNERS = SS TT FF
+ENGINE_VIEWS = $(ENGINE)/lzc_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/lzc_engine_$(corner).lib)
 
 .PHONY: all synth engine-synth engine-scan engine-floorplan engine-pdn engine-place engine-views \
 	top-synth top-scan top-floorplan top-pdn top-place check-floorplan test-check-floorplan \
@@ -72,7 +73,7 @@ $(ENGINE)/place.odb: $(ENGINE)/place.key
 $(ENGINE)/views.key: $(ENGINE)/place.odb FORCE
 	$(call stamp,flow/views.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE_VIEWS) &: $(ENGINE)/views.key
-	@for view in lef slow fast; do \
+	@for view in lef $(ENGINE_CORNERS); do \
 	  echo "== lzc_engine views $$view"; \
 	  LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) VIEW=$$view $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$$view.log 2>&1 \
 	    || { tail -20 $(ENGINE)/views_$$view.log; exit 1; }; \
@@ -108,9 +109,11 @@ $(TOP)/pdn.odb: $(TOP)/pdn.key
 	$(call stage,lzc_top,pdn)
 
 $(TOP)/place.key: $(TOP)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/lib/scan.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+	$(call stamp,flow/place.tcl flow/lib/scan.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl flow/lzc_top/picture.tcl constraints/lzc_top.sdc)
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call stage,lzc_top,place)
+	@LEVEL=lzc_top LEVEL_DIR=$(TOP) $(OPENROAD) flow/lzc_top/picture.tcl > $(TOP)/picture.log 2>&1 \
+	  || { tail -20 $(TOP)/picture.log; exit 1; }
 
 top-synth: $(TOP)/synth.v
 top-scan: $(TOP)/scan.odb
@@ -141,3 +144,5 @@ clean:
 	rm -rf $(ENGINE) $(TOP)
 
 FORCE:
+
+include flow/ci.mk

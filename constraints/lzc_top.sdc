@@ -44,6 +44,13 @@ if {$mode eq "flow" && !$timing_model} {
   set_multicycle_path 10 -setup -from [get_ports test_se]
   set_multicycle_path 9 -hold -from [get_ports test_se]
 }
+if {$mode ne "shift"} {
+  # The scan inputs reach only SI pins, of the top's chains and through the engine ports of theirs, and
+  # SI is taken only while test_se is 1, in shift at 10 ns. The engines' timing views cannot see test_se,
+  # so the 500 um from the west pins to the east engines would otherwise be timed at 1 GHz.
+  set_multicycle_path 10 -setup -from [get_ports test_si*]
+  set_multicycle_path 9 -hold -from [get_ports test_si*]
+}
 
 # ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

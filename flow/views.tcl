@@ -9,8 +9,10 @@ if {$view eq "lef"} {
   exit
 }
 
-set kit_corner [dict get {slow SS fast FF} $view]
-foreach lib [concat [kit_liberty $kit_corner {LVT RVT SLVT}] $sram_libs] {
+if {$view ni {SS TT FF}} {
+  error "views: no kit corner $view"
+}
+foreach lib [concat [kit_liberty $view {LVT RVT SLVT}] $sram_libs] {
   read_liberty $lib
 }
 set ::timing_model 1

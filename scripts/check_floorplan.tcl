@@ -7,6 +7,7 @@ if {![file exists $::env(CHECK_ODB)]} {
 if {![info exists ::env(ENGINE_DIR)]} {
   set ::env(ENGINE_DIR) build/lzc_engine
 }
+source flow/lib/kit.tcl
 source $settings
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -323,10 +324,14 @@ if {$level eq "lzc_top"} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan input port through SI and QN to its scan output port, across the
-# buffers and inverters that repair may have put on the way.
+# buffers and inverters that repair may have put on the way. At the top a hop between the west column,
+# the spine band and the east column can cross 500 um, which repair splits into a dozen repeaters.
+set chain_hop_limit [expr {$level eq "lzc_top" ? 32 : 8}]
+
 proc chain_step {net scan_out} {
+  global chain_hop_limit
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < $chain_hop_limit && [llength $frontier]} {incr depth} {
     set next_frontier {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {

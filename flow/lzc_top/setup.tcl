@@ -62,7 +62,11 @@ set chain_first_port 0
 
 # PLACEMENT
 set place_density 0.60
+set setup_margin_ps 20
+set repair_passes 10
+# The engines are counted as placed area and already fill about 85% of the core.
+set max_utilization 0.92
 
 # VIEWS
 set extra_lefs [list $::env(ENGINE_DIR)/lzc_engine.lef]
-set extra_libs [dict create slow [list $::env(ENGINE_DIR)/lzc_engine_slow.lib] fast [list $::env(ENGINE_DIR)/lzc_engine_fast.lib]]
+set extra_libs [dict create slow [list $::env(ENGINE_DIR)/lzc_engine_SS.lib] fast [list $::env(ENGINE_DIR)/lzc_engine_FF.lib]]

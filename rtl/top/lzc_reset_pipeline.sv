@@ -3,6 +3,7 @@ module lzc_reset_pipeline (
   input  logic       clk,
   input  logic       rst_n,
   output logic       spine_rst_n,
+  output logic       band_rst_n,
   output logic [3:0] engine_rst_n,
   output logic       input_enable
 );
@@ -11,6 +12,7 @@ module lzc_reset_pipeline (
   localparam logic [7:0] ENABLE_COUNT = 8'd158;
 
   logic       pin_q;
+  logic       band_reset_q;  // active high, so that synthesis keeps it apart from pin_q
   logic       engine_q1;
   logic       engine_q2;
   logic [7:0] count;
@@ -18,8 +20,11 @@ module lzc_reset_pipeline (
 
   // PIPELINE
   // One chain feeds all four engines, so they leave reset in the same cycle; the last register sits between the pairs.
+  // The band and east column take a second pin register, placed midway along the spine, because one
+  // register can't reach from the west pins to the east output registers in a cycle.
   always_ff @(posedge clk) begin
     pin_q <= rst_n;
+    band_reset_q <= ~rst_n;
     engine_q1 <= pin_q;
     engine_q2 <= engine_q1;
   end
@@ -40,6 +45,7 @@ module lzc_reset_pipeline (
   end
 
   assign spine_rst_n = pin_q;
+  assign band_rst_n = ~band_reset_q;
   assign engine_rst_n = {4{engine_q2}};
   assign input_enable = enable_q;
 

@@ -33,6 +33,7 @@ module lzc_top (
 
   // RESET
   logic       spine_rst_n;
+  logic       band_rst_n;
   logic [3:0] engine_rst_n;
   logic       input_enable;
 
@@ -40,6 +41,7 @@ module lzc_top (
     .clk          (clk),
     .rst_n        (rst_n),
     .spine_rst_n  (spine_rst_n),
+    .band_rst_n   (band_rst_n),
     .engine_rst_n (engine_rst_n),
     .input_enable (input_enable)
   );
@@ -207,7 +209,7 @@ module lzc_top (
         .WIDTH (TOKEN_WIDTH)
       ) u_token_stage0 (
         .clk       (clk),
-        .rst_n     (spine_rst_n),
+        .rst_n     (band_rst_n),
         .in_valid  (tok_valid[e]),
         .in_ready  (tok_ready[e]),
         .in_data   (tok_data[e]),
@@ -220,7 +222,7 @@ module lzc_top (
         .WIDTH (TOKEN_WIDTH)
       ) u_token_stage1 (
         .clk       (clk),
-        .rst_n     (spine_rst_n),
+        .rst_n     (band_rst_n),
         .in_valid  (mid_valid),
         .in_ready  (mid_ready),
         .in_data   (mid_data),
@@ -238,7 +240,7 @@ module lzc_top (
         .WIDTH (WORD_WIDTH)
       ) u_word_stage0 (
         .clk       (clk),
-        .rst_n     (spine_rst_n),
+        .rst_n     (band_rst_n),
         .in_valid  (lane_valid[e]),
         .in_ready  (lane_ready[e]),
         .in_data   ({lane_data[e], lane_bytes[e], lane_last[e], lane_cfg[e]}),
@@ -251,7 +253,7 @@ module lzc_top (
         .WIDTH (WORD_WIDTH)
       ) u_word_stage1 (
         .clk       (clk),
-        .rst_n     (spine_rst_n),
+        .rst_n     (band_rst_n),
         .in_valid  (mid_valid),
         .in_ready  (mid_ready),
         .in_data   (mid_data),
@@ -384,7 +386,7 @@ module lzc_top (
       .WIDTH (TOKEN_WIDTH)
     ) u_output_stage (
       .clk       (clk),
-      .rst_n     (spine_rst_n),
+      .rst_n     (band_rst_n),
       .in_valid  (east_valid[e]),
       .in_ready  (east_ready[e]),
       .in_data   (east_data[e]),
