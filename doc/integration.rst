@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lzc_top`` is a hard block of about 714 x 238 um (3:1, planned) in ASAP7. It takes a 256-bit
+``lzc_top`` is a hard block of about 825 x 273 um (3:1) in ASAP7. It takes a 256-bit
 AXI4-Stream at its west edge and returns four 80-bit token streams at its east edge, all on one clock
 at 1.0 GHz. The controller carries two of these blocks. Inside are four hardened engines
 (``lzc_engine``) around a spine, 64 SRAM macros with BIST collars, and scan chains at both levels.

@@ -252,7 +252,7 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine is a strip of about 337 x 104 um, drawn here in R0 with its pin edge north, facing the spine.
+The engine is a strip of about 392 x 121.5 um, drawn here in R0 with its pin edge north, facing the spine.
 It routes M1 to M6.
 
 - The 16 macros stand in one row along the south edge. Each parity macro (42 um) is stacked on its hash
@@ -265,8 +265,8 @@ It routes M1 to M6.
 - The hash unit and input registers are at the west end along the pin edge, and the token FIFO at its
   east end, so words flow west to east.
 - Pins are on the north edge only, on M5. Input pins are at the west end and token pins at the east end.
-  ``clk`` is in the middle of the edge. The 204 signal pins use about 3% of the 7,020 M5 tracks along
-  the 337 um edge.
+  ``clk`` is in the middle of the edge. The 204 signal pins use about 2.5% of the 8,170 M5 tracks along
+  the 392 um edge.
 
 The MX copies must put their pins and straps on the same top tracks as the R0 copies. The snapped
 height is therefore an even number of placement rows and a multiple of the M6 strap pitch, and the pins
@@ -275,15 +275,15 @@ lie on the top's M5 track grid.
 Top
 ~~~
 
-The top is about 714 x 238 um (3:1). Its long edges face the neighbours and carry no pins.
+The top is about 825 x 273 um (3:1). Its long edges face the neighbours and carry no pins.
 
 =================  ===========  ===========  ===========================
 instance           place        orientation  origin before snapping (um)
 =================  ===========  ===========  ===========================
 ``u_engine0``      south-west   R0           (20, 0)
-``u_engine1``      north-west   MX           (20, 134)
-``u_engine2``      south-east   R0           (367, 0)
-``u_engine3``      north-east   MX           (367, 134)
+``u_engine1``      north-west   MX           (20, 152)
+``u_engine2``      south-east   R0           (422, 0)
+``u_engine3``      north-east   MX           (422, 152)
 =================  ===========  ===========  ===========================
 
 - A west column 20 um wide holds the input and test pins and the dealer.
@@ -305,8 +305,8 @@ Power grid
   them.
 - The top adds M7 straps over the engines, joined to the engines' M6 straps, and a mesh to M9.
 - The top is fed from package bumps. Each rail is on a 40 um grid of 16 um pads, VDD and VSS offset by
-  20 um in both directions, with source points on the M9 straps under each pad. Over 714 x 238 um that
-  is about 100 pads per rail, and no point is more than about 28 um (half the diagonal of a 40 um cell)
+  20 um in both directions, with source points on the M9 straps under each pad. Over 825 x 273 um that
+  is about 140 pads per rail, and no point is more than about 28 um (half the diagonal of a 40 um cell)
   from a pad of each rail.
 
 Estimated macro power is 4 mW per 256x128, 3 mW per 128x64 and 1.5 mW per 256x32. That is 50 mW per
@@ -316,8 +316,9 @@ over the top, or about 0.39 W.
 Budgets
 -------
 
-No figure in this section is measured yet. Each is planned, estimated, or derived from planned figures,
-and the run records replace them as the flow produces results.
+The cell counts and areas here come from synthesis (run record R01), and the outlines are derived from
+them. The other figures are planned, estimated or limits, and the run records replace them as the flow
+measures them.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -326,25 +327,32 @@ Utilization is (standard cells + macros) / core, measured by the project's floor
 target is 52%.
 
 - Macros: 8 x (16.72 x 84) + 4 x (8.36 x 42) + 4 x (8.36 x 33.6) = 11,236 + 1,404 + 1,124 = 13,764 um2.
-- Standard cells: about 4,500 um2. This is an estimate from the planned 27,000 cells and is to be
-  replaced by the area of the first synthesis.
-- Core: (13,764 + 4,500) / 0.52 = 35,123 um2, about 35,000 um2.
-- Height: the 84 um macro row plus a 20 um strip along the pin edge for the hash unit, input registers,
-  token FIFO and pin escapes, so 104 um.
-- Width: 35,123 / 104 = 338 um, planned as 337 um (35,048 um2, 52.1% at the estimated cell area).
+- Standard cells: 9,559 um2 in the scan netlist at ``COMPARE_BYTES`` = 9 (section Compare depth), grown
+  by 12% for the buffers, repair and clock tree that placement adds, so 10,706 um2. The plan first
+  estimated 4,500 um2 from 27,000 cells.
+- Core: (13,764 + 10,706) / 0.52 = 47,057 um2.
+- Height: the top must be 3:1 (next section), which sets the engine's height at 121.5 um, an even
+  number of 0.27 um rows. The 84 um macro row leaves a 37 um strip along the pin edge for the hash unit,
+  input registers, token FIFO and pin escapes.
+- Width: 47,057 / (121.5 - 2 x 0.54) + 2 x 0.54 = 391.9 um, snapped up to 392.256 um on the 0.432 um
+  grid.
 
-When the first synthesis gives the real cell area, the width is recomputed the same way and the top
-outline below follows it.
+The floorplan script derives the width this way from the scan netlist's cell area at every run.
 
 Top outline, columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Width: 20 (west column) + 337 + 10 (channel) + 337 + 10 (east column) = 714 um.
-- Height: 104 + 30 (spine band) + 104 = 238 um.
-- Aspect ratio: 714 / 238 = 3.0.
+- Width: 20.3 (west column) + 392.3 + 9.9 (channel) + 392.3 + 10.4 (east column) = 825.2 um.
+- Height: 121.5 + 30.2 (spine band) + 121.5 = 273.2 um.
+- Aspect ratio: 825.2 / 273.2 = 3.02.
 
-The channel is the gap between the two engines on one side of the spine, 367 - (20 + 337) = 10 um, at
-the 10 um limit before snapping and 9.936 um after it.
+The engine height follows from the aspect ratio. With the engine's core area fixed at about 47,100
+um2, a width w and height h give a top of (2w + 40.6) x (2h + 30.2), and 3:1 needs w = 3h + 25. That is
+h = 121.7 um, which we snap to 121.5 um. At the first outline's 103.7 um height the top was 957 x 238 um,
+4.0:1, and the floorplan check refused it.
+
+The channel is the gap between the two engines on one side of the spine, at the 10 um limit before
+snapping and 9.936 um after it.
 
 Spine band
 ~~~~~~~~~~
@@ -476,9 +484,10 @@ at P mod 32 = 0 and i = 0, is 32,704.
 Cells and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimates are 27,000 cells per engine and 14,000 in the top's own logic, 122,000 in all. SLVT cells
-are at most 32% of the cells at each level, about 8,640 per engine and 4,480 in the top at the
-estimated counts.
+The plan first estimated 27,000 cells per engine and 14,000 in the top's own logic, 122,000 in all.
+Synthesis counts about 79,000 per engine (section Compare depth) and about 13,700 in the top's own logic
+after scan, so the block holds about 330,000 cells. SLVT cells are at most 32% of the cells at each
+level.
 
 Summary
 ~~~~~~~
@@ -486,8 +495,8 @@ Summary
 =======================  ==============================================  ===========
 budget                   figure                                          state
 =======================  ==============================================  ===========
-engine outline           337 x 104 um at 52%                             estimated
-top outline              714 x 238 um                                    planned
+engine outline           392 x 121.5 um at 52%                           derived
+top outline              825 x 273 um, 3:1                               derived
 spine band               30 um, 38% of M4 and M6 tracks                  planned
 channel                  10 um at most                                   limit
 clock latency            350 ps trunk, 300 ps engine tree at SS          target
@@ -495,7 +504,7 @@ cycle                    970 ps, 5% derate, SRAM arcs 10%                limit
 engine latency           13 cycles worst case, limit 15                  planned
 BIST                     about 2,700 cycles, limit 20,000                planned
 largest offset           32,735                                          specified
-cells                    27,000 per engine, 14,000 top, 122,000 total    estimated
+cells                    79,000 per engine, 13,700 top, 330,000 total    synthesized
 SLVT                     at most 32% at each level                       limit
 IR drop                  1.0% engine + 2.0% top                          limit
 macro power              50 mW per engine                                estimated

@@ -39,7 +39,7 @@ proc layer_number {name} {
 # TARGETS
 set targets [dict create \
   lzc_engine {utilization 0.52 tolerance 0.02 max_layer M6 pin_layer M5 chains 8 pin_edges {north}} \
-  lzc_top {max_layer M7 pin_layer M4 chains 6 pin_edges {west east} max_channel 10.0}]
+  lzc_top {max_layer M7 pin_layer M4 chains 6 pin_edges {west east} max_channel 10.0 aspect 3.0 aspect_tolerance 0.1}]
 if {![dict exists $targets $level]} {
   fail "unknown level $level"
   exit 1
@@ -186,6 +186,17 @@ if {[dict exists $target utilization]} {
       [expr {100 * [dict get $target utilization]}] [expr {100 * [dict get $target tolerance]}]]
   } else {
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+  }
+}
+
+# OUTLINE
+if {[dict exists $target aspect]} {
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
+    fail [format "outline %.1f x %.1f um is %.2f:1, the target is %.1f:1" [um [$die dx]] [um [$die dy]] $aspect [dict get $target aspect]]
+  } else {
+    pass [format "outline %.1f x %.1f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
   }
 }
 

@@ -14,7 +14,8 @@ set synth_period_ps 1000
 set target_utilization 0.52
 set placement_growth 1.12
 set die_width auto
-set die_height 103.68
+# The height makes the top 3:1 with the width that the cell area gives (the plan, section Budgets).
+set die_height 121.50
 set core_margin 0.54
 set macro_channel 9.72
 set min_routing_layer M2
