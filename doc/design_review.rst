@@ -89,7 +89,7 @@ First review
        tracks before any cell.
      - serious
      - Spine band 30 um (38% of its M4 and M6 tracks), west column 20 um, east column 10 um. Top about
-       714 x 238 um, engine about 337 x 104 um.
+       825 x 273 um, engine about 392 x 121.5 um (first planned at 714 x 238 and 337 x 104 um).
      - top global route with no overflow in the band, and its track use in the run record
    * - DR-10
      - A configuration beat between two blocks overtakes the first and hits it, and a STATUS token
