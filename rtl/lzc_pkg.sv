@@ -78,21 +78,34 @@ package lzc_pkg;
     return (d == 2'd3) ? 2'd0 : d;
   endfunction
 
+  // One-hot residues (bit r set for residue r) add by an AND-OR each.
+  function automatic logic [2:0] mod3_hot(input logic [1:0] d);
+    return {d == 2'd2, d == 2'd1, (d == 2'd0) | (d == 2'd3)};
+  endfunction
+
+  function automatic logic [2:0] mod3_hot_add(input logic [2:0] a, input logic [2:0] b);
+    return {(a[0] & b[2]) | (a[1] & b[1]) | (a[2] & b[0]),
+            (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[2]),
+            (a[0] & b[0]) | (a[1] & b[2]) | (a[2] & b[1])};
+  endfunction
+
   // Residue of a 16-bit value: base-4 digits all weigh 1 mod 3.
   function automatic logic [1:0] mod3_16(input logic [15:0] x);
-    logic [1:0] level0 [8];
-    logic [1:0] level1 [4];
-    logic [1:0] level2 [2];
+    logic [2:0] level0 [8];
+    logic [2:0] level1 [4];
+    logic [2:0] level2 [2];
+    logic [2:0] total;
     for (int k = 0; k < 8; k++) begin
-      level0[k] = mod3_digit(x[2*k +: 2]);
+      level0[k] = mod3_hot(x[2*k +: 2]);
     end
     for (int k = 0; k < 4; k++) begin
-      level1[k] = mod3_add(level0[2*k], level0[2*k+1]);
+      level1[k] = mod3_hot_add(level0[2*k], level0[2*k+1]);
     end
     for (int k = 0; k < 2; k++) begin
-      level2[k] = mod3_add(level1[2*k], level1[2*k+1]);
+      level2[k] = mod3_hot_add(level1[2*k], level1[2*k+1]);
     end
-    return mod3_add(level2[0], level2[1]);
+    total = mod3_hot_add(level2[0], level2[1]);
+    return {total[2], total[1]};
   endfunction
 
   function automatic logic [1:0] mod3_4(input logic [3:0] x);

@@ -22,16 +22,21 @@ module lzc_cand_filter
   input  logic [15:0]           start9_offset,
 
   // ROWS WRITTEN BEFORE THIS SLOT, WITHOUT AND WITH THE FIRST TRY OF THE SLOT AHEAD
-  input  logic [11:0]           rows_old,
-  input  logic [11:0]           rows_new,
-  input  logic                  select_new,
+  // One-hot: no row of the word, its own row, its own and the next row.
+  input  logic [2:0]            written_old,
+  input  logic [2:0]            written_new,
+
+  // REQUESTS OF THE SLOT AHEAD, FOR ITS FIRST-TRY GRANT
+  input  logic [3:0]            a_banks,
+  input  logic                  b_live,
+  input  logic [1:0]            b_live_bank,
+  input  logic                  b_short,
+  input  logic [1:0]            b_short_bank,
 
   // E5 PATTERN REPRESENTATIVES (0-3 one bank, 4-7 banks b and b+1)
   output logic [7:0]            rep5_valid,
   output logic [7:0][7:0]       rep5_before,
   output logic [7:0][15:0]      rep5_source,
-  output logic [7:0][7:0]       rep5_second,
-  output logic [7:0][15:0]      rep5_offset,
   output logic [7:0][2:0]       rep5_index,
 
   // E5 CONTINUATION
@@ -39,7 +44,8 @@ module lzc_cand_filter
   output logic [15:0]           cont5_source,
   output logic [7:0]            cont5_second,
   output logic [15:0]           cont5_offset,
-  output logic                  cont5_two_rows
+  output logic                  cont5_two_rows,
+  output logic [3:0]            cont5_banks
 );
 
   localparam int C = COMPARE_BYTES;
@@ -89,54 +95,122 @@ module lzc_cand_filter
     return one_hot;
   endfunction
 
-  // E3 CLASSES BY BANK AND WAY
-  word_t        here3;
-  logic         slot3;
-  reach_t [15:0] reach_by_bank;
+  // Compare of a relative position with a bound given as base + bound. The source is below the base
+  // when the relative position wrapped, so the subtraction stays off the bucket path.
+  function automatic logic rel_below(input logic [15:0] source, input logic wrapped, input logic [17:0] mark);
+    logic less;
+    less = source < mark[15:0];
+    return mark[17] | (mark[16] & (~wrapped | less)) | (~mark[16] & ~wrapped & less);
+  endfunction
+
+  // E3 BOUNDS OF THE WORD
+  word_t       here3;
+  logic        slot3;
+  logic [10:0] row3;
+  logic [16:0] row_start3;
+  logic        floor_on;
+  logic        below_on;
+  logic [17:0] floor_mark;
+  logic [17:0] below_mark;
+  logic [17:0] here_mark;
+  logic [17:0] next_mark;
 
   assign here3 = stage[3];
   assign slot3 = here3.valid & ~here3.cfg & ~here3.first;
+  assign row3 = here3.rel[15:5];
+  assign row_start3 = {1'b0, row3, 5'b00000};
+  assign floor_on = row3 >= 11'd1022;
+  assign below_on = row_start3 >= EDGE_BELOW;
+  assign floor_mark = {2'b00, here3.base} + {2'b00, 11'(row3 - 11'd1022), 5'b00000};
+  assign below_mark = {2'b00, here3.base} + {1'b0, 17'(row_start3 - EDGE_BELOW)};
+  assign here_mark = {2'b00, here3.base} + {1'b0, 17'(row_start3 + EDGE_HERE)};
+  assign next_mark = {2'b00, here3.base} + {1'b0, 17'(row_start3 + EDGE_NEXT)};
+
+  // E3 CLASSES BY BANK AND WAY
+  reach_t [15:0] reach_by_bank;
 
   for (genvar h = 0; h < 4; h++) begin : g_bank
     logic [63:0] bucket;
     logic [15:0] limit;
+    logic [17:0] limit_mark;
 
     assign bucket = bucket3[h];
     assign limit = here3.rel + {13'd0, look3_index[h]};
+    assign limit_mark = {2'b00, here3.base} + {2'b00, limit};
 
     for (genvar w = 0; w < 4; w++) begin : g_way
-      assign reach_by_bank[4*h + w] = classify(bucket[16*w +: 16] - here3.base, limit, here3.rel[15:5],
-                                               slot3 & look3_valid[h]);
+      logic [15:0] source;
+      logic        wrapped;
+      reach_t      reach;
+
+      assign source = bucket[16*w +: 16];
+      assign wrapped = source < here3.base;
+
+      always_comb begin
+        reach.in_window = slot3 & look3_valid[h] & rel_below(source, wrapped, limit_mark) &
+                          (~floor_on | ~rel_below(source, wrapped, floor_mark));
+        reach.below = below_on & rel_below(source, wrapped, below_mark);
+        reach.upto_here = rel_below(source, wrapped, here_mark);
+        reach.upto_next = rel_below(source, wrapped, next_mark);
+      end
+
+      assign reach_by_bank[4*h + w] = reach;
     end
   end
 
   // E4 REGISTERS IN POSITION ORDER
-  logic [255:0]      sources3;
+  // Ranks of valid lookups are distinct, so each rank takes its bank by an AND-OR select.
+  logic [3:0][3:0]   rank_bank;
   reach_t [15:0]     reach4;
   logic [15:0][7:0]  pattern4;
-  logic [3:0][63:0]  bucket4;
+  logic [15:0][15:0] source4;
   logic [3:0][2:0]   index4;
-  logic [3:0][1:0]   rank4;
-  logic [3:0]        look4_valid;
 
-  assign sources3 = bucket3;
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int h = 0; h < 4; h++) begin
+        rank_bank[r][h] = look3_valid[h] & (look3_rank[h] == 2'(r));
+      end
+    end
+  end
 
   for (genvar r = 0; r < 4; r++) begin : g_rank
-    for (genvar w = 0; w < 4; w++) begin : g_way
-      reach_t     reach_pick;
-      logic [7:0] pattern_pick;
-      reach_t     reach_q;
-      logic [7:0] pattern_q;
+    logic [2:0] index_pick;
 
+    always_comb begin
+      index_pick = '0;
+      for (int h = 0; h < 4; h++) begin
+        index_pick = index_pick | ({3{rank_bank[r][h]}} & look3_index[h]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move[3]) begin
+        index4[r] <= index_pick;
+      end
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      reach_t      reach_pick;
+      logic [7:0]  pattern_pick;
+      logic [15:0] source_pick;
+      reach_t      reach_q;
+      logic [7:0]  pattern_q;
+      logic [15:0] source_q;
+
+      // Two-level AND-OR over the banks
       always_comb begin
-        reach_pick = '0;
-        pattern_pick = '0;
+        reach_t      reach_term [4];
+        logic [7:0]  pattern_term [4];
+        logic [15:0] source_term [4];
         for (int h = 0; h < 4; h++) begin
-          if (look3_valid[h] && look3_rank[h] == 2'(r)) begin
-            reach_pick = reach_by_bank[4*h + w];
-            pattern_pick = pattern(sources3[64*h + 16*w +: 16]);
-          end
+          reach_term[h] = {$bits(reach_t){rank_bank[r][h]}} & reach_by_bank[4*h + w];
+          pattern_term[h] = {8{rank_bank[r][h]}} & pattern(bucket3[h][16*w +: 16]);
+          source_term[h] = {16{rank_bank[r][h]}} & bucket3[h][16*w +: 16];
         end
+        reach_pick = (reach_term[0] | reach_term[1]) | (reach_term[2] | reach_term[3]);
+        pattern_pick = (pattern_term[0] | pattern_term[1]) | (pattern_term[2] | pattern_term[3]);
+        source_pick = (source_term[0] | source_term[1]) | (source_term[2] | source_term[3]);
       end
 
       always_ff @(posedge clk) begin
@@ -150,157 +224,143 @@ module lzc_cand_filter
       always_ff @(posedge clk) begin
         if (move[3]) begin
           pattern_q <= pattern_pick;
+          source_q <= source_pick;
         end
       end
 
       assign reach4[4*r + w] = reach_q;
       assign pattern4[4*r + w] = pattern_q;
+      assign source4[4*r + w] = source_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move[3]) begin
-      bucket4 <= bucket3;
-      index4 <= look3_index;
-      rank4 <= look3_rank;
-      look4_valid <= look3_valid;
-    end
-  end
-
-  // E4 ROWS WRITTEN AGAINST THE WORD'S ROW
-  word_t       here4;
-  logic [11:0] row4;
-  logic        here_old;
-  logic        next_old;
-  logic        here_new;
-  logic        next_new;
+  // E4 CANDIDATES FOR EACH WINDOW
+  // Window 0 has no row of the word written, window 1 its own row, window 2 its own and the next.
+  word_t here4;
 
   assign here4 = stage[4];
-  assign row4 = {1'b0, here4.rel[15:5]};
-  assign here_old = rows_old > row4;
-  assign next_old = rows_old > row4 + 12'd1;
-  assign here_new = rows_new > row4;
-  assign next_new = rows_new > row4 + 12'd1;
 
-  function automatic logic written(input reach_t reach, input logic here_ok, input logic next_ok);
-    return reach.in_window & (reach.below | (reach.upto_here & here_ok) | (reach.upto_next & next_ok));
+  function automatic logic written(input reach_t reach, input int window);
+    return reach.in_window & (reach.below | (reach.upto_here & (window >= 1)) | (reach.upto_next & (window >= 2)));
+  endfunction
+
+  // Inclusive OR prefix, four levels deep.
+  function automatic logic [15:0] prefix_or(input logic [15:0] x);
+    logic [15:0] result;
+    result = x;
+    for (int level = 0; level < 4; level++) begin
+      for (int j = 0; j < 16; j++) begin
+        if ((j >> level) % 2 == 1) begin
+          result[j] = result[j] | result[((j >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+        end
+      end
+    end
+    return result;
   endfunction
 
   // FIRST CANDIDATE OF EACH PATTERN
   // Only the first candidate of a bank pattern can be granted: a later one needs the same banks.
-  // Both answers of the first try ahead are worked out, because that grant settles late in the cycle.
-  logic [127:0]      patterns;
-  logic [1:0][15:0]  valid4;
-  logic [1:0][127:0] seen;
-  logic [1:0][127:0] first;
+  // Every window is worked out ahead, because the rows written settle with the grant late in the cycle.
+  logic [2:0][127:0]   first;
+  logic [2:0][7:0]     any_first;
+  logic [2:0][63:0]    ahead;
 
-  assign patterns = pattern4;
+  for (genvar v = 0; v < 3; v++) begin : g_window
+    logic [15:0]  valid;
+    logic [127:0] seen;
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      valid4[0][j] = written(reach4[j], here_old, next_old);
-      valid4[1][j] = written(reach4[j], here_new, next_new);
+    always_comb begin
+      for (int j = 0; j < 16; j++) begin
+        valid[j] = written(reach4[j], v);
+      end
     end
-  end
 
-  for (genvar v = 0; v < 2; v++) begin : g_case
     for (genvar t = 0; t < 8; t++) begin : g_pattern
       logic [15:0] hits;
+      logic [15:0] reached;
       logic [15:0] earlier;
 
       always_comb begin
         for (int j = 0; j < 16; j++) begin
-          hits[j] = valid4[v][j] & patterns[8*j + t];
-        end
-        for (int j = 0; j < 16; j++) begin
-          earlier[j] = |(hits & ((16'd1 << j) - 16'd1));
+          hits[j] = valid[j] & pattern4[j][t];
         end
       end
 
-      assign seen[v][16*t +: 16] = earlier;
+      assign reached = prefix_or(hits);
+      assign earlier = {reached[14:0], 1'b0};
+      assign seen[16*t +: 16] = earlier;
       assign first[v][16*t +: 16] = hits & ~earlier;
+      assign any_first[v][t] = reached[15];
+    end
+
+    // A candidate has one pattern, so of two patterns with candidates exactly one comes first.
+    always_comb begin
+      for (int t = 0; t < 8; t++) begin
+        ahead[v][8*t + t] = any_first[v][t];
+        for (int u = t + 1; u < 8; u++) begin
+          ahead[v][8*t + u] = |(first[v][16*t +: 16] & ~seen[16*u +: 16]);
+          ahead[v][8*u + t] = any_first[v][u] & ~(any_first[v][t] & ahead[v][8*t + u]);
+        end
+      end
+    end
+  end
+
+  // WINDOW SELECT
+  // The grant of the first try ahead is worked out again here from the requests and the continuation
+  // registers, the same as in the bank grant, so that the window select starts inside this module.
+  logic [3:0]   taken;
+  logic         select_new;
+  logic [2:0]   window;
+  logic [127:0] first_sel;
+  logic [7:0]   rep_valid;
+  logic [63:0]  before_sel;
+
+  assign taken = a_banks | ((cont5_valid && (cont5_banks & a_banks) == 4'b0000) ? cont5_banks : 4'b0000);
+  assign select_new = (b_live & ~taken[b_live_bank]) | (~b_live & b_short & ~taken[b_short_bank]);
+  assign window = select_new ? written_new : written_old;
+
+  always_comb begin
+    first_sel = '0;
+    rep_valid = '0;
+    before_sel = '0;
+    for (int v = 0; v < 3; v++) begin
+      first_sel = first_sel | ({128{window[v]}} & first[v]);
+      rep_valid = rep_valid | ({8{window[v]}} & any_first[v]);
+      before_sel = before_sel | ({64{window[v]}} & ahead[v]);
     end
   end
 
   // REPRESENTATIVES
-  logic [127:0]     first_sel;
-  logic [127:0]     seen_sel;
-  logic [7:0]       rep_valid;
   logic [7:0][7:0]  rep_before;
   logic [7:0][15:0] rep_source;
-  logic [7:0][7:0]  rep_second;
-  logic [7:0][15:0] rep_offset;
   logic [7:0][2:0]  rep_index;
-  logic [255:0]     sources4;
-  logic [127:0]     seconds4;
-  logic [255:0]     offsets4;
-  logic [11:0]      indexes4;
-
-  assign first_sel = select_new ? first[1] : first[0];
-  assign seen_sel = select_new ? seen[1] : seen[0];
-  assign sources4 = bucket4;
-  assign indexes4 = index4;
-
-  always_comb begin
-    for (int h = 0; h < 4; h++) begin
-      for (int w = 0; w < 4; w++) begin
-        logic [15:0] source;
-        source = sources4[64*h + 16*w +: 16];
-        seconds4[32*h + 8*w +: 8] = source[14:7] + {7'd0, source[6:5] == 2'd3};
-        offsets4[64*h + 16*w +: 16] = here4.pos + {13'd0, indexes4[3*h +: 3]} - source;
-      end
-    end
-  end
 
   for (genvar t = 0; t < 8; t++) begin : g_rep
     logic [15:0] mine;
-    logic [15:0] by_bank;
-    logic [7:0]  earlier;
     logic [15:0] source;
-    logic [7:0]  second;
-    logic [15:0] offset;
     logic [2:0]  index;
 
     assign mine = first_sel[16*t +: 16];
 
-    // The position order is rank-major, so the one-hot is taken back to bank and way.
+    // One-hot AND-OR per bit, reduced as a tree
     always_comb begin
-      by_bank = '0;
-      for (int h = 0; h < 4; h++) begin
-        for (int w = 0; w < 4; w++) begin
-          by_bank[4*h + w] = look4_valid[h] & mine[4*rank4[h] + w];
+      logic [15:0] column;
+      for (int k = 0; k < 16; k++) begin
+        for (int j = 0; j < 16; j++) begin
+          column[j] = mine[j] & source4[j][k];
         end
+        source[k] = |column;
       end
-    end
-
-    always_comb begin
-      for (int u = 0; u < 8; u++) begin
-        earlier[u] = |(mine & ~seen_sel[16*u +: 16]);
-      end
-    end
-
-    always_comb begin
-      source = '0;
-      second = '0;
-      offset = '0;
-      index = '0;
-      for (int h = 0; h < 4; h++) begin
-        for (int w = 0; w < 4; w++) begin
-          if (by_bank[4*h + w]) begin
-            source = source | sources4[64*h + 16*w +: 16];
-            second = second | seconds4[32*h + 8*w +: 8];
-            offset = offset | offsets4[64*h + 16*w +: 16];
-            index = index | indexes4[3*h +: 3];
-          end
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 16; j++) begin
+          column[j] = mine[j] & index4[j / 4][k];
         end
+        index[k] = |column;
       end
     end
 
-    assign rep_valid[t] = |mine;
-    assign rep_before[t] = earlier;
+    assign rep_before[t] = before_sel[8*t +: 8];
     assign rep_source[t] = source;
-    assign rep_second[t] = second;
-    assign rep_offset[t] = offset;
     assign rep_index[t] = index;
   end
 
@@ -320,7 +380,8 @@ module lzc_cand_filter
   assign cont_source = here4.pos - cont_offset;
   assign cont_reach = classify(here4.rel - cont_offset, here4.rel, here4.rel[15:5],
                                slot4 & (use_run | use_start) & (cont_offset != 16'd0));
-  assign cont_valid = select_new ? written(cont_reach, here_new, next_new) : written(cont_reach, here_old, next_old);
+  assign cont_valid = (window[0] & written(cont_reach, 0)) | (window[1] & written(cont_reach, 1)) |
+                      (window[2] & written(cont_reach, 2));
 
   // E5 REGISTERS
   always_ff @(posedge clk) begin
@@ -337,13 +398,13 @@ module lzc_cand_filter
     if (move[4]) begin
       rep5_before <= rep_before;
       rep5_source <= rep_source;
-      rep5_second <= rep_second;
-      rep5_offset <= rep_offset;
       rep5_index <= rep_index;
       cont5_source <= cont_source;
       cont5_second <= cont_source[14:7] + {7'd0, cont_source[6:5] == 2'd3};
       cont5_offset <= cont_offset;
       cont5_two_rows <= (cont_source[4:0] >= TWO_FROM);
+      cont5_banks <= (4'b0001 << cont_source[6:5]) |
+                     ((cont_source[4:0] >= TWO_FROM) ? (4'b0001 << (cont_source[6:5] + 2'd1)) : 4'b0000);
     end
   end
 

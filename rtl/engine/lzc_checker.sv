@@ -117,17 +117,33 @@ module lzc_checker
   end
 
   // PUSH
+  // The token data does not wait for the retire. Only the count does, and a token that is not
+  // counted is never stored.
+  logic ctrl_push;
+  logic data_push;
+
+  assign ctrl_push = is_status | is_abort;
+  assign data_push = data_slot & ~stopped;
+
+  always_comb begin
+    if (ctrl_push) begin
+      push_first = ctrl_token;
+    end else if (end10_valid && fail) begin
+      push_first = error_token;
+    end else begin
+      push_first = end10_valid ? end_token : own_token;
+    end
+    push_second = own_token;
+  end
+
   always_comb begin
     push_count = 2'd0;
-    push_first = end10_valid ? end_token : own_token;
-    push_second = own_token;
     block_done = 1'b0;
     block_failed = 1'b0;
 
-    if (retire && data_slot && !stopped) begin
+    if (retire && data_push) begin
       if (end10_valid && fail) begin
         push_count = 2'd1;
-        push_first = error_token;
         block_done = 1'b1;
         block_failed = 1'b1;
       end else begin
@@ -136,9 +152,8 @@ module lzc_checker
       end
     end
 
-    if (retire && (is_status || is_abort)) begin
+    if (retire && ctrl_push) begin
       push_count = 2'd1;
-      push_first = ctrl_token;
       block_done = is_abort & here.had_open & ~stopped_q;
     end
   end

@@ -55,15 +55,19 @@ module lzc_compare
   end
 
   // LANE LENGTHS
-  logic [3:0][4:0] length;
-  logic [3:0]      parity_flag;
-  logic [3:0]      start_ok;
+  // Each lane keeps its run of equal bytes as a thermometer, so lengths compare without a carry chain.
+  logic [3:0][C-1:0] run;
+  logic [3:0][4:0]   length;
+  logic [3:0]        parity_flag;
+  logic [3:0]        start_ok;
 
   for (genvar a = 0; a < 4; a++) begin : g_lane
     logic [C*8-1:0] source;
     logic [C*8-1:0] data;
     logic [C-1:0]   source_parity;
     logic [C-1:0]   data_valid;
+    logic [C-1:0]   equal;
+    logic [C-1:0]   parity_bad;
 
     assign source = source8[a];
     assign data = input8[a];
@@ -71,40 +75,79 @@ module lzc_compare
     assign data_valid = input_valid8[a];
 
     always_comb begin
-      logic prefix;
-      logic [4:0] count;
-      logic flag;
-      prefix = 1'b1;
-      count = 5'd0;
-      flag = 1'b0;
       for (int j = 0; j < C; j++) begin
-        prefix = prefix & data_valid[j] & (source[8*j +: 8] == data[8*j +: 8]);
-        if (prefix) begin
-          count = count + 5'd1;
-        end
-        flag = flag | (prefix & ((^source[8*j +: 8]) != source_parity[j]));
+        equal[j] = data_valid[j] & (source[8*j +: 8] == data[8*j +: 8]);
+        parity_bad[j] = (^source[8*j +: 8]) != source_parity[j];
+        run[a][j] = &(equal | ~C'((1 << (j + 1)) - 1));
       end
-      length[a] = count;
-      parity_flag[a] = flag;
-      start_ok[a] = granted[a] & ~here.last & (({2'b00, index[a]} + count) >= 5'd9);
+    end
+
+    always_comb begin
+      logic [C:0] ends;
+      logic       reaches;
+      ends = {1'b0, run[a]} & ~{2'b00, run[a][C-1:1]};
+      length[a] = 5'd0;
+      reaches = 1'b0;
+      for (int j = 0; j < C; j++) begin
+        length[a] = length[a] | ({5{ends[j]}} & 5'(j + 1));
+        if (j + int'(index[a]) == 8) begin
+          reaches = run[a][j];
+        end
+      end
+      parity_flag[a] = |(run[a] & parity_bad);
+      start_ok[a] = granted[a] & ~here.last & reaches;
     end
   end
 
   // BEST START
-  logic       best_valid;
-  logic [1:0] best_lane;
+  // Greatest length, then lowest index, then lowest lane, as one comparison per pair of lanes.
+  logic [3:0][3:0] beats;
+  logic [3:0]      wins;
+  logic            best_valid;
+  logic [3:0]      best;
 
   always_comb begin
-    best_valid = 1'b0;
-    best_lane = 2'd0;
     for (int a = 0; a < 4; a++) begin
-      if (start_ok[a]) begin
-        if (!best_valid || length[a] > length[best_lane] ||
-            (length[a] == length[best_lane] && index[a] < index[best_lane])) begin
-          best_valid = 1'b1;
-          best_lane = 2'(a);
+      for (int b = 0; b < 4; b++) begin
+        logic longer;
+        logic same;
+        longer = |(run[a] & ~run[b]);
+        same = run[a] == run[b];
+        beats[a][b] = longer | (same & ((index[a] < index[b]) | ((index[a] == index[b]) & (a < b))));
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      wins[a] = start_ok[a];
+      for (int b = 0; b < 4; b++) begin
+        if (b != a) begin
+          wins[a] = wins[a] & (~start_ok[b] | beats[a][b]);
         end
       end
+    end
+  end
+
+  // Lane 0 is taken when no lane starts, as the registers below load even then.
+  assign best_valid = |start_ok;
+  assign best = {wins[3:1], wins[0] | ~best_valid};
+
+  logic [2:0]  pick_index;
+  logic [4:0]  pick_length;
+  logic [15:0] pick_offset;
+  logic [1:0]  pick_residue;
+  logic        pick_parity;
+
+  always_comb begin
+    pick_index = '0;
+    pick_length = '0;
+    pick_offset = '0;
+    pick_residue = '0;
+    pick_parity = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      pick_index = pick_index | ({3{best[a]}} & index[a]);
+      pick_length = pick_length | ({5{best[a]}} & length[a]);
+      pick_offset = pick_offset | ({16{best[a]}} & offset[a]);
+      pick_residue = pick_residue | ({2{best[a]}} & residue8[a]);
+      pick_parity = pick_parity | (best[a] & parity_flag[a]);
     end
   end
 
@@ -133,11 +176,11 @@ module lzc_compare
         proof9_run[a] <= (offset[a] == run_offset);
         proof9_start[a] <= (offset[a] == start9_offset);
       end
-      start9_index <= index[best_lane];
-      start9_length <= length[best_lane];
-      start9_offset <= offset[best_lane];
-      start9_residue <= residue8[best_lane];
-      start9_parity <= parity_flag[best_lane];
+      start9_index <= pick_index;
+      start9_length <= pick_length;
+      start9_offset <= pick_offset;
+      start9_residue <= pick_residue;
+      start9_parity <= pick_parity;
     end
   end
 

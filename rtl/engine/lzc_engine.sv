@@ -84,6 +84,8 @@ module lzc_engine
   word_t [STAGES-1:0] stage;
   logic [STAGES-1:0]  move;
   logic               abort_now;
+  logic [3:0]         data_tag;
+  logic               row_end;
 
   lzc_word_pipe u_pipe (
     .clk        (clk),
@@ -96,7 +98,9 @@ module lzc_engine
     .word_ready (word_ready),
     .stage      (stage),
     .move       (move),
-    .abort_now  (abort_now)
+    .abort_now  (abort_now),
+    .data_tag   (data_tag),
+    .row_end    (row_end)
   );
 
   // HASH
@@ -155,20 +159,44 @@ module lzc_engine
   logic [15:0]      run_offset;
   logic             start9_valid;
   logic [15:0]      start9_offset;
-  logic [11:0]      rows_old;
-  logic [11:0]      rows_new;
-  logic             b_grant;
+  logic [2:0]       written_old;
+  logic [2:0]       written_new;
   logic [7:0]       rep5_valid;
   logic [7:0][7:0]  rep5_before;
   logic [7:0][15:0] rep5_source;
-  logic [7:0][7:0]  rep5_second;
-  logic [7:0][15:0] rep5_offset;
   logic [7:0][2:0]  rep5_index;
   logic             cont5_valid;
   logic [15:0]      cont5_source;
   logic [7:0]       cont5_second;
   logic [15:0]      cont5_offset;
   logic             cont5_two_rows;
+  logic [3:0]       cont5_banks;
+
+  // ROW WRITES
+  logic         a_req;
+  logic [3:0]   a_banks;
+  logic [7:0]   a_addr;
+  logic         a_fill;
+  logic [255:0] fill_data;
+  logic [31:0]  fill_parity;
+  logic [255:0] row0_data;
+  logic [31:0]  row0_parity;
+  logic         b_live;
+  logic [1:0]   b_live_bank;
+  logic [7:0]   b_live_addr;
+  logic [255:0] live_data;
+  logic [31:0]  live_parity;
+  logic         b_short;
+  logic [1:0]   b_short_bank;
+  logic [7:0]   b_short_addr;
+  logic [63:0]  short_data;
+  logic [7:0]   short_parity;
+  logic         a_grant;
+  logic         b_grant;
+  logic         inject_parity;
+  logic         inject_a;
+  logic         inject_b;
+  logic         parity_used;
 
   lzc_cand_filter #(.COMPARE_BYTES(C)) u_filter (
     .clk            (clk),
@@ -183,36 +211,24 @@ module lzc_engine
     .run_offset     (run_offset),
     .start9_valid   (start9_valid),
     .start9_offset  (start9_offset),
-    .rows_old       (rows_old),
-    .rows_new       (rows_new),
-    .select_new     (b_grant),
+    .written_old    (written_old),
+    .written_new    (written_new),
+    .a_banks        (a_banks),
+    .b_live         (b_live),
+    .b_live_bank    (b_live_bank),
+    .b_short        (b_short),
+    .b_short_bank   (b_short_bank),
     .rep5_valid     (rep5_valid),
     .rep5_before    (rep5_before),
     .rep5_source    (rep5_source),
-    .rep5_second    (rep5_second),
-    .rep5_offset    (rep5_offset),
     .rep5_index     (rep5_index),
     .cont5_valid    (cont5_valid),
     .cont5_source   (cont5_source),
     .cont5_second   (cont5_second),
     .cont5_offset   (cont5_offset),
-    .cont5_two_rows (cont5_two_rows)
+    .cont5_two_rows (cont5_two_rows),
+    .cont5_banks    (cont5_banks)
   );
-
-  // ROW WRITES AND BANK GRANT
-  logic         a_req;
-  logic [1:0]   a_bank;
-  logic [7:0]   a_addr;
-  logic [255:0] a_data;
-  logic [31:0]  a_parity;
-  logic         b_req;
-  logic [1:0]   b_bank;
-  logic [7:0]   b_addr;
-  logic [255:0] b_data;
-  logic [31:0]  b_parity;
-  logic         a_grant;
-  logic         inject_parity;
-  logic         parity_used;
 
   lzc_row_writer u_rows (
     .clk          (clk),
@@ -220,24 +236,37 @@ module lzc_engine
     .stage        (stage),
     .move         (move),
     .abort_now    (abort_now),
+    .data_tag     (data_tag),
+    .row_end      (row_end),
     .a_req        (a_req),
-    .a_bank       (a_bank),
+    .a_banks      (a_banks),
     .a_addr       (a_addr),
-    .a_data       (a_data),
-    .a_parity     (a_parity),
-    .b_req        (b_req),
-    .b_bank       (b_bank),
-    .b_addr       (b_addr),
-    .b_data       (b_data),
-    .b_parity     (b_parity),
+    .a_fill       (a_fill),
+    .fill_data    (fill_data),
+    .fill_parity  (fill_parity),
+    .row0_data    (row0_data),
+    .row0_parity  (row0_parity),
+    .b_live       (b_live),
+    .b_live_bank  (b_live_bank),
+    .b_live_addr  (b_live_addr),
+    .live_data    (live_data),
+    .live_parity  (live_parity),
+    .b_short      (b_short),
+    .b_short_bank (b_short_bank),
+    .b_short_addr (b_short_addr),
+    .short_data   (short_data),
+    .short_parity (short_parity),
     .a_grant      (a_grant),
     .b_grant      (b_grant),
     .inject_armed (inject_parity),
+    .inject_a     (inject_a),
+    .inject_b     (inject_b),
     .inject_used  (parity_used),
-    .rows_old     (rows_old),
-    .rows_new     (rows_new)
+    .written_old  (written_old),
+    .written_new  (written_new)
   );
 
+  // BANK GRANT
   logic [3:0]      bank_ce;
   logic [3:0]      bank_we;
   logic [3:0][7:0] bank_addr;
@@ -252,20 +281,22 @@ module lzc_engine
     .rep5_valid     (rep5_valid),
     .rep5_before    (rep5_before),
     .rep5_source    (rep5_source),
-    .rep5_second    (rep5_second),
-    .rep5_offset    (rep5_offset),
     .rep5_index     (rep5_index),
     .cont5_valid    (cont5_valid),
     .cont5_source   (cont5_source),
     .cont5_second   (cont5_second),
     .cont5_offset   (cont5_offset),
     .cont5_two_rows (cont5_two_rows),
+    .cont5_banks    (cont5_banks),
     .a_req          (a_req),
-    .a_bank         (a_bank),
+    .a_banks        (a_banks),
     .a_addr         (a_addr),
-    .b_req          (b_req),
-    .b_bank         (b_bank),
-    .b_addr         (b_addr),
+    .b_live         (b_live),
+    .b_live_bank    (b_live_bank),
+    .b_live_addr    (b_live_addr),
+    .b_short        (b_short),
+    .b_short_bank   (b_short_bank),
+    .b_short_addr   (b_short_addr),
     .a_grant        (a_grant),
     .b_grant        (b_grant),
     .bank_ce        (bank_ce),
@@ -288,10 +319,18 @@ module lzc_engine
     .bank_we      (bank_we),
     .bank_addr    (bank_addr),
     .bank_take_b  (bank_take_b),
-    .a_data       (a_data),
-    .a_parity     (a_parity),
-    .b_data       (b_data),
-    .b_parity     (b_parity),
+    .a_fill       (a_fill),
+    .fill_data    (fill_data),
+    .fill_parity  (fill_parity),
+    .row0_data    (row0_data),
+    .row0_parity  (row0_parity),
+    .inject_a     (inject_a),
+    .b_live       (b_live),
+    .live_data    (live_data),
+    .live_parity  (live_parity),
+    .short_data   (short_data),
+    .short_parity (short_parity),
+    .inject_b     (inject_b),
     .row7         (row7),
     .parity7      (parity7),
     .bist_sel     (sel_q),

@@ -11,10 +11,20 @@ module lzc_history
   input  logic [3:0]            bank_we,
   input  logic [3:0][7:0]       bank_addr,
   input  logic [3:0]            bank_take_b,
-  input  logic [255:0]          a_data,
-  input  logic [31:0]           a_parity,
-  input  logic [255:0]          b_data,
-  input  logic [31:0]           b_parity,
+
+  // WRITE ROWS
+  input  logic                  a_fill,
+  input  logic [255:0]          fill_data,
+  input  logic [31:0]           fill_parity,
+  input  logic [255:0]          row0_data,
+  input  logic [31:0]           row0_parity,
+  input  logic                  inject_a,
+  input  logic                  b_live,
+  input  logic [255:0]          live_data,
+  input  logic [31:0]           live_parity,
+  input  logic [63:0]           short_data,
+  input  logic [7:0]            short_parity,
+  input  logic                  inject_b,
 
   output logic [3:0][255:0]     row7,
   output logic [3:0][31:0]      parity7,
@@ -33,6 +43,18 @@ module lzc_history
   logic capture;
 
   assign capture = move[6] & stage[6].valid & ~stage[6].cfg;
+
+  // WRITE DATA
+  // The row selects sit here beside the macros, so their wide fanout stays off the request logic.
+  logic [255:0] a_data;
+  logic [31:0]  a_parity;
+  logic [255:0] b_data;
+  logic [31:0]  b_parity;
+
+  assign a_data = a_fill ? fill_data : row0_data;
+  assign a_parity = (a_fill ? fill_parity : row0_parity) ^ {31'd0, inject_a};
+  assign b_data = b_live ? live_data : {192'd0, short_data};
+  assign b_parity = (b_live ? live_parity : {24'd0, short_parity}) ^ {31'd0, inject_b};
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [255:0] wdata;

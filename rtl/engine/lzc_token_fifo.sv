@@ -73,11 +73,17 @@ module lzc_token_fifo
     end else if (from_push) begin
       out_q <= push_first;
     end
-    if (to_buffer == 2'd2) begin
-      buffer_q[write_q] <= push_first;
-      buffer_q[wrap(write_q, 2'd1)] <= push_second;
-    end else if (to_buffer == 2'd1) begin
+  end
+
+  // The two entries after the last are free unless the buffer is nearly full, so they are written in
+  // every cycle and only the count says whether they hold tokens. Their clock enables then come from
+  // registers and do not wait for the checker.
+  always_ff @(posedge clk) begin
+    if (count_q != 4'(BUFFER)) begin
       buffer_q[write_q] <= from_push ? push_second : push_first;
+    end
+    if (count_q < 4'(BUFFER - 1)) begin
+      buffer_q[wrap(write_q, 2'd1)] <= push_second;
     end
   end
 

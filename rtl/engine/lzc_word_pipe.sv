@@ -14,7 +14,9 @@ module lzc_word_pipe
 
   output word_t [STAGES-1:0]    stage,
   output logic [STAGES-1:0]     move,
-  output logic                  abort_now
+  output logic                  abort_now,
+  output logic [3:0]            data_tag,        // tag that a data word in E0 carries
+  output logic                  row_end          // E0 holds a data word that ends its row
 );
 
   // PORT REGISTERS
@@ -61,7 +63,7 @@ module lzc_word_pipe
   // A configuration word inside an open block is dropped; the dealer never sends one.
   assign stray = in_cfg_q & ~is_abort & open_q;
   assign live = in_valid_q & ~stray;
-  assign abort_now = live & is_abort & open_q;
+  assign abort_now = in_valid_q & is_abort & open_q;
   assign new_tag = tag_q + 4'd1;
 
   assign end_pos = pos_q + {12'd0, in_bytes_q};
@@ -91,20 +93,63 @@ module lzc_word_pipe
     entry.data = in_data_q & byte_mask;
   end
 
+  logic       open_next;
+  logic [3:0] tag_next;
+
+  always_comb begin
+    open_next = open_q;
+    tag_next = tag_q;
+    if (live) begin
+      tag_next = entry.tag;
+      if (!in_cfg_q) begin
+        open_next = ~in_last_q;
+      end else if (is_abort && open_q) begin
+        open_next = 1'b0;
+      end
+    end
+  end
+
+  // The tag of a data word in E0 is registered from the next block state, because the row writer
+  // compares it with E5 early in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= 1'b0;
-      pos_q <= 16'd0;
       tag_q <= 4'd0;
-    end else if (live) begin
-      tag_q <= entry.tag;
+      data_tag <= 4'd1;
+    end else begin
+      open_q <= open_next;
+      tag_q <= tag_next;
+      data_tag <= open_next ? tag_next : tag_next + 4'd1;
+    end
+  end
+
+  logic [15:0] pos_next;
+
+  always_comb begin
+    pos_next = pos_q;
+    if (live) begin
       if (!in_cfg_q) begin
-        open_q <= ~in_last_q;
-        pos_q <= in_last_q ? end_row_up : pos_q + 16'd8;
+        pos_next = in_last_q ? end_row_up : pos_q + 16'd8;
       end else if (is_abort && open_q) begin
-        open_q <= 1'b0;
-        pos_q <= next_row_up;
+        pos_next = next_row_up;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos_q <= 16'd0;
+    end else begin
+      pos_q <= pos_next;
+    end
+  end
+
+  // A data word that ends its row is marked as it is taken, for the row writer's first try.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_end <= 1'b0;
+    end else begin
+      row_end <= word_valid & word_ready & ~word_cfg & (word_last | (pos_next[4:3] == 2'd3));
     end
   end
 
