@@ -14,6 +14,10 @@ ci-bench:
 	signoff run signoff/lzc_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/engine_bench
 	signoff run signoff/lzc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench
 
+# The engine's bench passes, so its mutants run. The top's waits for its records run.
+ci-mutants:
+	signoff run signoff/lzc_engine.toml --only mutants --out $(SIGNOFF_OUT)/engine_mutants
+
 CHECK_RUN = $(OPENROAD)
 
 ci-engine-checks: $(ENGINE)/gpl.odb
@@ -41,6 +45,6 @@ ci-early: $(ENGINE)/gpl.odb $(TOP)/synth.v
 	signoff run signoff/lzc_engine.toml --early $(ENGINE)/gpl.odb --out $(SIGNOFF_OUT)/engine_early
 	signoff run signoff/lzc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/top_early
 
-ci: ci-bench ci-engine-checks ci-early
+ci: ci-bench ci-mutants ci-engine-checks ci-early
 
-.PHONY: engine-gpl ci-bench ci-engine-checks ci-early ci
+.PHONY: engine-gpl ci-bench ci-mutants ci-engine-checks ci-early ci
