@@ -33,7 +33,10 @@
       "+test=bist",
       "+test=proofs",
       "+test=rows",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=checks",
+      "+test=ways",
+      "+test=reset"
     ],
     "timescale": "1ns/1ps"
   },

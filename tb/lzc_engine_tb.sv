@@ -754,6 +754,129 @@ module lzc_engine_tb;
       data[at] = value + 8'd1;
   endfunction
 
+  // LOOKUP ORDER
+  // The byte of a word that takes part in each hash bank (-1 for none) and its bucket.
+  function automatic void word_picks(const ref byte unsigned data[$], input int word, output int index[4],
+                                     output int bucket[4]);
+    for (int h = 0; h < 4; h++) begin
+      index[h] = -1;
+      bucket[h] = 0;
+    end
+    for (int i = 7; i >= 0; i--) begin
+      if (8 * word + i + 3 < data.size()) begin
+        bit [8:0] hash;
+        hash = hash_key({data[8 * word + i + 3], data[8 * word + i + 2], data[8 * word + i + 1], data[8 * word + i]});
+        index[hash[8:7]] = i;
+        bucket[hash[8:7]] = int'(hash[6:0]);
+      end
+    end
+  endfunction
+
+  function automatic bit [3:0] source_banks(int source);
+    bit [3:0] banks;
+    banks = 4'b0001 << ((source / 32) % 4);
+    if (source % 32 + COMPARE_BYTES > 32)
+      banks |= 4'b0001 << ((source / 32 + 1) % 4);
+    return banks;
+  endfunction
+
+  // The sources that the lookups of a word offer to the bank grant, in its order (by byte, then by
+  // way). The block starts at position 0 after a reset, so a way that was never written holds 0.
+  function automatic void lookup_order(const ref byte unsigned data[$], input int word, ref int sources[$]);
+    int index[4];
+    int bucket[4];
+    sources.delete();
+    word_picks(data, word, index, bucket);
+    for (int i = 0; i < 8; i++) begin
+      for (int h = 0; h < 4; h++) begin
+        if (index[h] == i) begin
+          int ways[$];
+          for (int w = word - 1; w >= 0 && ways.size() < 4; w--) begin
+            int older_index[4];
+            int older_bucket[4];
+            word_picks(data, w, older_index, older_bucket);
+            if (older_index[h] >= 0 && older_bucket[h] == bucket[h])
+              ways.push_back(8 * w + older_index[h]);
+          end
+          while (ways.size() < 4)
+            ways.push_back(0);
+          foreach (ways[w])
+            sources.push_back(ways[w]);
+        end
+      end
+    end
+  endfunction
+
+  // A block from position 0 in which byte `place` of word `target` looks up `source` in hash bank
+  // `bank`, behind the entries that the words at `newer` add to the same bucket, and copies a full
+  // compare from it. The newer keys hash like the source key but differ in their first byte, so they
+  // match nothing. The lower bytes of the target word use the other banks, so the lookup has rank
+  // `place`, and every candidate ahead of the source in the grant order uses other history banks.
+  function automatic bit build_lookup(ref byte unsigned data[$], input int size, input int bank, input int source,
+                                      input int newer[$], input int target, input int place);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      int at;
+      int ahead;
+      int sources[$];
+      bit [3:0] used;
+      bit clear;
+
+      data.delete();
+      stim.add_random(data, size);
+      do
+        set_random(data, source, 4);
+      while (key_bank(data, source) != bank);
+      make_lowest(data, source);
+      foreach (newer[n]) begin
+        for (int j = 0; j < 4; j++)
+          data[newer[n] + j] = data[source + j];
+        data[newer[n]] ^= 8'h01;
+        data[newer[n] + 1] ^= 8'h02;
+      end
+      at = 8 * target + place;
+      set_copy(data, at, COMPARE_BYTES, at - source);
+
+      clear = 1'b0;
+      for (int tries = 0; tries < 100 && !clear; tries++) begin
+        set_random(data, 8 * target, place);
+        used = 4'b0001 << bank;
+        clear = 1'b1;
+        for (int j = 0; j < place; j++) begin
+          if (used[key_bank(data, 8 * target + j)])
+            clear = 1'b0;
+          used[key_bank(data, 8 * target + j)] = 1'b1;
+        end
+      end
+
+      lookup_order(data, target, sources);
+      ahead = 4 * place + newer.size();
+      clear &= (sources.size() > ahead) && (sources[ahead] == source);
+      for (int e = 0; clear && e < ahead; e++)
+        if ((source_banks(sources[e]) & source_banks(source)) != 4'b0000)
+          clear = 1'b0;
+      if (clear)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Whether the model makes a single LIT for one word of a block that starts at position 0.
+  function automatic bit literal_word(const ref byte unsigned data[$], input int word);
+    engine_model scratch;
+    int found;
+    scratch = new();
+    scratch.run_block(to_block(data), 1'b0);
+    found = 0;
+    foreach (scratch.tokens[t]) begin
+      if (scratch.tokens[t].word == word) begin
+        if (scratch.tokens[t].token[79:78] != KIND_LIT)
+          return 1'b0;
+        found++;
+      end
+    end
+    return found == 1;
+  endfunction
+
   task automatic expect_windows(int passed);
     if (windows_passed != passed)
       fail($sformatf("%0d of %0d token windows checked and passed", windows_passed, passed));
@@ -905,6 +1028,7 @@ module lzc_engine_tb;
   endtask
 
   task automatic test_fifo();
+    byte unsigned data[$];
     int shapes [3][2];
     shapes = '{'{11, 2}, '{11, 3}, '{12, 2}};
     foreach (shapes[s])
@@ -920,6 +1044,189 @@ module lzc_engine_tb;
       stall_pass(12, 2, follow, 1'b0);
     ready_mode = 0;
     drain();
+
+    // A stall from an empty FIFO against an open block of literal words that arrive with pauses.
+    // Each word becomes one token, so the free entries less the words held fall by one per word
+    // taken, and the credit admits exactly 15 words, wherever they are in the engine.
+    data.delete();
+    stim.add_random(data, 8 * 40);
+    drop_left = 200;
+    add_block(data);
+    foreach (word_queue[q])
+      word_queue[q].gap = 3;
+    while (drop_left > 0)
+      @(negedge clk);
+    if (open_words != 15)
+      fail($sformatf("%0d literal words taken during a stall from an empty FIFO, expected 15", open_words));
+    drain();
+  endtask
+
+  task automatic test_checks();
+    byte unsigned data[$];
+    token_window window;
+
+    // INJ_PARITY before a block of six words, whose rows 0 and 1 are both written in the slot of
+    // word 0. Only row 0 takes the inverted bit. Word 4 copies from 8 back and reads byte 0 of row 1.
+    data.delete();
+    stim.add_random(data, 32);
+    stim.add_copy(data, 8, 16);
+    window = new();
+    window.name = "row 1 written beside an injected row 0";
+    window.first = 4;
+    window.last = 5;
+    window.tokens = '{start_token(0, 8, 2'd2, 64'd0),
+                      end_token(1'b1, 0, 16, 64'd0)};
+    add_word_cfg(OP_INJ_PARITY);
+    windows[blocks_queued] = window;
+    add_block(data);
+    add_word_cfg(OP_STATUS);
+    drain();
+
+    // A copy from byte 0 of the block that starts at byte 4 of word 1 has an offset equal to the
+    // bytes before it, the largest that the window check passes. The block does not start at 0, so
+    // the ways cleared by the reset give no candidate that takes the bank of row 0 first.
+    data.delete();
+    stim.add_random(data, 12);
+    stim.add_copy(data, 12, 20);
+    stim.add_random(data, 100);
+
+    // byte 4 first in its hash bank, and nothing from word 0 found by the bytes below it
+    forever begin
+      int index[2][4];
+      int bucket[2][4];
+      bit clear;
+      word_picks(data, 0, index[0], bucket[0]);
+      word_picks(data, 1, index[1], bucket[1]);
+      clear = (index[1][key_bank(data, 12)] == 4);
+      for (int h = 0; h < 4; h++)
+        if (index[1][h] >= 0 && index[1][h] < 4 && bucket[1][h] == bucket[0][h])
+          clear = 1'b0;
+      if (clear)
+        break;
+      set_random(data, 8, 4);
+      set_copy(data, 12, 20, 12);
+    end
+    window = new();
+    window.name = "copy from byte 0 at byte 4";
+    window.first = 1;
+    window.last = 1;
+    window.offset = 12;
+    window.cover_first = 0;
+    window.cover_last = COMPARE_BYTES - 1;
+    windows[blocks_queued] = window;
+    add_block(data);
+    drain();
+    expect_windows(2);
+  endtask
+
+  // Each case runs from a reset, so that its block starts at position 0.
+  task automatic lookup_case(string name, int bank, int source, int newer[$], int target, int place);
+    byte unsigned data[$];
+    token_window window;
+    if (blocks_queued > 0)
+      reset_engine(8);
+    if (!build_lookup(data, 8 * target + 64, bank, source, newer, target, place)) begin
+      fail($sformatf("%s: no block found", name));
+      return;
+    end
+    window = new();
+    window.name = name;
+    window.first = target;
+    window.last = target;
+    window.offset = 8 * target + place - source;
+    window.cover_first = source;
+    window.cover_last = source + COMPARE_BYTES - 1;
+    windows[blocks_queued] = window;
+    add_block(data);
+    drain();
+  endtask
+
+  // Sources found behind newer entries of their bucket, each granted and copied in full. For every
+  // hash bank, way 2 gives a source that spans history rows in banks 1 and 2 at address 0, and one
+  // with a single byte in bank 2 and the rest in bank 3. Last, way 3 of the fourth lookup of a word
+  // gives a source in banks 2 and 3, in the slot after a granted first-try row write.
+  task automatic test_ways();
+    int newer[$];
+    for (int bank = 0; bank < 4; bank++) begin
+      newer = '{96, 104};
+      lookup_case($sformatf("hash bank %0d, way 2, history banks 1 and 2", bank), bank, 56, newer, 15, 0);
+      newer = '{128, 136};
+      lookup_case($sformatf("hash bank %0d, way 2, history banks 2 and 3", bank), bank, 95, newer, 19, 0);
+    end
+    newer = '{128, 136, 144};
+    lookup_case("fourth lookup, way 3, after a row write", 1, 88, newer, 31, 3);
+    expect_windows(9);
+  endtask
+
+  // A reset in mid-traffic, and then for each hash bank: a one-word block whose only insert to the
+  // bank is position 4, a reset, and a block that is taken as word_ready first rises. Its word 0
+  // inserts to another bucket of that bank, word 1 leaves that bucket alone, and word 2 looks up
+  // the bucket of position 4, whose bytes it repeats. The insert from before the reset must be
+  // gone, so word 2 makes LIT.
+  task automatic test_reset();
+    byte unsigned data[$];
+
+    data.delete();
+    stim.add_mixed(data, 3000);
+    add_block(data);
+    repeat (200) @(negedge clk);
+    if (tokens_seen == 0)
+      fail("no token taken before the reset in mid-traffic");
+    reset_engine(8);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      byte unsigned previous[$];
+      token_window window;
+      bit [8:0] hash;
+      bit found;
+
+      if (bank > 0)
+        reset_engine(8);
+      previous.delete();
+      stim.add_random(previous, 8);
+      do
+        set_random(previous, 4, 4);
+      while (key_bank(previous, 4) != bank);
+      make_lowest(previous, 4);
+      hash = hash_key({previous[7], previous[6], previous[5], previous[4]});
+      add_block(previous);
+      drain();
+
+      found = 1'b0;
+      while (!found) begin
+        int index[4];
+        int bucket[4];
+        data.delete();
+        stim.add_random(data, 64);
+        for (int j = 4; j < 8; j++)
+          data[j] = previous[j];
+        set_copy(data, 16, COMPARE_BYTES, 12);
+        word_picks(data, 0, index, bucket);
+        found = index[bank] >= 0 && index[bank] < 4 && bucket[bank] != int'(hash[6:0]);
+        word_picks(data, 1, index, bucket);
+        found &= index[bank] < 0 || bucket[bank] != int'(hash[6:0]);
+        found &= literal_word(data, 2);
+      end
+      window = new();
+      window.name = $sformatf("bank %0d after a reset", bank);
+      window.first = 2;
+      window.last = 2;
+      window.tokens = '{lit_token(1'b0, 8, pack_bytes(data, 16, 8))};
+
+      fork
+        reset_engine(8);
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          windows[blocks_queued] = window;
+          add_block(data);
+        end
+      join
+      if (open_words == 0 && model.block_count == 0)
+        fail("the first word was not taken as word_ready rose after the reset");
+      drain();
+    end
+    expect_windows(4);
   endtask
 
   // RUN
@@ -985,6 +1292,9 @@ module lzc_engine_tb;
       "proofs":   test_proofs();
       "rows":     test_rows();
       "fifo":     test_fifo();
+      "checks":   test_checks();
+      "ways":     test_ways();
+      "reset":    test_reset();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 
