@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record here. Area is standard-cell area without macros. Hold is
+at FF before the clock tree, where ideal clocks make it a rough figure. Overflow and DRC are blank until
+routing.
+
+=====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
+run    level, stage            commit     WNS SS ps   TNS SS ns     hold FF ps   overflow   DRC       ok   area um2      note
+=====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
+R01    engine, synthesis       7fe4805    \-          \-            \-           \-         \-        \-   8,640         depth 9 chosen
+R02    engine, placement       7fe4805    -709        -1,162        -7.0         \-         \-        no   11,450        depth 12
+R03    engine, scan netlist    c759cd4    +125        0             \-           \-         \-        yes  \-            ideal wires
+R04    engine, placement       c759cd4    +20.9       0             -4.2         \-         \-        yes  9,211         3:1 outline
+R04    top, placement          c759cd4    +182.4      0             -6.6         \-         \-        yes  2,865         own logic
+=====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
