@@ -24,8 +24,8 @@ target with the run and commit that measured it; runs/ holds the records.
 | engine latency, word port to token port | 15 cycles | 12 cycles | engine bench latency, c759cd4 |
 | March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles (RTL) | top bench bist, c759cd4 |
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
-| engine setup WNS at SS after placement | -50 ps (issue target) | +20.9 ps (TNS 0) | R04, c759cd4 |
-| top setup WNS at SS after placement | -50 ps (issue target) | +182.4 ps (TNS 0) | R04, c759cd4 |
+| engine setup WNS at SS after placement | -50 ps at placement | +20.9 ps (TNS 0) | R04, c759cd4 |
+| top setup WNS at SS after placement | -50 ps at placement | +182.4 ps (TNS 0) | R04, c759cd4 |
 | engine utilization | 52% | 50.3% | R04, c759cd4 |
 | top outline | 3:1 | 800.9 x 272.2 um, 2.94:1 | R04, c759cd4 |
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
