@@ -146,3 +146,4 @@ clean:
 FORCE:
 
 include flow/ci.mk
+include flow/backend.mk

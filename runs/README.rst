@@ -13,4 +13,5 @@ R02    engine, placement       7fe4805    -709        -1,162        -7.0        
 R03    engine, scan netlist    c759cd4    +125        0             \-           \-         \-        yes  \-            ideal wires
 R04    engine, placement       c759cd4    +20.9       0             -4.2         \-         \-        yes  9,211         3:1 outline
 R04    top, placement          c759cd4    +182.4      0             -6.6         \-         \-        yes  2,865         own logic
+R05    engine, clock tree      c759cd4    +6.8        0             -2.6         116 edges  \-        no   \-            grt failed
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

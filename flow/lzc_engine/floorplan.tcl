@@ -80,6 +80,7 @@ set middle_pins [ports_in_order [dict get $pin_groups middle]]
 set east_pins [ports_in_order [dict get $pin_groups east]]
 check_all_ports_placed [concat $west_pins $middle_pins $east_pins]
 
+# Each pin shape ends at the die edge, so none lies outside the outline.
 # Pins keep two tracks clear of every M5 strap, so each leaves the edge on a free track.
 proc pin_track {x} {
   global m5_strap_first_x m5_strap_pitch m5_strap_width m5_strap_spacing
@@ -99,7 +100,7 @@ proc place_pin_row {pins x} {
   global pin_layer pin_pitch die_height
   foreach pin $pins {
     set x [pin_track $x]
-    place_pin -pin_name $pin -layer $pin_layer -location [list $x $die_height] -pin_size {0.024 0.24}
+    place_pin -pin_name $pin -layer $pin_layer -location [list $x [expr {$die_height - 0.12}]] -pin_size {0.024 0.24}
     set x [expr {$x + $pin_pitch}]
   }
   return $x

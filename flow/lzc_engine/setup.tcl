@@ -52,6 +52,20 @@ set setup_margin_ps 20
 set repair_passes 10
 set max_utilization 0.70
 
+# CLOCK TREE
+set clock_port clk
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set clock_wire_layer M5
+set clock_min_layer M4
+set cts_setup_margin_ps 10
+set hold_margin_ps 5
+
+# ROUTING
+set routing_adjustment 0.25
+set antenna_iterations 3
+set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+
 # VIEWS
 set extra_lefs {}
 set extra_libs {slow {} fast {}}

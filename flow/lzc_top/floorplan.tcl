@@ -66,7 +66,8 @@ dict for {edge patterns} $pin_groups {
     set pins [linsert $pins [expr {[llength $pins] / 2}] $clock_port]
   }
   lappend all_pins {*}$pins
-  set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+  # Each pin shape ends at the die edge, so none lies outside the outline.
+  set x [expr {$edge eq "west" ? 0.12 : $die_width - 0.12}]
   set y [expr {$band_middle - [llength $pins] * $pin_pitch / 2}]
   foreach pin $pins {
     set y [format %.3f [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]]

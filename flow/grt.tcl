@@ -1,0 +1,46 @@
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# GLOBAL ROUTE
+# Congestion is judged here: global_route stops the stage on any overflow, so detailed routing never
+# starts on a congested route.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file $level_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_stage_report grt_routed
+
+# REPAIR ON ROUTED WIRES
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF carries no antenna rules, so the check normally finds nothing.
+set antenna_nets [check_antennas -report_file $level_dir/grt_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations $antenna_iterations
+  check_placement -verbose
+  set antenna_nets [check_antennas -report_file $level_dir/grt_antenna.rpt]
+}
+
+estimate_parasitics -global_routing
+global_connect
+write_stage grt
+write_stage_report grt
+write_clock_report $level_dir/grt_clock.rpt
+set report [open $level_dir/grt.rpt a]
+puts $report "antenna_nets       $antenna_nets"
+close $report
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $level_dir/grt_setup_ends.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $level_dir/grt_hold_ends.rpt

@@ -1,0 +1,50 @@
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage grt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# DETAILED ROUTE
+detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# ANTENNAS
+set antenna_nets [check_antennas -report_file $level_dir/route_antenna.rpt]
+for {set round 0} {$antenna_nets > 0 && $round < $antenna_iterations} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  set antenna_nets [check_antennas -report_file $level_dir/route_antenna.rpt]
+}
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to the wires above them.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ROUTE FIGURES
+# Every marker that the router leaves is one entry of its DRC report.
+set drc_markers 0
+if {[file exists $level_dir/route_drc.rpt]} {
+  set drc [open $level_dir/route_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_markers
+    }
+  }
+  close $drc
+}
+
+# A route with markers is kept under another name for inspection, so make never takes it as done.
+if {$drc_markers > 0} {
+  write_stage route_markers
+  error "route: $drc_markers DRC markers left after detailed routing"
+}
+write_stage route
+estimate_parasitics -global_routing
+write_stage_report route
+set report [open $level_dir/route.rpt a]
+puts $report "drc_markers        $drc_markers"
+puts $report "antenna_nets       $antenna_nets"
+close $report
