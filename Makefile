@@ -147,3 +147,4 @@ FORCE:
 
 include flow/ci.mk
 include flow/backend.mk
+include flow/dft.mk
