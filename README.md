@@ -46,6 +46,12 @@ Figures that rest on the SRAM timing views are estimates, since those views are 
   retimed RTL). Four survivors of that draw (row writer next_valid, grant fit_short, filter
   floor_mark, a collar's func_ce) have not been analysed yet. The hash banks' `~cfg` term in the insert
   slot is redundant and no test can catch it.
+- The four-state reset check (`make dft-reset-x`) fails on the current RTL: Icarus 13 rejects two
+  constant expressions in the bank grant and the candidate filter. It passed on the RTL before the
+  retiming. The scan shift check at the top reads only the top's own flops; the engines' chains are
+  judged at the top's ports.
+- The engine's global route does not converge yet (run record R05), so routing, GDS and sign-off are
+  not reached at either level.
 - The top's mutants do not run yet, because the top bench has the listed records failure.
 - The top's early sign-off run in CI has no engine Liberty, so paths into the engines are not judged there.
 - A select in the candidate filter (the first try's window for hash entries left over after the 16-bit
@@ -71,7 +77,9 @@ unconstrained endpoint, an SDC object that matches nothing, an unfixed or mispla
 unconnected supply pin stops it), holds the placed engine to the floorplan targets, shows each of those
 checks refusing a bad input from tests/cases, and runs `signoff run --early` on both levels.
 
-Other targets: `make engine-place`, `make engine-views`, `make top-place`, `make check-floorplan`.
+Other targets: `make engine-place`, `make engine-views`, `make top-place`, `make check-floorplan`,
+`make engine-cts`, and the netlist checks `make dft-checks DFT_ODB=...` with their bad inputs in
+`make test-dft`. A CI run (commit ebed733, 4 threads, three jobs) took 11 min 26 s and passed.
 Stages rerun when the content of their inputs changes. `COMPARE_BYTES` (default 9) and `NUM_THREADS`
 may be set on the command line.
 
