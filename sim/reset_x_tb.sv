@@ -81,6 +81,26 @@ module reset_x_tb;
     end
   end
 
+  // Every control output comes from registers, so each must be unknown before the first clock edge.
+  // A known value there means that the simulation is not four-state or that a register starts known.
+  task automatic expect_unknown(input string name, input logic value);
+    if (value !== 1'bx) begin
+      error($sformatf("%s is %b before the first clock edge", name, value));
+    end
+  endtask
+
+  initial begin
+    #0.25;
+    $display("reset_x: before the first clock edge: tready %b, valid %b, bist_done %b, bist_fail %b",
+      s_axis_tready, tok_valid, test_bist_done, test_bist_fail);
+    expect_unknown("s_axis_tready", s_axis_tready);
+    for (int e = 0; e < 4; e++) begin
+      expect_unknown($sformatf("m_tok%0d_valid", e), tok_valid[e]);
+    end
+    expect_unknown("test_bist_done", test_bist_done);
+    expect_unknown("test_bist_fail", test_bist_fail);
+  end
+
   always @(negedge clk) begin
     if (since_release >= 0 && ready_rise < 0 && s_axis_tready === 1'b1) begin
       ready_rise = since_release;
