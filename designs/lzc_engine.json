@@ -36,7 +36,10 @@
       "+test=fifo",
       "+test=checks",
       "+test=ways",
-      "+test=reset"
+      "+test=reset",
+      "+test=pauses",
+      "+test=wrap",
+      "+test=far"
     ],
     "timescale": "1ns/1ps"
   },

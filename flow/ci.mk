@@ -11,8 +11,8 @@ $(ENGINE)/gpl.odb: $(ENGINE)/gpl.key
 engine-gpl: $(ENGINE)/gpl.odb
 
 ci-bench:
-	signoff run signoff/lzc_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/engine_bench
-	signoff run signoff/lzc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench
+	signoff run signoff/lzc_engine.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/engine_bench
+	signoff run signoff/lzc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/top_bench
 
 # The engine's bench passes, so its mutants run. The top's waits for its records run.
 ci-mutants:

@@ -1229,6 +1229,295 @@ module lzc_engine_tb;
     expect_windows(4);
   endtask
 
+  // HELD READS
+  // Each case copies a full compare from one half of a history bank at address 1, and the source
+  // pauses for five cycles after word target + 5, while the copying word waits at E6 for its read
+  // register to take the row. A macro that is enabled during the pause reads another address, so
+  // the copy would then see the wrong bytes and parity.
+  task automatic test_pauses();
+    byte unsigned data[$];
+    int none[$];
+    int passed;
+
+    passed = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        token_window window;
+        int row;
+        int source;
+        int target;
+        int words;
+
+        row = 4 + bank;
+        source = 32 * row + 16 * half + 2;
+        target = 4 * row + 8;
+        if (blocks_queued > 0)
+          reset_engine(8);
+        if (!build_lookup(data, 8 * target + 64, bank, source, none, target, 0)) begin
+          fail($sformatf("history bank %0d, half %0d: no block found", bank, half));
+          continue;
+        end
+        window = new();
+        window.name = $sformatf("history bank %0d, %s half, read held through a pause", bank, half ? "high" : "low");
+        window.first = target;
+        window.last = target;
+        window.offset = 8 * target - source;
+        window.cover_first = source;
+        window.cover_last = source + COMPARE_BYTES - 1;
+        windows[blocks_queued] = window;
+        words = data.size() / 8;
+        add_block(data);
+        word_queue[word_queue.size() - words + target + 6].gap = 5;
+        drain();
+        passed++;
+      end
+    end
+    expect_windows(passed);
+
+    // Five-word blocks try row 1 beside row 0 in the slot of word 0. The last one is cut by ABORT.
+    for (int size = 33; size <= 40; size++) begin
+      data.delete();
+      stim.add_random(data, size);
+      add_block(data);
+    end
+    data.delete();
+    stim.add_random(data, 40);
+    add_block(data, 0, 1'b1);
+    add_word_cfg(OP_STATUS);
+    drain();
+  endtask
+
+  // STALE ENTRIES AFTER THE POSITIONS WRAP
+  // The third block starts 65,536 bytes after the first, so the first block's entries in the hash
+  // banks name positions of the third. At word 4R+3 of the third block, byte 7 finds such an entry at
+  // a lower byte of its own word, and that compare reaches into row R+1. Row R+1 is written by the
+  // first try in the slot ahead, so only the window with that try granted lets the copy start. Own
+  // entries never reach the next row at a compare depth of 9. The zero fill between the blocks
+  // inserts into bucket 0 of hash bank 0 alone. The sources lie in history banks 2 and 3, because
+  // the ways never written since the reset name position 0 and are granted bank 0 first.
+  function automatic bit stale_start(const ref byte unsigned first_block[$], const ref byte unsigned data[$],
+                                     input int word, input int offset);
+    engine_model scratch;
+    scratch = new();
+    scratch.run_block(to_block(first_block), 1'b0);
+    scratch.block_start = '0;
+    scratch.tokens.delete();
+    scratch.run_block(to_block(data), 1'b0);
+    foreach (scratch.tokens[t])
+      if (scratch.tokens[t].word == word)
+        return scratch.tokens[t].token == start_token(7, offset, 2'(offset % 3), pack_bytes(data, 8 * word, 7));
+    return 1'b0;
+  endfunction
+
+  task automatic test_wrap();
+    byte unsigned first_block[$];
+    byte unsigned fill[$];
+    byte unsigned data[$];
+    token_window chain;
+    int targets[4];
+    int lowers[4];
+    bit ready;
+
+    targets = '{11, 27, 43, 59};
+    lowers = '{1, 3, 5, 6};
+    ready = 1'b0;
+    for (int attempt = 0; attempt < 100 && !ready; attempt++) begin
+      first_block.delete();
+      data.delete();
+      stim.add_random(first_block, 512);
+      stim.add_random(data, 512);
+      for (int c = 0; c < 4; c++) begin
+        int p;
+        int lower;
+        bit clear;
+        p = 8 * targets[c];
+        lower = lowers[c];
+
+        // byte 7 first in hash bank c, two bytes equal to those at the lower byte
+        do begin
+          bit [8:0] hash;
+          set_random(data, p, 16);
+          set_copy(data, p + 7, 2, 7 - lower);
+          hash = hash_key({data[p + 10], data[p + 9], data[p + 8], data[p + 7]});
+          clear = (hash[8:7] == 2'(c)) && (hash != 9'd0);
+          for (int j = 0; j < 7; j++)
+            if (key_bank(data, p + j) == c)
+              clear = 1'b0;
+        end while (!clear);
+
+        // the first block inserts the same key at the lower byte
+        for (int j = 0; j < 4; j++)
+          first_block[p + lower + j] = data[p + 7 + j];
+        make_lowest(first_block, p + lower);
+      end
+      ready = 1'b1;
+      for (int c = 0; c < 4; c++)
+        ready &= stale_start(first_block, data, targets[c], 7 - lowers[c]);
+    end
+    if (!ready) begin
+      fail("stale entries after the wrap: no blocks found");
+      return;
+    end
+
+    chain = null;
+    for (int c = 3; c >= 0; c--) begin
+      token_window window;
+      int lower;
+      lower = lowers[c];
+      window = new();
+      window.name = $sformatf("stale entry of hash bank %0d after the wrap, copy into the next row", c);
+      window.first = targets[c];
+      window.last = targets[c];
+      window.offset = 7 - lower;
+      window.cover_first = 8 * targets[c] + lower;
+      window.cover_last = 8 * targets[c] + lower + 1;
+      window.next = chain;
+      chain = window;
+    end
+
+    stim.add_fill(fill, 65536 - first_block.size(), 8'h00);
+    add_block(first_block);
+    add_block(fill);
+    windows[blocks_queued] = chain;
+    add_block(data);
+    drain();
+    expect_windows(4);
+  endtask
+
+  // OVERWRITE FLOOR
+  // Targets from row 1,022 on, three rows apart, each copying a full compare at byte 0. For each hash
+  // bank, one source lies at the first row that the floor allows (offset 32,704), and one at byte 24
+  // of the row below it, whose offset of 32,712 passes the offset limit but not the floor, so that
+  // word makes LIT. The zero fill keeps these sources in their buckets. The other 16 targets find a
+  // source two rows back in every hash bank and way, behind newer entries of its bucket in the row
+  // between.
+  typedef struct {
+    int bank;
+    int way;
+    int kind;                             // 0 near, 1 at the floor, 2 below it
+    int source;
+    int target;
+  } far_case_t;
+
+  function automatic bit far_placed(const ref byte unsigned data[$], input far_case_t item);
+    int sources[$];
+    lookup_order(data, item.target, sources);
+    if (item.kind == 0)
+      return sources.size() > item.way && sources[item.way] == item.source;
+    for (int w = 0; w < 4 && w < sources.size(); w++)
+      if (sources[w] == item.source)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void far_build(ref byte unsigned data[$], input far_case_t item);
+    set_random(data, item.source & ~7, 8);
+    do
+      set_random(data, item.source, 4);
+    while (key_bank(data, item.source) != item.bank || hash_key({data[item.source + 3], data[item.source + 2],
+                                                                  data[item.source + 1], data[item.source]}) == 9'd0);
+    make_lowest(data, item.source);
+    set_random(data, 8 * item.target - 8, 8);
+    for (int n = 0; n < item.way; n++) begin
+      int newer;
+      newer = item.source + 32 + 8 * n;
+      set_random(data, newer, 8);
+      for (int j = 0; j < 4; j++)
+        data[newer + j] = data[item.source + j];
+      data[newer] ^= 8'h01;
+      data[newer + 1] ^= 8'h02;
+    end
+    set_copy(data, 8 * item.target, COMPARE_BYTES, 8 * item.target - item.source);
+    set_random(data, 8 * item.target + COMPARE_BYTES, 8);
+  endfunction
+
+  task automatic test_far();
+    byte unsigned data[$];
+    far_case_t cases[$];
+    engine_model scratch;
+    token_window chain;
+    int rows;
+    bit ready;
+
+    for (int c = 0; c < 24; c++) begin
+      far_case_t item;
+      int row;
+      row = 1022 + 3 * c;
+      item.bank = (c < 8) ? c % 4 : (c - 8) / 4;
+      item.way = (c < 8) ? 0 : (c - 8) % 4;
+      item.kind = (c < 4) ? 1 : (c < 8) ? 2 : 0;
+      item.target = 4 * row + ((item.kind == 0) ? 8 : 0);
+      case (item.kind)
+        0: item.source = 32 * row;
+        1: item.source = 32 * (row - 1022);
+        default: item.source = 32 * (row - 1023) + 24;
+      endcase
+      cases.push_back(item);
+    end
+    rows = 1022 + 3 * 24 + 1;
+
+    data.delete();
+    stim.add_random(data, 32 * 24);
+    stim.add_fill(data, 32 * (1022 - 24), 8'h00);
+    stim.add_random(data, 32 * (rows - 1022));
+    foreach (cases[c])
+      far_build(data, cases[c]);
+
+    ready = 1'b0;
+    for (int attempt = 0; attempt < 50 && !ready; attempt++) begin
+      ready = 1'b1;
+      scratch = new();
+      scratch.run_block(to_block(data), 1'b0);
+      foreach (cases[c]) begin
+        bit good;
+        int offset;
+        offset = 8 * cases[c].target - cases[c].source;
+        good = far_placed(data, cases[c]);
+        foreach (scratch.tokens[t]) begin
+          if (scratch.tokens[t].word == cases[c].target) begin
+            if (cases[c].kind == 2)
+              good &= scratch.tokens[t].token[79:78] == KIND_LIT;
+            else
+              good &= scratch.tokens[t].token == start_token(0, offset, 2'(offset % 3), 64'd0);
+          end
+        end
+        if (!good) begin
+          far_build(data, cases[c]);
+          ready = 1'b0;
+        end
+      end
+    end
+    if (!ready) begin
+      fail("overwrite floor: no block found");
+      return;
+    end
+
+    chain = null;
+    for (int c = cases.size() - 1; c >= 0; c--) begin
+      token_window window;
+      window = new();
+      window.first = cases[c].target;
+      window.last = cases[c].target;
+      if (cases[c].kind == 2) begin
+        window.name = $sformatf("hash bank %0d, source below the floor", cases[c].bank);
+        window.tokens = '{lit_token(1'b0, 8, pack_bytes(data, 8 * cases[c].target, 8))};
+      end else begin
+        window.name = (cases[c].kind == 0) ? $sformatf("hash bank %0d, way %0d, at row %0d", cases[c].bank,
+                                                       cases[c].way, cases[c].target / 4)
+                                           : $sformatf("hash bank %0d, source at the floor", cases[c].bank);
+        window.offset = 8 * cases[c].target - cases[c].source;
+        window.cover_first = cases[c].source;
+        window.cover_last = cases[c].source + COMPARE_BYTES - 1;
+      end
+      window.next = chain;
+      chain = window;
+    end
+    windows[blocks_queued] = chain;
+    add_block(data);
+    drain();
+    expect_windows(cases.size());
+  endtask
+
   // RUN
   initial begin
     string test;
@@ -1295,6 +1584,9 @@ module lzc_engine_tb;
       "checks":   test_checks();
       "ways":     test_ways();
       "reset":    test_reset();
+      "pauses":   test_pauses();
+      "wrap":     test_wrap();
+      "far":      test_far();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 
