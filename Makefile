@@ -148,3 +148,4 @@ FORCE:
 include flow/ci.mk
 include flow/backend.mk
 include flow/dft.mk
+include flow/flat.mk
