@@ -70,12 +70,15 @@ $(ENGINE)/place.key: $(ENGINE)/pdn.odb FORCE
 $(ENGINE)/place.odb: $(ENGINE)/place.key
 	$(call stage,lzc_engine,place)
 
-$(ENGINE)/views.key: $(ENGINE)/place.odb FORCE
-	$(call stamp,flow/views.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+# The views come from the final database and its parasitics. ENGINE_VIEW_STAGE=place gives early views
+# from the placed database, for trying the top before the engine is routed.
+ENGINE_VIEW_STAGE ?= final
+$(ENGINE)/views.key: $(ENGINE)/$(ENGINE_VIEW_STAGE).odb $(if $(filter final,$(ENGINE_VIEW_STAGE)),$(ENGINE)/final.spef) FORCE
+	$(call stamp,flow/views.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc,$(ENGINE_VIEW_STAGE))
 $(ENGINE_VIEWS) &: $(ENGINE)/views.key
 	@for view in lef $(ENGINE_CORNERS); do \
 	  echo "== lzc_engine views $$view"; \
-	  LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) VIEW=$$view $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$$view.log 2>&1 \
+	  LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) VIEW=$$view VIEW_STAGE=$(ENGINE_VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$$view.log 2>&1 \
 	    || { tail -20 $(ENGINE)/views_$$view.log; exit 1; }; \
 	done
 
@@ -147,5 +150,6 @@ FORCE:
 
 include flow/ci.mk
 include flow/backend.mk
+include flow/top_backend.mk
 include flow/dft.mk
 include flow/flat.mk

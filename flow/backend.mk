@@ -44,10 +44,6 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def
 	  -rd tech_file=$(ENGINE)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1 \
 	  || { tail -20 $(ENGINE)/gds.log; rm -f $@; exit 1; }
 
-# VIEWS
-# The hand-off views are still written from the placed database (flow/views.tcl), until the engine
-# routes; they move to the final database and its parasitics then.
-
 engine-cts: $(ENGINE)/cts.odb
 engine-grt: $(ENGINE)/grt.odb
 engine-route: $(ENGINE)/route.odb

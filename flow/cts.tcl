@@ -5,20 +5,22 @@ load_stage place
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# MACROS OFF THE TREE
-set detached [detach_macro_clocks $clock_port]
-puts "clock: [llength $detached] macro clock pins detached"
-
 # CLOCK TREE
 # The platform's clock wire estimate is M2-like. The trunk is routed on M5 and M6, so the tree is sized
-# with M5's resistance.
+# with M5's resistance. A level that names a clock tree script builds its own structure there.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+} else {
+  set detached [detach_macro_clocks $clock_port]
+  puts "clock: [llength $detached] macro clock pins detached"
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# MACROS ON THE TREE
-set joined [hang_macro_clocks $detached $clock_port]
-foreach entry $joined {
-  puts "clock: [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] um from its driver"
+  # MACROS ON THE TREE
+  set joined [hang_macro_clocks $detached $clock_port]
+  foreach entry $joined {
+    puts "clock: [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] um from its driver"
+  }
 }
 detailed_placement
 
@@ -34,7 +36,9 @@ write_clock_report $level_dir/cts_tree_clock.rpt
 # TIMING REPAIR
 # Setup is repaired at SS, then hold at FF and SS with a small margin over the SDC's uncertainty.
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+# A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
+set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

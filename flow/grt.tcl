@@ -9,7 +9,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # GLOBAL ROUTE
 # Congestion is judged here: global_route stops the stage on any overflow, so detailed routing never
 # starts on a congested route.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layers adjustment} [routing_adjustments] {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_report_file $level_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -18,7 +20,9 @@ write_stage_report grt_routed
 # REPAIR ON ROUTED WIRES
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+# A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
+set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt

@@ -5,20 +5,25 @@ load_stage grt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # DETAILED ROUTE
-detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+# The router takes its layers from set_routing_layers above.
+detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log -verbose 1
 
 # ANTENNAS
 set antenna_nets [check_antennas -report_file $level_dir/route_antenna.rpt]
 for {set round 0} {$antenna_nets > 0 && $round < $antenna_iterations} {incr round} {
   repair_antennas
-  detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log -verbose 1
   set antenna_nets [check_antennas -report_file $level_dir/route_antenna.rpt]
 }
 
+# The routed database is kept before fill, so a failure after it costs no second route.
+write_db $level_dir/route_unfilled.odb
+
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires above them.
+# Plain fillers only: decap cells placed after routing can break spacing to the wires above them. A gap
+# takes the flavour of its neighbours, so every flavour's fillers are offered.
+set fill_cells [lsort -unique [concat $fill_cells [lmap vt $vt_tags {string cat FILLER_ASAP7_75t_ $vt}] \
+  [lmap vt $vt_tags {string cat FILLERxp5_ASAP7_75t_ $vt}]]]
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

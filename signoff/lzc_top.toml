@@ -1,4 +1,4 @@
-include = "signoff/lzc_top.limits.toml"
+include = ["signoff/lzc_top.limits.toml", "signoff/lzc_top.bumps.toml"]
 design = "designs/lzc_top.json"
 patience = 4
 

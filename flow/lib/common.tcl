@@ -37,6 +37,15 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
+# A level gives one adjustment for all its routing layers, or pairs of layer range and adjustment.
+proc routing_adjustments {} {
+  global routing_adjustment min_routing_layer max_routing_layer
+  if {[llength $routing_adjustment] == 1} {
+    return [list $min_routing_layer-$max_routing_layer $routing_adjustment]
+  }
+  return $routing_adjustment
+}
+
 proc load_stage {name} {
   global level_dir
   read_db $level_dir/$name.odb

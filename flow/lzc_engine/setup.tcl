@@ -28,6 +28,7 @@ set pin_groups {
   east {tok_ready tok_valid tok_data*}
 }
 set macro_halo 1.0
+set macro_clock_pins {clk rclk wclk}
 
 # POWER
 set supply_pins 1
@@ -47,6 +48,9 @@ set chain_count 8
 set chain_first_port 0
 
 # PLACEMENT
+set pin_side_masters $sram_masters
+set pin_side_reach 3.0
+set pin_side_fanout 16
 set place_density 0.60
 set setup_margin_ps 20
 set repair_passes 10
@@ -62,7 +66,9 @@ set cts_setup_margin_ps 10
 set hold_margin_ps 5
 
 # ROUTING
-set routing_adjustment 0.25
+# The macro row is a wall 84 um high that only M6 crosses, and about 1,200 nets cross it over the
+# innermost data macros, so M4 to M6 keep more of their tracks than the pin layers below.
+set routing_adjustment {M2-M3 0.25 M4-M6 0.10}
 set antenna_iterations 3
 set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
 

@@ -67,6 +67,34 @@ set repair_passes 10
 # The engines are counted as placed area and already fill about 85% of the core.
 set max_utilization 0.92
 
+# CLOCK TREE
+# The register tree is built by the tree builder. The trunk to the engines' clk pins is the top's own
+# (flow/lzc_top/clock.tcl), with a buffer every trunk step along the middle of the spine band.
+set clock_tree_script flow/lzc_top/clock.tcl
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set clock_trunk_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_delay_buffer BUFx2_ASAP7_75t_$primary_vt
+set clock_trunk_step 80.0
+set clock_tap_offset 3.0
+set clock_balance_tolerance_ps 6.0
+set clock_wire_layer M5
+set clock_min_layer M4
+set cts_setup_margin_ps 10
+# The engine's views are written before its final database exists, and its routed tree can come out
+# later than the view said, so hold is repaired with more margin than in the engine.
+set hold_margin_ps 10
+# Most hold repairs are scan hops between registers of different clock gates, about 2,200 after the tree.
+set hold_buffer_percent 50
+
+# ROUTING
+set routing_adjustment 0.25
+set antenna_iterations 3
+# Each Vt's rows take their own filler, so the filler list covers all three.
+set fill_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
 # VIEWS
 set extra_lefs [list $::env(ENGINE_DIR)/lzc_engine.lef]
 set extra_libs [dict create slow [list $::env(ENGINE_DIR)/lzc_engine_SS.lib] fast [list $::env(ENGINE_DIR)/lzc_engine_FF.lib]]
+set view_stage final
+set view_libs [dict create SS [list $::env(ENGINE_DIR)/lzc_engine_SS.lib] TT [list $::env(ENGINE_DIR)/lzc_engine_TT.lib] FF [list $::env(ENGINE_DIR)/lzc_engine_FF.lib]]

@@ -1,0 +1,219 @@
+source flow/lzc_top/latency.tcl
+
+proc create_buffer {name cell x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
+proc mean_late_arrival_ps {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# CLOCK GROUPS
+# The tree builder balances the registers behind each clock gate apart from the free ones, so each
+# clock gate and the free registers form a group. Walking down from the root, every buffer learns the
+# groups below it, and a group's heads are the inputs of its topmost buffers that serve no other group.
+proc walk_clock_net {net} {
+  global group_registers group_heads
+  set below {}
+  set heads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} {
+      set group [$inst getName]
+      dict set group_heads $group [list $pin]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          collect_registers [$out getNet] $group
+        }
+      }
+      lappend below $group
+    } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set groups [walk_clock_net [$out getNet]]
+          if {$groups eq "free"} {
+            lappend heads $pin
+          }
+          lappend below {*}$groups
+        }
+      }
+    } else {
+      dict lappend group_registers free $pin
+      lappend below free
+      lappend heads $pin
+    }
+  }
+  set below [lsort -unique $below]
+  if {$below ne "free" && [llength $heads]} {
+    dict lappend group_heads free {*}$heads
+  }
+  return $below
+}
+
+proc collect_registers {net group} {
+  global group_registers
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          collect_registers [$out getNet] $group
+        }
+      }
+    } else {
+      dict lappend group_registers $group $pin
+    }
+  }
+}
+
+# Delay buffers go in front of the head pins, as many a round as the last round's delay per buffer
+# says are missing, until the group is within half a buffer of its target.
+proc delay_group {heads target_ps measure cell name} {
+  global clock_balance_tolerance_ps
+  set inserted 0
+  set step 0.0
+  set before [uplevel #0 $measure]
+  while {1} {
+    set short [expr {$target_ps - $before}]
+    if {$short <= max($clock_balance_tolerance_ps, $step / 2)} break
+    if {$inserted >= 100} {
+      error "clock: $name still [format %.1f $short] ps early after $inserted delay buffers"
+    }
+    set count [expr {$step > 0 ? max(1, int($short / $step)) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      set nets {}
+      foreach pin $heads {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+      }
+      dict for {net pins} $nets {
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -load_pins $pins -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${name}_$inserted -net_name ${name}_net
+      }
+      incr inserted
+    }
+    estimate_parasitics -placement
+    set after [uplevel #0 $measure]
+    set step [expr {($after - $before) / $count}]
+    if {$step <= 0} {
+      error "clock: delay buffers ahead of $name add no delay"
+    }
+    set before $after
+  }
+  return $inserted
+}
+
+# ENGINES OFF THE TREE
+set block [ord::get_db_block]
+set engine_pins [detach_macro_clocks $clock_port]
+if {[llength $engine_pins] != [dict size $engine_slots]} {
+  error "clock: [llength $engine_pins] engine clock pins on $clock_port, not [dict size $engine_slots]"
+}
+
+# REGISTER TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set root_net [[$block findBTerm $clock_port] getNet]
+
+# TRUNK
+# The trunk runs east from the clock pin along the middle of the spine band, with a buffer every trunk
+# step and one at each column of engine clk pins. Each engine's tap buffer stands just inside the band
+# beside its clk pin.
+set taps {}
+foreach iterm $engine_pins {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "clock: [[$iterm getInst] getName]/clk has no pin shape"
+  }
+  dict set taps [[$iterm getInst] getName] [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set south_edge 0.0
+set north_edge 1e9
+dict for {name tap} $taps {
+  lassign $tap iterm x y
+  lassign [dict get $engine_slots $name] row
+  if {$row eq "south"} {
+    set south_edge [expr {max($south_edge, $y)}]
+  } else {
+    set north_edge [expr {min($north_edge, $y)}]
+  }
+}
+set trunk_y [expr {($south_edge + $north_edge) / 2}]
+set columns [lsort -real -unique [lmap {name tap} $taps {lindex $tap 1}]]
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set trunk_start [expr {[ord::dbu_to_microns [$port_box xMax]] + $clock_trunk_step / 8}]
+set stops $columns
+for {set x $trunk_start} {$x < [lindex $columns end] - $clock_trunk_step / 4} {set x [expr {$x + $clock_trunk_step}]} {
+  lappend stops $x
+}
+set stops [lsort -real -unique $stops]
+
+set driver_net $root_net
+set column_nets {}
+set index 0
+foreach x $stops {
+  lassign [create_buffer clock_trunk_$index $clock_trunk_buffer $x $trunk_y] inst net
+  [$inst findITerm A] connect $driver_net
+  set driver_net $net
+  if {$x in $columns} {
+    dict set column_nets $x $net
+  }
+  incr index
+}
+dict for {name tap} $taps {
+  lassign $tap iterm x y
+  lassign [dict get $engine_slots $name] row
+  set tap_y [expr {$row eq "south" ? $y + $clock_tap_offset : $y - $clock_tap_offset}]
+  lassign [create_buffer clock_tap_$name $clock_trunk_buffer $x $tap_y] inst net
+  [$inst findITerm A] connect [dict get $column_nets $x]
+  $iterm connect $net
+}
+puts "clock: trunk of [llength $stops] buffers at y $trunk_y um, taps at x [join $columns {, }] um"
+detailed_placement
+
+# BALANCE
+# Every clock group and every engine's registers are brought to the latest of them at the slow corner:
+# a group or an engine's tap gets delay buffers in front of it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set group_registers {}
+set group_heads {}
+if {[walk_clock_net $root_net] eq "free"} {
+  dict set group_heads free [lmap iterm [$root_net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set latency [engine_latency_ps [lindex [dict get $extra_libs slow] 0]]
+set target 0.0
+dict for {group pins} $group_registers {
+  set target [expr {max($target, [mean_late_arrival_ps $pins])}]
+}
+dict for {name tap} $taps {
+  set pin [get_pins $name/[[[lindex $tap 0] getMTerm] getName]]
+  set target [expr {max($target, [get_property $pin arrival_max_rise] + $latency)}]
+}
+puts [format "clock: %d register groups, engine latency %.1f ps, target %.1f ps" [dict size $group_registers] $latency $target]
+
+dict for {group pins} $group_registers {
+  set measure "mean_late_arrival_ps \[dict get \$group_registers [list $group]\]"
+  set added [delay_group [dict get $group_heads $group] $target $measure $clock_delay_buffer clock_delay_[regsub -all {\W} $group _]]
+  puts [format "clock: group %s of %d registers, %d delay buffers" $group [llength $pins] $added]
+}
+dict for {name tap} $taps {
+  set pin [get_pins $name/[[[lindex $tap 0] getMTerm] getName]]
+  set measure "expr {\[get_property \[get_pins [get_full_name $pin]\] arrival_max_rise\] + $latency}"
+  set added [delay_group [list $pin] $target $measure $clock_delay_buffer clock_delay_$name]
+  puts "clock: $added delay buffers ahead of $name"
+}
