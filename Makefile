@@ -153,3 +153,4 @@ include flow/backend.mk
 include flow/top_backend.mk
 include flow/dft.mk
 include flow/flat.mk
+include flow/signoff.mk
