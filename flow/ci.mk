@@ -45,6 +45,10 @@ ci-early: $(ENGINE)/gpl.odb $(TOP)/synth.v
 	signoff run signoff/lzc_engine.toml --early $(ENGINE)/gpl.odb --out $(SIGNOFF_OUT)/engine_early
 	signoff run signoff/lzc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/top_early
 
-ci: ci-bench ci-mutants ci-engine-checks ci-early
+# The four-state reset check on the elaborated RTL, and its bad input.
+ci-reset-x:
+	$(MAKE) dft-reset-x test-reset-x
 
-.PHONY: engine-gpl ci-bench ci-mutants ci-engine-checks ci-early ci
+ci: ci-bench ci-mutants ci-engine-checks ci-early ci-reset-x
+
+.PHONY: engine-gpl ci-bench ci-mutants ci-engine-checks ci-early ci-reset-x ci

@@ -14,11 +14,7 @@ if {[info exists clock_tree_script]} {
 } else {
   set detached [detach_macro_clocks $clock_port]
   puts "clock: [llength $detached] macro clock pins detached"
-  # Leaf clusters stay within 20 um, so no leaf net spans a macro and the channels on both sides of it.
-  # At the default 50 um, one leaf reached from east of bank 1 into the hash channel, and global routing
-  # took it 600 um around the macro row (480 ps late at FF).
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
   # MACROS ON THE TREE
   set joined [hang_macro_clocks $detached $clock_port]

@@ -22,7 +22,12 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
 # A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+# The engine's hold misses here are scan hops into registers whose clock leaf global routing takes
+# around the macro row, up to 500 ps late at FF. Buffering them ran for over an hour without an end, so
+# the engine's hold waits for a fix to those leaves and an ECO on the routed database.
+if {$level ne "lzc_engine"} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt

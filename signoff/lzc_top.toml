@@ -42,3 +42,8 @@ hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; test_se also opens every clock gate"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "tkeep holds 1 to 32 ones from bit 0, so bit 0 is 1 on every beat and carries nothing"
