@@ -34,6 +34,8 @@ $(TOP)/final.key: $(TOP)/route.odb FORCE
 $(TOP_FINAL) &: $(TOP)/final.key
 	$(call stage,lzc_top,final)
 	$(call top_clock_report,final)
+	@LEVEL=lzc_top LEVEL_DIR=$(TOP) $(OPENROAD) flow/lzc_top/picture_final.tcl > $(TOP)/picture_final.log 2>&1 \
+	  || { tail -20 $(TOP)/picture_final.log; exit 1; }
 
 # GDS
 # The top is streamed as the engine is, with the engine's cell left empty, and the engine's own GDS then

@@ -14,4 +14,7 @@ R03    engine, scan netlist    c759cd4    +125        0             \-          
 R04    engine, placement       c759cd4    +20.9       0             -4.2         \-         \-        yes  9,211         3:1 outline
 R04    top, placement          c759cd4    +182.4      0             -6.6         \-         \-        yes  2,865         own logic
 R05    engine, clock tree      c759cd4    +6.8        0             -2.6         116 edges  \-        no   \-            grt failed
+R06    engine, clock tree      22fba1a    +3.0        0             -5.2         \-         \-        yes  \-            pins to channels
+R06    engine, global route    22fba1a    -972.0      -48.98        -378.1       0          \-        no   10,253        route failed
+R07    top, final              787e5af    -30.8       -0.09         -65.4        0          0          no   3,808         routed
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

@@ -35,16 +35,20 @@ set stack_width 8.36
 set half_width [expr {4 * $data_width + 2 * $stack_width + 3 * $macro_channel}]
 set spare [expr {$core_width - 2 * $half_width}]
 set end_width [snap [expr {$spare / 4}] 0.054]
-set stack_y [snap 33.6 0.27 up]
+# Every SRAM pin is an M4 shape whose centre stands 0.060 um above a multiple of 0.048 um from the
+# macro's origin, so each macro stands on a multiple of 0.048 um to put its pins on M4 tracks
+# (0.012 + 0.048 n). Off the tracks, the detailed router finds no path to the pins.
+set macro_bottom [snap $core_margin 0.048 up]
+set stack_y [snap 33.6 0.048 up]
 
 proc place_column {insts orient x} {
-  global stack_y core_margin
-  set y $core_margin
+  global stack_y macro_bottom
+  set y $macro_bottom
   foreach inst $insts {
     $inst setOrient $orient
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
-    set y [expr {$core_margin + $stack_y}]
+    set y [expr {$macro_bottom + $stack_y}]
   }
 }
 
