@@ -46,4 +46,15 @@ above):
 - IR: the first bump file put source points past the ends of the M9 straps. The generator now keeps
   each point on its strap.
 
-Not run to a result in this record: DRC, LVS, gate-level simulation and IR drop.
+A full ``signoff run signoff/lzc_top.toml -j 6`` on the same database, with the corrected bump file,
+ended SIGNOFF FAIL with 19 checks passed. Beyond the items above:
+
+- DRC passed on the 454 of 2,268 windows that the deck sampled (1,882 s); 276,544 markers in the 16
+  rules that stock blocks also break are not judged.
+- IR drop 1.10% (7.7 mV) against the top's 2% share, at 12.2 mW; the engines' power here is the
+  placed engine's estimate.
+- LVS traces metal to pins and passes but for wells: 105,168 n-wells reach no tap, not analysed yet.
+- Gate-level simulation fails only the listed records run, and the mutants cannot start for the same
+  reason.
+- levels fails because the engine has no sign-off run of its own, and record because no full run has
+  been recorded with ``--record`` yet.

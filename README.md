@@ -46,7 +46,8 @@ below. The table gives each target with the run and commit that measured it; run
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | R04, c759cd4 |
 | engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,446 | R03, c759cd4 |
 | top IR drop (engines as placed) | 2% top share | 1.10% (7.7 mV) | R07, 22fba1a |
-| DRC, LVS, engine IR drop | see plan | not run to a result yet | |
+| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows; LVS fails on wells | R07, 22fba1a |
+| engine DRC, LVS, IR drop | see plan | not run yet (no routed engine) | |
 
 Figures that rest on the SRAM timing views are estimates, since those views are typical only.
 
@@ -103,6 +104,8 @@ unconstrained endpoint, an SDC object that matches nothing, an unfixed or mispla
 unconnected supply pin stops it), holds the placed engine to the floorplan targets, runs the four-state
 reset check on the RTL, shows each of those checks refusing a bad input from tests/cases, and runs
 `signoff run --early` on both levels.
+
+A CI run (commit eb7e290, 4 threads, three jobs, from a fresh clone) took 5 min 47 s and passed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
