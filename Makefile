@@ -66,7 +66,7 @@ $(ENGINE)/pdn.odb: $(ENGINE)/pdn.key
 	$(call stage,lzc_engine,pdn)
 
 $(ENGINE)/place.key: $(ENGINE)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/lib/scan.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+	$(call stamp,flow/place.tcl flow/lib/scan.tcl flow/lib/detours.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/place.odb: $(ENGINE)/place.key
 	$(call stage,lzc_engine,place)
 
@@ -112,7 +112,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.key
 	$(call stage,lzc_top,pdn)
 
 $(TOP)/place.key: $(TOP)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/lib/scan.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl flow/lzc_top/picture.tcl constraints/lzc_top.sdc)
+	$(call stamp,flow/place.tcl flow/lib/scan.tcl flow/lib/detours.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl flow/lzc_top/picture.tcl constraints/lzc_top.sdc)
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call stage,lzc_top,place)
 	@LEVEL=lzc_top LEVEL_DIR=$(TOP) $(OPENROAD) flow/lzc_top/picture.tcl > $(TOP)/picture.log 2>&1 \
@@ -132,11 +132,21 @@ check-floorplan: $(ENGINE)/place.odb
 	@if [ -f $(TOP)/place.odb ]; then \
 	  CHECK_LEVEL=lzc_top CHECK_ODB=$(TOP)/place.odb CHECK_SETTINGS=flow/lzc_top/setup.tcl $(CHECK); fi
 
-# Each bad copy of the settings must be refused: this target passes only when the check fails on it.
+# Each bad copy of the settings or of the database must be refused: this target passes only when the
+# check fails on it, and on the database for the expected rule.
 test-check-floorplan: $(ENGINE)/place.odb
 	@if CHECK_LEVEL=lzc_engine CHECK_ODB=$(ENGINE)/place.odb CHECK_SETTINGS=tests/cases/floorplan/engine_token_pin_west.tcl $(CHECK); then \
 	  echo "check_floorplan passed engine_token_pin_west.tcl"; exit 1; fi
 	@echo "check_floorplan refused engine_token_pin_west.tcl"
+	@GOOD_ODB=$(ENGINE)/place.odb BAD_ODB=$(ENGINE)/sram_off_track.odb $(OPENROAD) tests/cases/floorplan/engine_sram_off_track.tcl \
+	  > $(ENGINE)/sram_off_track.log 2>&1 || { tail -20 $(ENGINE)/sram_off_track.log; exit 1; }
+	@if CHECK_LEVEL=lzc_engine CHECK_ODB=$(ENGINE)/sram_off_track.odb CHECK_SETTINGS=flow/lzc_engine/setup.tcl $(CHECK) \
+	  > $(ENGINE)/sram_off_track_check.log 2>&1; then \
+	  echo "check_floorplan passed engine_sram_off_track.tcl"; exit 1; fi
+	@grep "off the M4 tracks" $(ENGINE)/sram_off_track_check.log || { tail -20 $(ENGINE)/sram_off_track_check.log; \
+	  echo "check_floorplan refused engine_sram_off_track.tcl, but not for its pins"; exit 1; }
+	@rm -f $(ENGINE)/sram_off_track.odb
+	@echo "check_floorplan refused engine_sram_off_track.tcl"
 
 test-check-floorplan-top: $(TOP)/place.odb
 	@if CHECK_LEVEL=lzc_top CHECK_ODB=$(TOP)/place.odb CHECK_SETTINGS=tests/cases/floorplan/top_token_pins_north.tcl $(CHECK); then \

@@ -1,6 +1,6 @@
 # BACK END
 # Clock tree, global and detailed routing, the final database and its GDS, netlists and parasitics.
-CLOCK_LIB = $(FLOW_LIB) flow/lib/clock.tcl
+CLOCK_LIB = $(FLOW_LIB) flow/lib/clock.tcl flow/lib/detours.tcl
 ENGINE_FINAL = $(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v $(ENGINE)/final_pg.v \
 	$(ENGINE)/final.spef $(ENGINE)/final.sdc
 
@@ -19,7 +19,13 @@ $(ENGINE)/route.key: $(ENGINE)/grt.odb FORCE
 $(ENGINE)/route.odb: $(ENGINE)/route.key
 	$(call stage,lzc_engine,route)
 
-$(ENGINE)/final.key: $(ENGINE)/route.odb FORCE
+# The last timing misses are repaired on the routed database, with extracted parasitics.
+$(ENGINE)/eco.key: $(ENGINE)/route.odb FORCE
+	$(call stamp,flow/eco.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+$(ENGINE)/eco.odb: $(ENGINE)/eco.key
+	$(call stage,lzc_engine,eco)
+
+$(ENGINE)/final.key: $(ENGINE)/eco.odb FORCE
 	$(call stamp,flow/final.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE_FINAL) &: $(ENGINE)/final.key
 	$(call stage,lzc_engine,final)
@@ -47,7 +53,8 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def
 engine-cts: $(ENGINE)/cts.odb
 engine-grt: $(ENGINE)/grt.odb
 engine-route: $(ENGINE)/route.odb
+engine-eco: $(ENGINE)/eco.odb
 engine-final: $(ENGINE_FINAL) $(ENGINE)/final.gds
 engine-handoff: engine-final $(ENGINE_VIEWS)
 
-.PHONY: engine-cts engine-grt engine-route engine-final engine-handoff
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-final engine-handoff

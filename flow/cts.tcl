@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/detours.tcl
 
 load_stage place
 set_dont_use $dont_use_cells
@@ -21,6 +22,12 @@ if {[info exists clock_tree_script]} {
   foreach entry $joined {
     puts "clock: [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] um from its driver"
   }
+
+  # CLOCK CELLS OFF MACRO DETOURS
+  # The tree builder places a buffer at its sinks' centre, often over a macro, and the legalizer then
+  # pushes it out to whichever side is nearer. Leaves so placed were routed over the macro row and
+  # clocked their registers up to 400 ps late at FF.
+  settle_detours [clock_tree_cells]
 }
 detailed_placement
 

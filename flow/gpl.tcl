@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
 global_placement -density $place_density -pad_left 1 -pad_right 1
-set lengths [scan_stitch $chain_count $chain_first_port $level_dir/gpl_chains.map]
+set lengths [scan_stitch $chain_count $chain_first_port $level_dir/gpl_chains.map BUFx2_ASAP7_75t_$primary_vt]
 estimate_parasitics -placement
 repair_design
 detailed_placement

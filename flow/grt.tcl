@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/detours.tcl
 
 set ::clock_tree_built 1
 load_stage cts
@@ -18,17 +19,18 @@ estimate_parasitics -global_routing
 write_stage_report grt_routed
 
 # REPAIR ON ROUTED WIRES
+set cells_before_repair [cell_names]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
 # A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-# The engine's hold misses here are scan hops into registers whose clock leaf global routing takes
-# around the macro row, up to 500 ps late at FF. Buffering them ran for over an hour without an end, so
-# the engine's hold waits for a fix to those leaves and an ECO on the routed database.
+# Hold repair on global-route parasitics ran for over 15 minutes in the engine without a first
+# iteration, so the engine's hold is repaired on the routed database (eco.tcl).
 if {$level ne "lzc_engine"} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
 }
 global_route -start_incremental
+settle_detours [cells_not_in $cells_before_repair]
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
 check_placement -verbose

@@ -54,7 +54,7 @@ if {[info exists pin_side_masters]} {
 }
 
 # SCAN CHAINS
-set lengths [scan_stitch $chain_count $chain_first_port $level_dir/scan_chains.map]
+set lengths [scan_stitch $chain_count $chain_first_port $level_dir/scan_chains.map BUFx2_ASAP7_75t_$primary_vt]
 puts "scan: chains of [join $lengths {, }] flops"
 
 # REPAIR AND LEGALIZE

@@ -29,7 +29,12 @@ $(TOP)/route.key: $(TOP)/grt.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.key
 	$(call stage,lzc_top,route)
 
-$(TOP)/final.key: $(TOP)/route.odb FORCE
+$(TOP)/eco.key: $(TOP)/route.odb FORCE
+	$(call stamp,flow/eco.tcl $(CLOCK_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+$(TOP)/eco.odb: $(TOP)/eco.key
+	$(call stage,lzc_top,eco)
+
+$(TOP)/final.key: $(TOP)/eco.odb FORCE
 	$(call stamp,flow/final.tcl $(CLOCK_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP_FINAL) &: $(TOP)/final.key
 	$(call stage,lzc_top,final)
@@ -75,6 +80,7 @@ top-bumps: $(TOP)/pdn.odb
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP_FINAL) $(TOP)/final.gds $(TOP_VIEWS)
 
-.PHONY: top-cts top-grt top-route top-final top-bumps
+.PHONY: top-cts top-grt top-route top-eco top-final top-bumps

@@ -30,6 +30,11 @@ set ::timing_model 1
 if {$view_stage eq "place"} {
   read_constraints
   estimate_parasitics -placement
+} elseif {![file exists $level_dir/$view_stage.spef]} {
+  # Early views from the clock tree on: propagated clocks over estimated wires.
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
   read_constraints

@@ -273,6 +273,93 @@ if {$level eq "lzc_engine"} {
   pass "engine orientations checked"
 }
 
+# SRAM PINS ON M4 TRACKS
+# The detailed router cannot reach an SRAM pin whose centre line is off the M4 tracks (DRT-0255), so
+# every signal pin shape of every macro is held to the engine's own M4 track grid.
+proc on_track {doubled patterns} {
+  foreach pattern $patterns {
+    lassign $pattern origin count step
+    set offset [expr {$doubled - 2 * $origin}]
+    if {$offset >= 0 && $offset % (2 * $step) == 0 && $offset / (2 * $step) < $count} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$level eq "lzc_engine"} {
+  set failures_before $failures
+  set dbu_per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set m4 [[[ord::get_db] getTech] findLayer M4]
+  set m4_tracks {}
+  if {$m4 ne "NULL" && [$m4 getDirection] eq "HORIZONTAL" && [$block findTrackGrid $m4] ne "NULL"} {
+    set m4_grid [$block findTrackGrid $m4]
+    for {set index 0} {$index < [$m4_grid getNumGridPatternsY]} {incr index} {
+      lappend m4_tracks [$m4_grid getGridPatternY $index]
+    }
+  }
+  set pins_checked 0
+  set shapes_checked 0
+  if {![llength $m4_tracks]} {
+    fail "no horizontal M4 track grid, so the SRAM pins cannot be checked"
+  } elseif {![llength $macros]} {
+    fail "no macros, so there are no SRAM pins to check"
+  } else {
+    foreach inst $macros {
+      set master [$inst getMaster]
+      set orient [$inst getOrient]
+      if {$orient ni {R0 MY MX R180}} {
+        fail "[$inst getName] is rotated ($orient), so its pins are not along M4"
+        continue
+      }
+      set bottom [[$inst getBBox] yMin]
+      set height [$master getHeight]
+      set off_track {}
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        incr signal_pins
+        set shapes 0
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box isVia]} continue
+            incr shapes
+            set layer [[$box getTechLayer] getName]
+            if {$layer ne "M4"} {
+              lappend off_track "[$mterm getName] on $layer"
+              continue
+            }
+
+            # Doubled coordinates keep the centre line in whole database units.
+            set centre [expr {[$box yMin] + [$box yMax]}]
+            if {$orient in {MX R180}} {
+              set centre [expr {2 * $height - $centre}]
+            }
+            set centre [expr {2 * $bottom + $centre}]
+            if {![on_track $centre $m4_tracks]} {
+              lappend off_track [format "%s at %.4f um" [$mterm getName] [expr {$centre / 2.0 / $dbu_per_micron}]]
+            }
+          }
+        }
+        if {!$shapes} {
+          fail "[$inst getName] pin [$mterm getName] has no shapes"
+        }
+        incr shapes_checked $shapes
+      }
+      incr pins_checked $signal_pins
+      if {!$signal_pins} {
+        fail "[$inst getName] has no signal pins"
+      }
+      if {[llength $off_track]} {
+        fail "[$inst getName] ($orient) has [llength $off_track] pin shapes off the M4 tracks, first [lindex $off_track 0]"
+      }
+    }
+  }
+  if {$failures == $failures_before} {
+    pass "$pins_checked signal pins ($shapes_checked shapes) of [llength $macros] SRAMs on the M4 tracks"
+  }
+}
+
 # CHANNELS AND TRACKS AT THE TOP
 if {$level eq "lzc_top"} {
   foreach row {south north} {

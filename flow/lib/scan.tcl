@@ -96,8 +96,9 @@ proc drop_dead_net {net} {
   odb::dbNet_destroy $net
 }
 
-proc scan_stitch {chain_count first_port map_file} {
+proc scan_stitch {chain_count first_port map_file port_buffer} {
   set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $port_buffer]
   set chains [chain_order [scan_flops] $chain_count]
   set map [open $map_file w]
   puts $map "# chain scan_in scan_out length; then position, flop (each flop inverts: QN = !SI)"
@@ -134,7 +135,15 @@ proc scan_stitch {chain_count first_port map_file} {
       $out_term disconnect
       drop_dead_net $old_net
     }
-    $out_term connect $previous
+    # The port is stitched after buffer_ports, so it gets its buffer here, at the port.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $out_term connect $out_net
+    lassign [$out_term getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   close $map
   return $lengths

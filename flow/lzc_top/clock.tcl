@@ -118,6 +118,62 @@ proc delay_group {heads target_ps measure cell name} {
   return $inserted
 }
 
+# LONG LEAVES
+# The spine's registers lie thinly along 800 um, and the tree builder stops dividing a region at 15
+# sinks, so a leaf could reach 150 um and give 180 ps of clock slew at TT, against a limit of 60. The
+# sinks of a wider leaf are grouped along the band, a span at most per group, and each group gets a
+# buffer of its own.
+proc split_long_leaves {span_um cell} {
+  set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $span_um]
+  set leaves 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      lassign [$inst getLocation] x y
+      lappend sinks [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+    }
+    if {$driver eq {} || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent <= $span} continue
+
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index 1 $sinks] {
+      if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_leaf_$buffers -net_name clock_leaf_${buffers}_net
+      incr buffers
+    }
+    incr leaves
+  }
+  return [list $leaves $buffers]
+}
+
 # ENGINES OFF THE TREE
 set block [ord::get_db_block]
 set engine_pins [detach_macro_clocks $clock_port]
@@ -126,7 +182,10 @@ if {[llength $engine_pins] != [dict size $engine_slots]} {
 }
 
 # REGISTER TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
+lassign [split_long_leaves $clock_leaf_span $clock_trunk_buffer] leaves buffers
+puts "clock: $leaves long leaves split by $buffers buffers"
+repair_clock_nets
 set root_net [[$block findBTerm $clock_port] getNet]
 
 # TRUNK

@@ -78,6 +78,7 @@ set clock_delay_buffer BUFx2_ASAP7_75t_$primary_vt
 set clock_trunk_step 80.0
 set clock_tap_offset 3.0
 set clock_balance_tolerance_ps 6.0
+set clock_leaf_span 40.0
 set clock_wire_layer M5
 set clock_min_layer M4
 set cts_setup_margin_ps 10

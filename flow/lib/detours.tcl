@@ -1,0 +1,158 @@
+# MACRO DETOURS
+# A macro column blocks M1 to M5 from its foot to its top, so a net between cells on either side of it
+# is routed over the top of the column. The placer, the resizer and the legalizer count that net as a
+# straight wire, and the legalizer pushes a cell that the resizer dropped onto a macro out of whichever
+# side is nearer. Each such cell is moved to the pin that makes its nets shortest, counting the way
+# over the column, and legalized there.
+
+proc macro_walls {} {
+  set walls {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend walls [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  return $walls
+}
+
+# Extra length of a wire between two points that must climb over the highest wall between them.
+proc wall_detour {walls xa ya xb yb} {
+  set low_x [expr {min($xa, $xb)}]
+  set high_x [expr {max($xa, $xb)}]
+  set high_y [expr {max($ya, $yb)}]
+  set top {}
+  foreach wall $walls {
+    lassign $wall x0 x1 y0 y1
+    if {$x0 > $low_x && $x1 < $high_x && $high_y < $y1 && min($ya, $yb) > $y0} {
+      if {$top eq {} || $y1 > $top} {
+        set top $y1
+      }
+    }
+  }
+  return [expr {$top eq {} ? 0 : 2 * ($top - $high_y)}]
+}
+
+# Pin positions that an instance's nets reach. A macro pin is taken just outside the macro edge that it
+# lies on, since it is reached from that side only.
+proc neighbour_points {inst max_pins reach} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $max_pins} continue
+    foreach other $iterms {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      if {[[$cell getMaster] isBlock]} {
+        lassign [$other getAvgXY] found x y
+        if {!$found} continue
+        set box [$cell getBBox]
+        set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $reach : [$box xMax] + $reach}]
+        lappend points [list $x $y]
+      } else {
+        lappend points [$cell getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+proc points_cost {walls x y points} {
+  set cost 0
+  foreach point $points {
+    lassign $point px py
+    set cost [expr {$cost + abs($x - $px) + abs($y - $py) + [wall_detour $walls $x $y $px $py]}]
+  }
+  return $cost
+}
+
+# Returns the number of cells moved: legalize afterwards.
+proc settle_macro_detours {insts {max_pins 40} {reach_um 1.0} {gain_um 5.0}} {
+  set walls [macro_walls]
+  if {![llength $walls]} {
+    return 0
+  }
+  set row_top 0
+  foreach wall $walls {
+    set row_top [expr {max($row_top, [lindex $wall 3])}]
+  }
+  set reach [ord::microns_to_dbu $reach_um]
+  set gain [ord::microns_to_dbu $gain_um]
+  set moved 0
+  foreach inst $insts {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$y >= $row_top} continue
+    set points [neighbour_points $inst $max_pins $reach]
+    if {![llength $points]} continue
+    set detour 0
+    foreach point $points {
+      set detour [expr {$detour + [wall_detour $walls $x $y {*}$point]}]
+    }
+    if {$detour == 0} continue
+    set best_cost [points_cost $walls $x $y $points]
+    set start_cost $best_cost
+    set best {}
+    foreach point $points {
+      set cost [points_cost $walls {*}$point $points]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $point
+      }
+    }
+    if {[llength $best] && $start_cost - $best_cost > $gain} {
+      $inst setLocation {*}$best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Buffers and inverters of the clock tree.
+proc clock_tree_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc cells_not_in {names} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Two passes let a moved cell's neighbours follow it.
+proc settle_detours {insts} {
+  set moved 0
+  foreach pass {1 2} {
+    incr moved [settle_macro_detours $insts]
+  }
+  puts "placement: $moved moves off macro detours among [llength $insts] cells"
+}
