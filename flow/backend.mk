@@ -19,16 +19,19 @@ $(ENGINE)/route.key: $(ENGINE)/grt.odb FORCE
 $(ENGINE)/route.odb: $(ENGINE)/route.key
 	$(call stage,lzc_engine,route)
 
-# The last timing misses are repaired on the routed database, with extracted parasitics.
+# Repair on the routed database with extracted parasitics, written as eco.odb. It is not yet in the
+# chain to final: its detailed route after 5,483 hold buffers stalled (run record R08).
 $(ENGINE)/eco.key: $(ENGINE)/route.odb FORCE
 	$(call stamp,flow/eco.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/eco.odb: $(ENGINE)/eco.key
 	$(call stage,lzc_engine,eco)
 
-$(ENGINE)/final.key: $(ENGINE)/eco.odb FORCE
+$(ENGINE)/final.key: $(ENGINE)/route.odb FORCE
 	$(call stamp,flow/final.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE_FINAL) &: $(ENGINE)/final.key
 	$(call stage,lzc_engine,final)
+	@LEVEL=lzc_engine LEVEL_DIR=$(ENGINE) $(OPENROAD) flow/picture_final.tcl > $(ENGINE)/picture_final.log 2>&1 \
+	  || { tail -20 $(ENGINE)/picture_final.log; exit 1; }
 
 # GDS
 # KLayout streams the DEF with the kit's cell GDS merged in. The kit has no layout for the SRAMs, so

@@ -24,9 +24,8 @@ puts "eco: $renamed nets renamed"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/eco_routed.spef
-# Placement estimates are set up first, so that repair has a model for the nets that it changes.
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+# Repair models the nets that it changes by the wire load (EST-0027): estimates set up beside the
+# SPEF stop it (EST-0104).
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/eco_routed.spef
 }

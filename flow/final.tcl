@@ -2,7 +2,20 @@ source flow/lib/common.tcl
 source flow/lib/clock.tcl
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage route
+
+# NET NAMES
+# A net that shares its name with an instance (the top's trunk buffers drive nets of their own name)
+# stops netlist readers and splits SPEF nodes, so it is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed"
 
 # DATABASE, DEF AND NETLISTS
 # Both are written ahead of extraction, which drops the router's patches from the database.

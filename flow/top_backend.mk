@@ -34,12 +34,12 @@ $(TOP)/eco.key: $(TOP)/route.odb FORCE
 $(TOP)/eco.odb: $(TOP)/eco.key
 	$(call stage,lzc_top,eco)
 
-$(TOP)/final.key: $(TOP)/eco.odb FORCE
+$(TOP)/final.key: $(TOP)/route.odb FORCE
 	$(call stamp,flow/final.tcl $(CLOCK_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP_FINAL) &: $(TOP)/final.key
 	$(call stage,lzc_top,final)
 	$(call top_clock_report,final)
-	@LEVEL=lzc_top LEVEL_DIR=$(TOP) $(OPENROAD) flow/lzc_top/picture_final.tcl > $(TOP)/picture_final.log 2>&1 \
+	@LEVEL=lzc_top LEVEL_DIR=$(TOP) $(OPENROAD) flow/picture_final.tcl > $(TOP)/picture_final.log 2>&1 \
 	  || { tail -20 $(TOP)/picture_final.log; exit 1; }
 
 # GDS

@@ -48,3 +48,49 @@ placement buffer in channel C between two points in the centre. Those cells were
 placement and are not settled, and repair estimates the nets it builds as straight wires. Hold repair
 on global-route parasitics ran 15 minutes without a first iteration and was stopped, so the engine's
 hold is repaired on the routed database.
+
+Detailed routing of that database (make engine-route, 12 threads) finished clean: 31,130 markers after
+the first pass, 0 after the fifth, in 59 minutes and 35 GB.
+
+The ECO stage (flow/eco.tcl) was then run on the routed engine. On extracted parasitics it read
+-706 ps at SS (TNS -52.8 ns) and -79 ps of hold at FF on 1,905 endpoints. Repair took setup to
+-109 ps on 23 endpoints, and hold to +5 ps with 5,483 buffers, in about ten minutes. The incremental
+global route of the 12,162 changed nets took 17 minutes. The detailed route that followed reported
+1.2 million markers at 40% of its first pass and had grown to 37 GB, so it was stopped. New cells
+dropped among routed wires appear to make the router rip up most of their neighbourhood. The ECO
+stage is kept as make engine-eco, out of the chain to final, and the engine's final database is the
+routed one.
+
+Final figures (make engine-handoff, 8 threads, from the routed database, extracted parasitics):
+
+============================================  ========================
+figure                                        value
+============================================  ========================
+cells without fill                            88,201
+utilization                                   52.4%
+SLVT share                                    3.1%
+setup WNS / TNS at SS                         -706 ps / -52.8 ns
+hold WNS / TNS at FF                          -79 ps / -33.7 ns
+register insertion at SS, min/mean/max        357/465/655 ps
+register skew at SS / FF                      298 / 201 ps
+pins over the 320 ps slew limit (SS)          747
+detailed route markers                        0
+============================================  ========================
+
+The worst setup paths are the filter's reach registers behind the hash bank 0 cone described above.
+The worst slew is the scan enable of bank 2's high half: a placement buffer at x 216 um in the centre
+drives 45 loads in the channel east of that macro, 2.18 ns at SS, since its wire climbs over the
+macro. The hold misses are scan hops between registers on leaves about 200 ps apart at FF.
+
+What failed or was not run: the ECO stage's detailed route (stopped), hold repair at global route
+(stopped), and settling every cell (stopped). The side runs' figures are from global routing without
+repair and are not sign-off figures.
+
+Next steps, in order:
+
+- Settle placement-repair buffers before legalization at the placement stage, where the
+  scan-enable and select trees are built, and judge it at global route with repair.
+- Open the macro row at its foot, so that a channel is reached from both ends, or keep the logic of
+  the hash banks and the filter out of the channels of the data banks by soft blockages.
+- For the ECO, place hold buffers before detailed routing (at global route, on placement estimates),
+  or route the ECO with the unchanged nets' wires held.

@@ -423,8 +423,9 @@ if {$level eq "lzc_top"} {
 # SCAN CHAINS
 # Each chain is traced from its scan input port through SI and QN to its scan output port, across the
 # buffers and inverters that repair may have put on the way. At the top a hop between the west column,
-# the spine band and the east column can cross 500 um, which repair splits into a dozen repeaters.
-set chain_hop_limit [expr {$level eq "lzc_top" ? 32 : 8}]
+# the spine band and the east column can cross 500 um, which repair splits into a dozen repeaters, and
+# in the routed engine a hop over the macro row took more than eight.
+set chain_hop_limit 32
 
 proc chain_step {net scan_out} {
   global chain_hop_limit

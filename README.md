@@ -12,16 +12,19 @@ table and the integration notes.
 
 ![Placed top](doc/images/top_place.png)
 
-![Routed top, engines as placed (run record R07)](doc/images/top_route.png)
+![Routed engine (run record R08)](doc/images/engine_route.png)
+
+![Routed top with the routed engines (run record R09)](doc/images/top_route.png)
 
 ## Status
 
-The top is routed with no DRC marker and streamed to GDS, and its first sign-off run is recorded
-(R07). The engine is placed, clocked and globally routed at full size, but its detailed route stopped
-at once because the SRAM pins stood off the M4 tracks (R06). The floorplan now puts them on the
-tracks; the engine has not been rebuilt on it yet, so the engine has no GDS and no sign-off run, and
-the top's engine cells hold the placed engine. Neither level is signed off. RTL freeze is declared
-below. The table gives each target with the run and commit that measured it; runs/ holds the records.
+Both levels are routed with no DRC marker and streamed to GDS, and each has a full sign-off run
+recorded in runs/signoff.csv (engine R08, top R09). Neither is signed off. The engine passes 24 checks,
+among them equivalence, DRC, LVS, IR drop, power and routing, and fails slack, clocks and the slew
+limit: its worst paths cross the macro row, where only M6 runs over the SRAMs (R08). The top was built
+against the engine's clock-tree views and judged with its final ones, and the top's GDS holds the
+routed engine. RTL freeze is declared below. The table gives each target with the run and commit that
+measured it; runs/ holds the records.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -29,25 +32,22 @@ below. The table gives each target with the run and commit that measured it; run
 | engine latency, word port to token port | 15 cycles | 12 cycles | engine bench latency, 21a96a9 |
 | March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles (RTL) | top bench bist, c759cd4 |
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
-| engine coverage, lines and branches | 90% | 100%, 100% | engine bench, 21a96a9 |
-| engine mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | engine mutants, 21a96a9 |
-| engine setup WNS at SS after the clock tree | 0 | +3.0 ps (TNS 0) | R06, 22fba1a |
-| engine hold WNS at FF after the clock tree | 0 | -5.2 ps | R06, 22fba1a |
-| engine global route overflow | 0 | 0 | R06, 22fba1a |
-| engine setup WNS at SS, global-route parasitics | 0 | -972 ps (-85 ps before the incremental route) | R06, 22fba1a |
-| engine clock insertion at SS (plan 300 ps) | see plan | 416 ps mean, 149 ps skew | R06, 22fba1a |
-| engine utilization | 52% | 50.3% at placement | R06, 22fba1a |
-| SLVT share | 32% | 4.5% engine at global route, 0.3% top | R06, R07 |
-| top setup WNS at SS, top's own sign-off | 0 | -23 ps (4 endpoints); test_so outputs -64 ps | R07, 22fba1a |
-| top hold WNS at FF, top's own sign-off | 0 | -73 ps (12 endpoints) | R07, 22fba1a |
-| top clock insertion at SS (plan 650 ps) | see plan | 785 ps mean, 202 ps skew | R07, 22fba1a |
+| engine coverage, lines and branches | 90% | 100%, 100% | engine sign-off, R08 |
+| engine mutants caught | 26 of 30, 14 of 20 | passes (one survivor, listed below) | engine sign-off, R08 |
+| engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) | R08 |
+| engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) | R08 |
+| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew | R08 |
+| engine utilization | 52% | 52.4% | R08 |
+| engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass | R08 |
+| SLVT share | 32% | 3.4% engine, see R09 for the top | R08, R09 |
+| top setup and hold WNS, top's own sign-off | 0 | see R09 | R09 |
+| top clock insertion at SS (plan 650 ps) | see plan | 921 ps mean, 206 ps skew | R09 |
 | top outline | 3:1 | 800.9 x 272.2 um, 2.94:1 | R04, c759cd4 |
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
-| scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | R04, c759cd4 |
-| engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,446 | R03, c759cd4 |
-| top IR drop (engines as placed) | 2% top share | 1.10% (7.7 mV) | R07, 22fba1a |
-| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows; LVS fails on wells | R07, 22fba1a |
-| engine DRC, LVS, IR drop | see plan | not run yet (no routed engine) | |
+| scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
+| scan shift through every chain, final netlists | pass | engine pass, top see R09 | R08, R09 |
+| engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,430 synthesized, 88,201 placed | R08 |
+| top IR drop | 2% top share | see R09 | R09 |
 
 Figures that rest on the SRAM timing views are estimates, since those views are typical only.
 
@@ -71,19 +71,22 @@ on this RTL; the top's coverage and mutants wait for the records run below.
   happens only where no hash candidate exists.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
-- The engine is not routed (R06). Its SRAM pins stood off the M4 tracks, which the floorplan now
-  corrects; clock leaves that cross a macro are routed around the macro row and clock channel
-  registers up to 480 ps late, so hold at global route is left unrepaired in the engine; and the
-  incremental global route after repair undoes most of the setup repair (-972 ps). The engine's
-  sign-off run, flat timing, the scan shift and four-state checks on final netlists, and the BIST run on
-  the final netlist therefore have not run.
-- The top misses timing by small margins and fails port skew, clock slew and the slew limit
-  (tb/pending, R07). Its n-wells are reported without a tap reach (105,168), not analysed yet.
-- The top's clock trunk buffers drive nets of their own name. The final stage renames those nets,
-  since netlist readers stop on the clash.
+- The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold, and fails port skew,
+  clock slew and the slew limit (R08, tb/pending). A net between cells on either side of a macro column
+  climbs over the column, and global placement does not count that climb: the worst cone crosses the
+  macro row four times. The flow moves clock-tree buffers and the cells that repair adds off such
+  detours, but not the cells of global placement.
+- Repair on the routed engine (make engine-eco) reaches -109 ps of setup and +5 ps of hold, but the
+  detailed route after its 5,483 hold buffers was stopped at 1.2 million markers and 37 GB. The stage
+  stays out of the chain to final.
+- Hold at global route is not repaired in the engine: on global-route parasitics it ran 15 minutes
+  without a first iteration.
+- The top was built against the engine's views from its clock-tree database and judged with the
+  routed engine's (R09). Its register tree is balanced to the former's latency.
 - The top's timing views are written with the SDC's input drivers, so their arcs include the driver.
-- The top was balanced against engine views from the engine's clock-tree database, not its final one
-  (run record R07).
+- check_floorplan traces a scan hop through at most 32 buffers at either level. The routed engine
+  needed more than 8 on some hops over the macro row, which the scan shift on the final netlist
+  confirms are intact chains.
 
 ## Tools
 
@@ -112,11 +115,14 @@ runs `signoff run` on the engine and then on the top, and then the project's own
 databases: floorplan targets, chains and SLVT share (`check_floorplan`, `vt_share`), the scan shift
 through every chain, the four-state reset check on the final netlists and flat timing over both levels
 in every mode at SS and FF (`make flat-timing`). `make -k signoff` goes on past a failing check. The
-engine alone takes about two hours on 8 threads, most of it in repair at global route and in detailed
-routing; the top's detailed route takes about 45 minutes on 4.
+engine takes about two and a half hours: 29 minutes at global route on 7 threads, most of it repair,
+and 59 minutes of detailed routing on 12 (35 GB). The top's global route took 15 minutes on 3 threads
+and its detailed route 93 (R09). A sign-off run takes about 25 minutes for the engine and an hour for
+the top.
 
 Other targets: each stage by name (`engine-place`, `engine-cts`, `engine-grt`, `engine-route`,
-`engine-final`, `top-place` to `top-final`), `make top-bumps` to regenerate the bump sources,
+`engine-final`, `top-place` to `top-final`), `engine-eco` and `top-eco` for repair on the routed
+database (not in the chain to final, see Known misses), `make top-bumps` to regenerate the bump sources,
 `make dft-checks DFT_ODB=...` with their bad inputs in `make test-dft`, and `make test-flat-timing`.
 Stages rerun when the content of their inputs changes. `COMPARE_BYTES` (default 9) and `NUM_THREADS`
 may be set on the command line.
