@@ -17,4 +17,6 @@ R05    engine, clock tree      c759cd4    +6.8        0             -2.6        
 R06    engine, clock tree      22fba1a    +3.0        0             -5.2         \-         \-        yes  \-            pins to channels
 R06    engine, global route    22fba1a    -972.0      -48.98        -378.1       0          \-        no   10,253        route failed
 R07    top, final              787e5af    -30.8       -0.09         -65.4        0          0          no   3,808         routed
+R08    engine, final           a428d71    -706.1      -52.77        -79.0        0          0          no   10,163        routed
+R09    top, final              a428d71    -23.4       -0.04         -110.0       0          0          no   4,153         engine views
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

@@ -21,9 +21,11 @@ table and the integration notes.
 Both levels are routed with no DRC marker and streamed to GDS, and each has a full sign-off run
 recorded in runs/signoff.csv (engine R08, top R09). Neither is signed off. The engine passes 24 checks,
 among them equivalence, DRC, LVS, IR drop, power and routing, and fails slack, clocks and the slew
-limit: its worst paths cross the macro row, where only M6 runs over the SRAMs (R08). The top was built
-against the engine's clock-tree views and judged with its final ones, and the top's GDS holds the
-routed engine. RTL freeze is declared below. The table gives each target with the run and commit that
+limit: its worst paths cross the macro row, where only M6 runs over the SRAMs (R08). The top passes 18,
+among them DRC, LVS, equivalence and routing. It misses hold at its input port registers and IR drop
+now that each engine counts with its own power, and it was built against the engine's clock-tree
+views, so its engine abstract differs from the routed engine's (R09). The top's GDS holds the routed
+engine. RTL freeze is declared below. The table gives each target with the run and commit that
 measured it; runs/ holds the records.
 
 | target | limit | measured | run, commit |
@@ -39,15 +41,19 @@ measured it; runs/ holds the records.
 | engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew | R08 |
 | engine utilization | 52% | 52.4% | R08 |
 | engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass | R08 |
-| SLVT share | 32% | 3.4% engine, see R09 for the top | R08, R09 |
-| top setup and hold WNS, top's own sign-off | 0 | see R09 | R09 |
+| SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
+| top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) | R09 |
+| top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) | R09 |
+| flat timing, both final netlists, every mode | 0 | setup -706 ps at SS, hold -99 ps at SS and -125 ps at FF | R09 |
 | top clock insertion at SS (plan 650 ps) | see plan | 921 ps mean, 206 ps skew | R09 |
 | top outline | 3:1 | 800.9 x 272.2 um, 2.94:1 | R04, c759cd4 |
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
-| scan shift through every chain, final netlists | pass | engine pass, top see R09 | R08, R09 |
+| scan shift through every chain, final netlists | pass | pass, 8 engine chains and 38 through the top | R08, R09 |
 | engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,430 synthesized, 88,201 placed | R08 |
-| top IR drop | 2% top share | see R09 | R09 |
+| top IR drop, engines at their own runs' power | 2% top share | 13.2% VDD, 13.7% VSS | R09 |
+| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes | R09 |
+| four-state reset check, final netlists | no unknown control output | pass | R09 |
 
 Figures that rest on the SRAM timing views are estimates, since those views are typical only.
 
@@ -82,7 +88,13 @@ on this RTL; the top's coverage and mutants wait for the records run below.
 - Hold at global route is not repaired in the engine: on global-route parasitics it ran 15 minutes
   without a first iteration.
 - The top was built against the engine's views from its clock-tree database and judged with the
-  routed engine's (R09). Its register tree is balanced to the former's latency.
+  routed engine's (R09). Its register tree is balanced to the former's latency, and sign-off finds
+  the engine abstract that the top was made with different from the routed engine's.
+- The top's IR drop is 13.2% (VDD) against 2% since each engine counts with the 131.6 mW of its own
+  run, most of it the SRAMs' Liberty power (an estimate). The top's grid over the engines was sized for
+  the top's own 12 mW.
+- The top misses hold by 106 ps at FF at its input port registers, whose leaf stands 300 um from its
+  driver behind the free group's delay buffers, which also gives 136 ps of port skew.
 - The top's timing views are written with the SDC's input drivers, so their arcs include the driver.
 - check_floorplan traces a scan hop through at most 32 buffers at either level. The routed engine
   needed more than 8 on some hops over the macro row, which the scan shift on the final netlist
@@ -108,7 +120,8 @@ unconnected supply pin stops it), holds the placed engine to the floorplan targe
 reset check on the RTL, shows each of those checks refusing a bad input from tests/cases, and runs
 `signoff run --early` on both levels.
 
-A CI run (commit eb7e290, 4 threads, three jobs, from a fresh clone) took 5 min 47 s and passed.
+A CI run (commit a428d71, 4 threads, three jobs, from a fresh clone, beside a sign-off run) took 7 min
+49 s and passed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
