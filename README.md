@@ -35,7 +35,7 @@ measured it; runs/ holds the records.
 | March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles (RTL) | top bench bist, c759cd4 |
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
 | engine coverage, lines and branches | 90% | 100%, 100% | engine sign-off, R08 |
-| engine mutants caught | 26 of 30, 14 of 20 | passes (one survivor, listed below) | engine sign-off, R08 |
+| engine mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor listed below) | engine sign-off, R08 |
 | engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) | R08 |
 | engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) | R08 |
 | engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew | R08 |
