@@ -88,8 +88,12 @@ repair and are not sign-off figures.
 
 Next steps, in order:
 
-- Settle placement-repair buffers before legalization at the placement stage, where the
-  scan-enable and select trees are built, and judge it at global route with repair.
+- Settle the placement buffers. They come from timing-driven global placement, which keeps its
+  resizer's changes (4,249 buffers in its first timing iteration and 329 in its second, "virtual:
+  false" in the placement log), and not from repair_design after it, which added 31 in a side run.
+  The scan-enable and select trees are built there. Either settle them after global placement or
+  keep the placer's repair virtual and buffer after the settle, and judge it at global route with
+  repair.
 - Open the macro row at its foot, so that a channel is reached from both ends, or keep the logic of
   the hash banks and the filter out of the channels of the data banks by soft blockages.
 - For the ECO, place hold buffers before detailed routing (at global route, on placement estimates),
