@@ -98,3 +98,6 @@ Next steps, in order:
   the hash banks and the filter out of the channels of the data banks by soft blockages.
 - For the ECO, place hold buffers before detailed routing (at global route, on placement estimates),
   or route the ECO with the unchanged nets' wires held.
+
+A last side run settled every buffer right after global placement (1,179 moves among 5,989
+buffers) and placed at +18.4 ps at SS, against +21.1 ps without. It was not taken to global route.
