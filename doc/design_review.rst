@@ -207,3 +207,86 @@ Second review
        begins a new block.
      - reset (the source carries on after a reset that cuts two blocks and two discards, and a STATUS
        beat comes first on one engine)
+
+Engine floorplan review
+-----------------------
+
+The engine floorplan was redrawn after run R08: the macros in two groups at the ends of the core, the
+hash stacks beside a centre column, and fenced channels. Before its first run a reviewer who had no
+part in it read only the requirements and the plan and tried to break it, with hand estimates from the
+kit's Liberty and wire values. The review also confirmed the macro sizes and pin edges, the layer
+directions, the crossing demand and supply, the channel cell area (about 200 um2 of 816 um2), the
+grid snapping, the BIST depth and the token side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - F-1
+     - The plan gives three engine widths (380.2 um from run R08, 392.3 um from its outline formula, 336.96
+       um in an example). With 380.2 um engines at the table's origins the gap between two engines is 21.8
+       um against the 10 um limit, and with the gap closed the top is 2.93:1.
+     - serious
+     - The engine outline is derived once, from the scan netlist at every run, and the plan now gives R08's
+       figures for it. The top's outline and origins follow from the engine's abstract, and the floorplan
+       check holds the top to 3:1.
+     - floorplan check on both levels
+   * - F-2
+     - A leaf of 84 um plus the band, with about 30 flops, has about 150 to 250 ps of slew at SS against
+       the 60 ps limit, and the farthest read registers are about 270 um from the clock pin, so insertion
+       reaches about 300 ps with no margin.
+     - moderate
+     - Each channel gets two or three leaves from the tree builder's sink clusters of at most 50 um, inside
+       the fence. Insertion is measured after the clock tree and replaces the target.
+     - clock tree and global route reports, sign-off clock slew
+   * - F-3
+     - The address path from the grant to banks 0 and 3 grows by about 38 um, to about 170 um from the
+       centre column, on the plan's tightest path.
+     - moderate
+     - The path is judged at global route after repair. If it misses, the grant's outputs get a copy per
+       group at its inner edge, or the grant takes its own stage.
+     - global route setup report
+   * - F-4
+     - The drop along the engine's M6 straps between the top's M7 straps belongs to neither level's share,
+       about 0.6% at a 40 um M7 pitch.
+     - moderate
+     - The top's M7 pitch over the engines is given in section Power grid and sized with this term counted
+       in the top's share.
+     - sign-off IR drop at both levels
+   * - F-5
+     - The hash register files' 64 write-mask pins are tied, and tie cells are not collar cells, so 128
+       tied pins in channels C and D have no place.
+     - moderate
+     - Any added cell whose loads are all in one fence joins it, tie cells included.
+     - floorplan and placement logs (cells joined per fence)
+   * - F-6
+     - A data channel has about 472 vertical tracks north against about 530 outside signals, and the 1 um
+       keep-out leaves 7.72 um for cells.
+     - moderate
+     - Reads leave east on M6 and write data comes in on M5 over the columns. Channel congestion is judged
+       by global route before any detailed route.
+     - global route congestion report
+   * - F-7
+     - Aligners 1 and 3 take one bank from each group, so one input travels about 170 um plus the climb out
+       of channel A or F, not 113 um.
+     - minor
+     - The statement is corrected. About 120 ps at SS fits the read-to-E7 cycle.
+     - global route setup report
+   * - F-8
+     - A macro placed on the core edge at 0.54 um puts its pins 0.012 um off the M4 tracks.
+     - minor
+     - Already met: macros stand at y = 0.576 um, a multiple of 0.048 um, and the floorplan check refuses a
+       macro off the tracks.
+     - floorplan check
+   * - F-9
+     - A height of 121.5 um cannot be a multiple of an M6 strap pitch on the M6 tracks, and the power
+       estimate of 2.3 W/mm2 over the top is 0.52 W, not 0.39 W.
+     - minor
+     - The rule now asks for an even number of rows and MX origins that put the straps on the top's M6
+       tracks. The power figure is corrected with the top's grid.
+     - floorplan check, sign-off IR drop

@@ -252,25 +252,116 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine is a strip of about 392 x 121.5 um, drawn here in R0 with its pin edge north, facing the spine.
-It routes M1 to M6.
+The engine is a strip of 380.2 x 121.5 um (run R08), drawn here in R0 with its pin edge north, facing
+the spine. It routes M1 to M6. The 16 macros stand in one row along the south edge, 84 um tall, and
+only M6 crosses a macro column. The rest of the engine is one logic region: a centre column between
+the two macro groups, the full height of the core, and a band 36.4 um tall over the macro row.
 
-- The 16 macros stand in one row along the south edge. Each parity macro (42 um) is stacked on its hash
-  bank (33.6 um), so the pair fits the 84 um height of a data macro. The row is 167.2 um of macro width
-  (8 x 16.72 + 4 x 8.36).
-- All macro pins are on the macro's west edge on M4. Each pin edge faces a logic channel that holds its
-  collar and read register, and mirrored pairs (MY) share one channel.
-- Banks 0 and 1 are in the west half and banks 2 and 3 in the east half. The aligners, compare tree,
-  decision and checker sit in a central column, so no row travels more than about 170 um.
-- The hash unit and input registers are at the west end along the pin edge, and the token FIFO at its
-  east end, so words flow west to east.
-- Pins are on the north edge only, on M5. Input pins are at the west end and token pins at the east end.
-  ``clk`` is in the middle of the edge. The 204 signal pins use about 2.5% of the 8,170 M5 tracks along
-  the 392 um edge.
+- Each parity macro (42 um) is stacked on its hash bank (33.6 um), so the pair fits the 84 um height
+  of a data macro. The row holds 167.2 um of macro width (8 x 16.72 + 4 x 8.36) and six channels.
+- All macro pins are on the macro's west edge on M4. Mirrored pairs (MY, then R0) face a shared channel
+  9.72 um wide, and the other edges stand back to back.
+- The macros form two groups pushed against the west and east ends of the core, so no pocket is left
+  between a macro and the core edge. Banks 0 and 1 are in the west group and banks 2 and 3 in the east
+  group. The four hash stacks stand at the inner end of each group, beside the centre column.
+- Each channel is a fence. It holds only the cells of the collars that its two pin edges face: the
+  collar's input mux, BIST registers and compare, and the read register. Cells that the flow adds,
+  buffers and tie cells among them, join a channel's fence only when all of their loads are in it, so
+  hold buffers, clock leaves and the ties of the hash banks' write masks stay in the channel and
+  nothing else enters it. The keep-out of 1 um beside each macro leaves 7.72 um of each channel's
+  width for cells.
+- The hash unit, candidate filter, grant, row writer, aligners, compare tree, decision, checker and
+  FIFO are placed freely in the logic region. Data flows from the word pins at the west end of the
+  pin edge to the token pins at its east end.
+- Pins are on the north edge only, on M5. Input pins are at the west end and token pins at the east
+  end. ``clk`` is in the middle of the edge.
+
+=======  ======================================  ===========  =============  ================================
+group    column, west to east                    width (um)   orientation    faces
+=======  ======================================  ===========  =============  ================================
+west     bank 0 high data                        16.72        MY             channel A
+west     bank 0 low data                         16.72        R0             channel A
+west     bank 1 high data                        16.72        MY             channel B
+west     bank 1 low data                         16.72        R0             channel B
+west     hash 0 with parity 0                    8.36         MY             channel C
+west     hash 1 with parity 1                    8.36         R0             channel C
+centre   logic region                            153.6        \-             \-
+east     hash 2 with parity 2                    8.36         MY             channel D
+east     hash 3 with parity 3                    8.36         R0             channel D
+east     bank 2 high data                        16.72        MY             channel E
+east     bank 2 low data                         16.72        R0             channel E
+east     bank 3 high data                        16.72        MY             channel F
+east     bank 3 low data                         16.72        R0             channel F
+=======  ======================================  ===========  =============  ================================
+
+Each group is 4 x 16.72 + 2 x 8.36 + 3 x 9.72 = 112.8 um wide, which leaves 379.1 - 2 x 112.8 = 153.6
+um of the core's width for the centre column.
+
+The first drawing (runs R05 to R08) put the hash stacks in the middle of each half, left pockets 38 um
+wide at both ends of the row and let the placer use the channels freely. R08 found repair buffers, clock
+leaves and the scan-enable tree in the channels, and hash bank 0's forward-hit register in bank 1's
+channel. A cell there reaches the rest of the logic only by climbing the macro column or crossing it on
+M6, and the worst path crossed the row four times.
+
+Crossings at the inner edge of a group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between a group's channels and the logic region crosses the group's inner edge, either in
+the band (M2, M4 and M6) or over the macro columns (M6 alone). The demand there, for the west group:
+
+==============================================================  =======
+wires                                                           count
+==============================================================  =======
+history reads of banks 0 and 1, rows and parity (2 x 288)       576
+row write data, both write sources (2 x 288)                    576
+bank addresses, enables and write selects (2 x 11)              22
+hash banks 0 and 1, read and write data, addresses (2 x 144)    288
+scan chains, at most two crossings each                         16
+BIST broadcast (14) and the group's fail bits (8)               22
+clock                                                           1
+total                                                           1,501
+==============================================================  =======
+
+The supply, from the track pitches of the ASAP7 technology LEF and the engine's straps:
+
+- The band, 36.4 um: M2 at seven tracks per 0.27 um row (943), M4 at 0.048 um (758) and M6 at 0.064 um
+  less the 12.5% that the strap pairs take (497), 2,198 tracks.
+- Over the columns, 84 um: M6 alone, 1,312 tracks less the straps, 1,148.
+- In all 3,346 tracks, or about 2,870 if the cells are given half of M2.
+
+The crossing wires therefore use about 52% of the tracks that cross the edge (53% with the M2 track
+that each row's rail takes), and the other group is the same. Inside a channel the 9.72 um give about
+270 M3 and 202 M5 tracks north to the band against about 530 outside signals, so the read data leaves
+east on M6 at the height of its registers and the write data comes in over the columns on M5. Early
+global routes judge the channels' congestion.
+
+Aligners 1 and 3 each take one bank from each group, so one of their inputs travels from channel A or
+F to the centre column, about 170 um plus the climb out of the channel. That is about 120 ps at SS,
+well inside the cycle from the read register to E7.
+
+The address path is the one that the new drawing lengthens. The grant serves all four banks, so the
+address of a bank in channel A or F runs about 170 um from the centre column, into a collar mux and the
+macro's 55 ps setup. That costs about 105 to 140 ps of buffered wire at SS. If global routing shows
+it does not fit, each group gets its own copy of the grant's outputs at its inner edge, or the grant
+takes the stage of its own that the latency budget allows for.
+
+Engine clock tree
+~~~~~~~~~~~~~~~~~
+
+The clock pin is in the middle of the pin edge, over the centre column. The tree's upper levels run
+through the logic region and the band, and each channel's registers get leaf buffers of their own
+inside the channel's fence. No leaf reaches across a macro column. A leaf that meets the 60 ps clock
+slew limit spans about 35 to 50 um, so each channel needs two or three leaves along its 84 um, and the
+tree builder's sink clusters, at most 50 um across, give that. The SRAM clock pins hang on the leaf nearest to each macro's
+pins. The port registers stand next to their pins at the ends of the band and are clocked close to
+the registers' mean arrival, for the 50 ps port skew limit. Insertion is planned at 300 ps at SS,
+because the 5% derate applies to every picosecond of the part of the tree that two registers do not
+share.
 
 The MX copies must put their pins and straps on the same top tracks as the R0 copies. The snapped
-height is therefore an even number of placement rows and a multiple of the M6 strap pitch, and the pins
-lie on the top's M5 track grid.
+height is therefore an even number of placement rows (121.5 um is 450 rows), the pins lie on the top's
+M5 track grid, and the MX copies' y origins are chosen so that their M6 straps stand on the top's M6
+tracks.
 
 Top
 ~~~
@@ -327,15 +418,16 @@ Utilization is (standard cells + macros) / core, measured by the project's floor
 target is 52%.
 
 - Macros: 8 x (16.72 x 84) + 4 x (8.36 x 42) + 4 x (8.36 x 33.6) = 11,236 + 1,404 + 1,124 = 13,764 um2.
-- Standard cells: 9,559 um2 in the scan netlist at ``COMPARE_BYTES`` = 9 (section Compare depth), grown
-  by 12% for the buffers, repair and clock tree that placement adds, so 10,706 um2. The plan first
-  estimated 4,500 um2 from 27,000 cells.
-- Core: (13,764 + 10,706) / 0.52 = 47,057 um2.
+- Standard cells: 8,896 um2 in the scan netlist at ``COMPARE_BYTES`` = 9 (run R08's floorplan),
+  grown by 12% for the buffers, repair and clock tree that placement adds, so 9,964 um2. Synthesis
+  first counted 9,559 um2 (section Compare depth), and the plan first estimated 4,500 um2 from 27,000
+  cells.
+- Core: (13,764 + 9,964) / 0.52 = 45,629 um2.
 - Height: the top must be 3:1 (next section), which sets the engine's height at 121.5 um, an even
   number of 0.27 um rows. The 84 um macro row leaves a 37 um strip along the pin edge for the hash unit,
   input registers, token FIFO and pin escapes.
-- Width: 47,057 / (121.5 - 2 x 0.54) + 2 x 0.54 = 391.9 um, snapped up to 392.256 um on the 0.432 um
-  grid.
+- Width: 45,629 / (121.5 - 2 x 0.54) + 2 x 0.54 = 380.0 um, snapped up to 380.160 um on the 0.432 um
+  grid. The die is then 46,189 um2, under the 46,600 um2 goal of the sign-off limits.
 
 The floorplan script derives the width this way from the scan netlist's cell area at every run.
 
@@ -495,7 +587,7 @@ Summary
 =======================  ==============================================  ===========
 budget                   figure                                          state
 =======================  ==============================================  ===========
-engine outline           392 x 121.5 um at 52%                           derived
+engine outline           380.2 x 121.5 um at 52%                         derived
 top outline              825 x 273 um, 3:1                               derived
 spine band               30 um, 38% of M4 and M6 tracks                  planned
 channel                  10 um at most                                   limit
@@ -518,13 +610,13 @@ aligners, the compare tree and the parity paths, while the throughput stays one 
 depth. We synthesized the engine at three depths with the project's synthesis script (ASAP7, SS
 libraries, LVT and RVT, flops mapped to DFFHQN) and counted the cells of ``lzc_engine``:
 
-===============  ==========  ===============  ====================
-``COMPARE_BYTES``  cells       buffers and ties  cell area (um2)
-===============  ==========  ===============  ====================
-8                79,168      14,256           8,696
-9                78,541      13,852           8,640
-12               84,197      14,632           9,222
-===============  ==========  ===============  ====================
+===================  ========  ==================  =================
+``COMPARE_BYTES``    cells     buffers and ties    cell area (um2)
+===================  ========  ==================  =================
+8                    79,168    14,256              8,696
+9                    78,541    13,852              8,640
+12                   84,197    14,632              9,222
+===================  ========  ==================  =================
 
 The cell area excludes the 13,764 um2 of macros. Every depth is near three times the planned 27,000
 cells. The register count (about 8,000 flops, each with an inverter on its QN output) and the candidate

@@ -29,6 +29,7 @@ if {[info exists clock_tree_script]} {
   # clocked their registers up to 400 ps late at FF.
   settle_detours [clock_tree_cells]
 }
+fence_new_cells
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
@@ -46,6 +47,7 @@ repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_pass
 # A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+fence_new_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

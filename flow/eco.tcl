@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+fence_new_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

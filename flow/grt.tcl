@@ -24,13 +24,10 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
 # A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-# Hold repair on global-route parasitics ran for over 15 minutes in the engine without a first
-# iteration, so the engine's hold is repaired on the routed database (eco.tcl).
-if {$level ne "lzc_engine"} {
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
-}
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
 global_route -start_incremental
 settle_detours [cells_not_in $cells_before_repair]
+fence_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
 check_placement -verbose

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/detours.tcl
 
 load_stage pdn
 set_dont_use $dont_use_cells
@@ -19,39 +20,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
 foreach {layers adjustment} [routing_adjustments] {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_placement -routability_driven -timing_driven -density $place_density -pad_left 1 -pad_right 1
-
-# CELLS AT MACRO PINS
-# Every cell on a macro's signal net is moved to the channel that the macro's pins face. The placer
-# counts a net over a macro as a straight wire, so it had left the innermost collars on the far side of
-# their own macro, and global routing then took their nets around the macro row.
-if {[info exists pin_side_masters]} {
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $pin_side_masters} continue
-    set box [$inst getBBox]
-    set pins_east [expr {[$inst getOrient] in {MY R180}}]
-    set reach [ord::microns_to_dbu $pin_side_reach]
-    set target_x [expr {$pins_east ? [$box xMax] + $reach : [$box xMin] - $reach}]
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $macro_clock_pins} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] > $pin_side_fanout} continue
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {[[$cell getMaster] isBlock] || [$cell isFixed]} continue
-        lassign [$cell getLocation] x y
-        set outside [expr {$pins_east ? ($x < [$box xMax] || $x > $target_x + $reach) : ($x > [$box xMin] || $x < $target_x - $reach)}]
-        if {$outside} {
-          $cell setLocation $target_x $pin_y
-          incr moved
-        }
-      }
-    }
-  }
-  puts "placement: $moved cells moved to their macro's pin channel"
+# Timing-driven placement keeps the buffers its resizer adds, placed before any legalization.
+set placement_modes {-routability_driven}
+if {![info exists place_timing_driven] || $place_timing_driven} {
+  lappend placement_modes -timing_driven
 }
+global_placement {*}$placement_modes -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 set lengths [scan_stitch $chain_count $chain_first_port $level_dir/scan_chains.map BUFx2_ASAP7_75t_$primary_vt]
@@ -60,6 +34,7 @@ puts "scan: chains of [join $lengths {, }] flops"
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+fence_new_cells
 detailed_placement
 estimate_parasitics -placement
 write_stage_report place_legal
@@ -67,6 +42,7 @@ write_stage_report place_legal
 # SETUP REPAIR
 # Setup is repaired at SS. Hold waits for the clock tree.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
+fence_new_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -156,3 +156,81 @@ proc settle_detours {insts} {
   }
   puts "placement: $moved moves off macro detours among [llength $insts] cells"
 }
+
+# FENCE MEMBERS
+# A cell that the flow adds joins a channel's fence when every load it drives is in that fence, so hold
+# buffers and the clock leaves of a channel's registers stay beside them, and nothing else enters.
+proc macro_fence_groups {block} {
+  set groups [dict create]
+  set reach [ord::microns_to_dbu 1.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_x [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+    foreach region [$block getRegions] {
+      foreach fence [$region getBoundaries] {
+        if {$pin_x >= [$fence xMin] - $reach && $pin_x <= [$fence xMax] + $reach && [$box yMin] < [$fence yMax] && [$box yMax] > [$fence yMin]} {
+          dict set groups $inst [lindex [$region getGroups] 0]
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+proc load_fence {inst macro_groups} {
+  set target {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      if {[[$cell getMaster] isBlock]} {
+        if {![dict exists $macro_groups $cell]} {
+          return {}
+        }
+        set group [dict get $macro_groups $cell]
+      } else {
+        set group [$cell getGroup]
+        if {$group eq "NULL"} {
+          return {}
+        }
+      }
+      if {$target eq {}} {
+        set target $group
+      } elseif {$target ne $group} {
+        return {}
+      }
+    }
+  }
+  return $target
+}
+
+proc fence_new_cells {} {
+  set block [ord::get_db_block]
+  if {![llength [$block getRegions]]} {
+    return 0
+  }
+  set macro_groups [macro_fence_groups $block]
+  set joined 0
+  foreach pass {1 2 3 4 5 6 7 8} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set group [load_fence $inst $macro_groups]
+      if {$group ne {}} {
+        $group addInst $inst
+        incr changed
+      }
+    }
+    incr joined $changed
+    if {$changed == 0} break
+  }
+  puts "fence: $joined added cells joined a channel fence"
+  return $joined
+}

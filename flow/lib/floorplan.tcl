@@ -55,3 +55,50 @@ proc check_all_ports_placed {names} {
     }
   }
 }
+
+# CHANNEL FENCES
+# An exclusive region over a channel, holding every cell whose name starts with one of the prefixes.
+proc fence_channel {name x0 y0 x1 y1 prefixes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getName]
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix $cell]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: fence $name holds no cell of [join $prefixes {, }]"
+  }
+  return $members
+}
+
+# Fixed cells that stand inside a fence, such as taps, join it, so that it stays exclusive.
+proc fence_fixed_cells {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  return $joined
+}

@@ -20,9 +20,10 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_ma
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# One row along the south edge. Every pin edge (west in R0) faces a channel holding its collar and read
-# register, and mirrored pairs share a channel. Banks 0 and 1 fill the west half, banks 2 and 3 the east
-# half, and the compare column sits between them. Each parity macro stands on its hash bank.
+# Two groups in one row along the south edge, pushed against the core's ends so no pocket is left. Each
+# pin edge (west in R0) faces a channel shared with its mirrored neighbour, and the other edges stand
+# back to back. Banks 0 and 1 form the west group and banks 2 and 3 the east group. The hash stacks,
+# each parity macro on its hash bank, stand at the inner end of each group beside the centre column.
 set data [macros_of fakeram_256x128]
 set parity [macros_of fakeram7_256x32]
 set hash [macros_of fakeregfile_128x64]
@@ -32,9 +33,7 @@ if {[llength $data] != 8 || [llength $parity] != 4 || [llength $hash] != 4} {
 
 set data_width 16.72
 set stack_width 8.36
-set half_width [expr {4 * $data_width + 2 * $stack_width + 3 * $macro_channel}]
-set spare [expr {$core_width - 2 * $half_width}]
-set end_width [snap [expr {$spare / 4}] 0.054]
+set group_width [expr {4 * $data_width + 2 * $stack_width + 3 * $macro_channel}]
 # Every SRAM pin is an M4 shape whose centre stands 0.060 um above a multiple of 0.048 um from the
 # macro's origin, so each macro stands on a multiple of 0.048 um to put its pins on M4 tracks
 # (0.012 + 0.048 n). Off the tracks, the detailed router finds no path to the pins.
@@ -52,23 +51,67 @@ proc place_column {insts orient x} {
   }
 }
 
-foreach half {0 1} {
-  set x [expr {$half == 0 ? $core_margin + $end_width : $core_right - $end_width - $half_width}]
-  set first [expr {2 * $half}]
-  set second [expr {2 * $half + 1}]
-  set columns [list \
-    [list [lrange $data [expr {2 * $first}] [expr {2 * $first}]] MY $data_width $macro_channel] \
-    [list [lrange $data [expr {2 * $first + 1}] [expr {2 * $first + 1}]] R0 $data_width 0] \
-    [list [list [lindex $hash $first] [lindex $parity $first]] MY $stack_width $macro_channel] \
-    [list [list [lindex $hash $second] [lindex $parity $second]] R0 $stack_width 0] \
-    [list [lrange $data [expr {2 * $second}] [expr {2 * $second}]] MY $data_width $macro_channel] \
-    [list [lrange $data [expr {2 * $second + 1}] [expr {2 * $second + 1}]] R0 $data_width 0]]
-  foreach column $columns {
+proc bank_data {bank} {
+  global data
+  return [list [lindex $data [expr {2 * $bank}]] [lindex $data [expr {2 * $bank + 1}]]]
+}
+
+proc stack {bank} {
+  global hash parity
+  return [list [lindex $hash $bank] [lindex $parity $bank]]
+}
+
+# Each column: instances, orientation, width, and the channel that follows it (0 for back to back).
+set west_columns [list \
+  [list [lindex [bank_data 0] 0] MY $data_width $macro_channel] \
+  [list [lindex [bank_data 0] 1] R0 $data_width 0] \
+  [list [lindex [bank_data 1] 0] MY $data_width $macro_channel] \
+  [list [lindex [bank_data 1] 1] R0 $data_width 0] \
+  [list [stack 0] MY $stack_width $macro_channel] \
+  [list [stack 1] R0 $stack_width 0]]
+set east_columns [list \
+  [list [stack 2] MY $stack_width $macro_channel] \
+  [list [stack 3] R0 $stack_width 0] \
+  [list [lindex [bank_data 2] 0] MY $data_width $macro_channel] \
+  [list [lindex [bank_data 2] 1] R0 $data_width 0] \
+  [list [lindex [bank_data 3] 0] MY $data_width $macro_channel] \
+  [list [lindex [bank_data 3] 1] R0 $data_width 0]]
+
+set channels {}
+# Snapping each channel's end to the site grid adds up to 0.054 um a channel, so the east group starts
+# that much further west.
+set east_start [snap [expr {$core_right - $group_width - 3 * 0.054}] 0.054 down]
+foreach columns [list $west_columns $east_columns] start [list [snap $core_margin 0.054 up] $east_start] {
+  set x $start
+  foreach column $columns next [lrange $columns 1 end] {
     lassign $column names orient width gap
-    set x [snap $x 0.054 up]
     place_column $names $orient $x
-    set x [expr {$x + $width + $gap}]
+    set x [expr {$x + $width}]
+    if {$gap > 0} {
+      set top [expr {$macro_bottom + ($width == $stack_width ? $stack_y + 42.0 : 84.0)}]
+      lappend channels [list $x [expr {$x + $gap}] $top [concat $names [lindex $next 0]]]
+      set x [snap [expr {$x + $gap}] 0.054 up]
+    }
   }
+}
+set last_x [ord::dbu_to_microns [[[lindex $data end] getBBox] xMax]]
+if {$last_x > $core_right + 0.001} {
+  error "floorplan: the east group ends at $last_x um, past the core's edge at $core_right um"
+}
+
+# CHANNEL FENCES
+# Each channel holds only the collars of the macros whose pins face it. The placer put unrelated logic
+# there, which then reached the rest of the engine only over the macro column (run record R08).
+set fence_index 0
+foreach channel $channels {
+  lassign $channel x0 x1 top insts
+  set prefixes {}
+  foreach inst $insts {
+    lappend prefixes [join [lrange [split [$inst getName] /] 0 1] /]/
+  }
+  set members [fence_channel channel_$fence_index $x0 $macro_bottom $x1 $top $prefixes]
+  puts [format "fence: channel_%d from %.3f to %.3f um, %d cells of %s" $fence_index $x0 $x1 $members [join $prefixes {, }]]
+  incr fence_index
 }
 
 # PINS

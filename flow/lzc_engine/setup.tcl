@@ -48,9 +48,7 @@ set chain_count 8
 set chain_first_port 0
 
 # PLACEMENT
-set pin_side_masters $sram_masters
-set pin_side_reach 3.0
-set pin_side_fanout 16
+set place_timing_driven 1
 set place_density 0.60
 set setup_margin_ps 20
 set repair_passes 10
