@@ -28,6 +28,13 @@ if {[info exists clock_tree_script]} {
   # pushes it out to whichever side is nearer. Leaves so placed were routed over the macro row and
   # clocked their registers up to 400 ps late at FF.
   settle_detours [clock_tree_cells]
+
+  # GROUP BALANCE
+  if {[info exists clock_delay_buffer]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    balance_clock_groups [[[ord::get_db_block] findBTerm $clock_port] getNet] $clock_delay_buffer
+  }
 }
 fence_new_cells
 detailed_placement

@@ -20,6 +20,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
 foreach {layers adjustment} [routing_adjustments] {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# Cells on a channel's collars alone, such as the write-data selects and the ties of the write masks,
+# join the channel's fence before the placer sees them.
+fence_new_cells
+
 # Timing-driven placement keeps the buffers its resizer adds, placed before any legalization.
 set placement_modes {-routability_driven}
 if {![info exists place_timing_driven] || $place_timing_driven} {

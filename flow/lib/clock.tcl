@@ -138,3 +138,135 @@ proc write_clock_report {file} {
   }
   close $report
 }
+
+proc mean_late_arrival_ps {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# CLOCK GROUPS
+# The tree builder balances the registers behind each clock gate apart from the free ones, so each
+# clock gate and the free registers form a group. Walking down from the root, every buffer learns the
+# groups below it, and a group's heads are the inputs of its topmost buffers that serve no other group.
+proc walk_clock_net {net} {
+  global group_registers group_heads
+  set below {}
+  set heads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} {
+      set group [$inst getName]
+      dict set group_heads $group [list $pin]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          collect_registers [$out getNet] $group
+        }
+      }
+      lappend below $group
+    } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set groups [walk_clock_net [$out getNet]]
+          if {$groups eq "free"} {
+            lappend heads $pin
+          }
+          lappend below {*}$groups
+        }
+      }
+    } else {
+      dict lappend group_registers free $pin
+      lappend below free
+      lappend heads $pin
+    }
+  }
+  set below [lsort -unique $below]
+  if {$below ne "free" && [llength $heads]} {
+    dict lappend group_heads free {*}$heads
+  }
+  return $below
+}
+
+proc collect_registers {net group} {
+  global group_registers
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          collect_registers [$out getNet] $group
+        }
+      }
+    } else {
+      dict lappend group_registers $group $pin
+    }
+  }
+}
+
+# Delay buffers go in front of the head pins, as many a round as the last round's delay per buffer
+# says are missing, until the group is within half a buffer of its target.
+proc delay_group {heads target_ps measure cell name} {
+  global clock_balance_tolerance_ps
+  set inserted 0
+  set step 0.0
+  set before [uplevel #0 $measure]
+  while {1} {
+    set short [expr {$target_ps - $before}]
+    if {$short <= max($clock_balance_tolerance_ps, $step / 2)} break
+    if {$inserted >= 100} {
+      error "clock: $name still [format %.1f $short] ps early after $inserted delay buffers"
+    }
+    set count [expr {$step > 0 ? max(1, int($short / $step)) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      set nets {}
+      foreach pin $heads {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+      }
+      dict for {net pins} $nets {
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -load_pins $pins -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${name}_$inserted -net_name ${name}_net
+      }
+      incr inserted
+    }
+    estimate_parasitics -placement
+    set after [uplevel #0 $measure]
+    set step [expr {($after - $before) / $count}]
+    if {$step <= 0} {
+      error "clock: delay buffers ahead of $name add no delay"
+    }
+    set before $after
+  }
+  return $inserted
+}
+
+# Every clock group is brought to the latest group's mean late arrival by delay buffers in front of
+# its heads. The tree builder balances each gated group apart from the free registers, and the port
+# registers lie in every group, so their skew to the mean is the spread between the groups.
+proc balance_clock_groups {root_net cell} {
+  global group_registers group_heads
+  set group_registers {}
+  set group_heads {}
+  if {[walk_clock_net $root_net] eq "free"} {
+    dict set group_heads free [lmap iterm [$root_net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  }
+  set target 0.0
+  dict for {group pins} $group_registers {
+    set target [expr {max($target, [mean_late_arrival_ps $pins])}]
+  }
+  puts [format "clock: %d register groups, target %.1f ps" [dict size $group_registers] $target]
+  set total 0
+  dict for {group pins} $group_registers {
+    set measure "mean_late_arrival_ps \[dict get \$group_registers [list $group]\]"
+    set added [delay_group [dict get $group_heads $group] $target $measure $cell clock_delay_[regsub -all {\W} $group _]]
+    incr total $added
+  }
+  puts "clock: $total delay buffers in front of the clock groups"
+  return $target
+}

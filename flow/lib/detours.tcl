@@ -232,5 +232,69 @@ proc fence_new_cells {} {
     if {$changed == 0} break
   }
   puts "fence: $joined added cells joined a channel fence"
+  settle_fences $block
   return $joined
+}
+
+# The placer counts a fence's area as free for every other cell too, and the legalizer moves a cell out
+# of a fence no further than its displacement limit. So before legalizing, each cell goes to its own
+# side of every fence: a member into its fence, any other cell to the channel's mouth above it.
+proc settle_fences {block} {
+  set fences {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set row [ord::microns_to_dbu 0.27]
+  set halo [ord::microns_to_dbu 1.0]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved_in 0
+  set moved_out 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set group [$inst getGroup]
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence fence_group x0 y0 x1 y1
+      set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+      if {$group eq $fence_group && !$inside} {
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {min(max($x, $x0), $x1 - $width)}] [expr {min(max($y, $y0), $y1 - $row)}]
+        incr moved_in
+        break
+      } elseif {$group ne $fence_group && $inside} {
+        $inst setLocation $x [expr {$y1 + $row}]
+        incr moved_out
+        break
+      }
+    }
+    # A cell left over a macro goes to the band above the column, since every site beside the column
+    # may belong to a fence.
+    # A stack of two macros may take two steps.
+    set climbed 0
+    while {$group eq "NULL"} {
+      lassign [$inst getLocation] x y
+      set over {}
+      foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set over $y1
+          break
+        }
+      }
+      if {$over eq {}} break
+      $inst setLocation $x [expr {$over + $row}]
+      set climbed 1
+    }
+    incr moved_out $climbed
+  }
+  puts "fence: $moved_in members moved into their fence, $moved_out other cells moved to a channel's mouth"
 }

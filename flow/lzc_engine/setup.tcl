@@ -58,6 +58,8 @@ set max_utilization 0.70
 set clock_port clk
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set clock_delay_buffer BUFx2_ASAP7_75t_$primary_vt
+set clock_balance_tolerance_ps 6.0
 set clock_wire_layer M5
 set clock_min_layer M4
 set cts_setup_margin_ps 10
