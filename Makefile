@@ -164,3 +164,4 @@ include flow/top_backend.mk
 include flow/dft.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk
