@@ -32,7 +32,7 @@ measured it; runs/ holds the records.
 |---|---|---|---|
 | throughput, sustained workload | 32.0 GB/s | 32.0 GB/s | top bench workload, c759cd4 |
 | engine latency, word port to token port | 15 cycles | 12 cycles | engine bench latency, 21a96a9 |
-| March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles (RTL) | top bench bist, c759cd4 |
+| March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles on the RTL and on the final netlists | top bench bist, R08, R09 |
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
 | engine coverage, lines and branches | 90% | 100%, 100% | engine sign-off, R08 |
 | engine mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor listed below) | engine sign-off, R08 |
@@ -54,6 +54,7 @@ measured it; runs/ holds the records.
 | top IR drop, engines at their own runs' power | 2% top share | 13.2% VDD, 13.7% VSS | R09 |
 | top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes | R09 |
 | four-state reset check, final netlists | no unknown control output | pass | R09 |
+| hand-off SDC in plain OpenSTA against the project's timing, 6 SDCs | within 3 ps | 0.00 ps | R08, R09 |
 
 Figures that rest on the SRAM timing views are estimates, since those views are typical only.
 
@@ -117,8 +118,8 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the e
 the engine through synthesis, scan, floorplan, power grid and global placement with its own checks (an
 unconstrained endpoint, an SDC object that matches nothing, an unfixed or misplaced macro or an
 unconnected supply pin stops it), holds the placed engine to the floorplan targets, runs the four-state
-reset check on the RTL, shows each of those checks refusing a bad input from tests/cases, and runs
-`signoff run --early` on both levels.
+reset check on the RTL and the top bench's BIST run on the RTL, shows each of those checks refusing a
+bad input from tests/cases, and runs `signoff run --early` on both levels.
 
 A CI run (commit a428d71, 4 threads, three jobs, from a fresh clone, beside a sign-off run) took 7 min
 49 s and passed.
@@ -127,16 +128,25 @@ A CI run (commit a428d71, 4 threads, three jobs, from a fresh clone, beside a si
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
 databases: floorplan targets, chains and SLVT share (`check_floorplan`, `vt_share`), the scan shift
 through every chain, the four-state reset check on the final netlists and flat timing over both levels
-in every mode at SS and FF (`make flat-timing`). `make -k signoff` goes on past a failing check. The
-engine takes about two and a half hours: 29 minutes at global route on 7 threads, most of it repair,
-and 59 minutes of detailed routing on 12 (35 GB). The top's global route took 15 minutes on 3 threads
-and its detailed route 93 (R09). A sign-off run takes about 25 minutes for the engine and an hour for
-the top.
+in every mode at SS and FF (`make flat-timing`), the BIST run on the RTL and on the final netlists
+(`make bist-rtl bist-netlist`), and the hand-off below. `make -k signoff` goes on past a failing
+check. The engine takes about two and a half hours: 29 minutes at global route on 7 threads, most of
+it repair, and 59 minutes of detailed routing on 12 (35 GB). The top's global route took 15 minutes on
+3 threads and its detailed route 93 (R09). A sign-off run takes about 25 minutes for the engine and an
+hour for the top.
+
+`make handoff` gathers what chip integration receives in build/handoff, as the integration notes list
+it: GDS, abstracts and Liberty views of both levels, final and flat netlists, SPEF, an SDC for each
+level and mode checked in a plain OpenSTA session against the project's timing (`make handoff-sdc`,
+bad input `make test-handoff-sdc`), the scan and BIST maps traced through the final netlists
+(`make handoff-maps`) and the flat timing reports. `make flat-excerpt` rewrites the excerpt in
+runs/flat_timing.rst from those reports; `HANDOFF_RUN` names the run they come from.
 
 Other targets: each stage by name (`engine-place`, `engine-cts`, `engine-grt`, `engine-route`,
 `engine-final`, `top-place` to `top-final`), `engine-eco` and `top-eco` for repair on the routed
 database (not in the chain to final, see Known misses), `make top-bumps` to regenerate the bump sources,
-`make dft-checks DFT_ODB=...` with their bad inputs in `make test-dft`, and `make test-flat-timing`.
+`make dft-checks DFT_ODB=...` with their bad inputs in `make test-dft`, `make test-flat-timing`, and
+`make test-bist`, which plants a fault in the parity macros' models.
 Stages rerun when the content of their inputs changes. `COMPARE_BYTES` (default 9) and `NUM_THREADS`
 may be set on the command line.
 
@@ -149,7 +159,7 @@ may be set on the command line.
 | tb/ | reference model, top and engine testbenches, pending list |
 | constraints/ | SDC for each level, by mode |
 | flow/ | Tcl flow: shared library, a stage per file, settings per level |
-| scripts/ | floorplan, constraint, scan shift, reset, SLVT and flat timing checks |
+| scripts/ | floorplan, constraint, scan shift, reset, SLVT, BIST and flat timing checks; hand-off SDC, pin maps and flat netlist |
 | signoff/ | sign-off configurations and the locked limits |
 | designs/ | design descriptions for the sign-off command |
 | tests/cases/ | bad inputs for the project's own checks |
