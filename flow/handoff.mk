@@ -119,7 +119,13 @@ $(FLAT_REPORTS): $(FLAT_OUT)/%.txt: $(TOP)/final.v $(TOP)/final.spef $(ENGINE)/f
 	@echo "== flat $*"
 	@$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TOP_DIR),$(FLAT_ENGINE_DIR),$(FLAT_OUT)) \
 	  || [ $$? -eq 2 ] || { rm -f $@; tail -5 $(FLAT_OUT)/$*.log; exit 1; }
-	@grep -E '^(MET|MISSED)' $@
+	@grep -E '^(MET|MISSED)' $@ || { rm -f $@; tail -5 $(FLAT_OUT)/$*.log; exit 1; }
+
+# Under make signoff the own checks run flat timing first, and the hand-off takes their reports rather
+# than running the same sessions again beside them.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(FLAT_REPORTS): | final-checks
+endif
 
 $(HANDOFF)/flat_timing.rst: $(FLAT_REPORTS) scripts/flat_excerpt.tcl
 	@mkdir -p $(HANDOFF)/flat
