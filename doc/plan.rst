@@ -353,10 +353,16 @@ through the logic region and the band, and each channel's registers get leaf buf
 inside the channel's fence. No leaf reaches across a macro column. A leaf that meets the 60 ps clock
 slew limit spans about 35 to 50 um, so each channel needs two or three leaves along its 84 um, and the
 tree builder's sink clusters, at most 50 um across, give that. The SRAM clock pins hang on the leaf nearest to each macro's
-pins. The port registers stand next to their pins at the ends of the band and are clocked close to
-the registers' mean arrival, for the 50 ps port skew limit. Insertion is planned at 300 ps at SS,
-because the 5% derate applies to every picosecond of the part of the tree that two registers do not
-share.
+pins. Insertion is planned at 300 ps at SS, because the 5% derate applies to every picosecond of the
+part of the tree that two registers do not share.
+
+The tree builder balances the registers behind each of the engine's 63 clock gates apart from the free
+registers, and it left 298 ps of skew in run R08. The sign-off counts 1,413 registers on port paths,
+among them every collar's BIST registers, so they lie in almost every group and must all be clocked
+within 50 ps of the registers' mean. After the tree, every group is therefore brought to the latest
+group's mean arrival by delay buffers in front of its heads. Each round inserts, for every group still
+early, as many buffers as the last round's delay per buffer says are missing, until each group is
+within 6 ps of the target.
 
 The MX copies must put their pins and straps on the same top tracks as the R0 copies. The snapped
 height is therefore an even number of placement rows (121.5 um is 450 rows), the pins lie on the top's

@@ -248,9 +248,10 @@ proc delay_group {heads target_ps measure cell name} {
 
 # Every clock group is brought to the latest group's mean late arrival by delay buffers in front of
 # its heads. The tree builder balances each gated group apart from the free registers, and the port
-# registers lie in every group, so their skew to the mean is the spread between the groups.
+# registers lie in every group, so their skew to the mean is the spread between the groups. All groups
+# take their buffers in the same round, so the timing is updated once a round.
 proc balance_clock_groups {root_net cell} {
-  global group_registers group_heads
+  global group_registers group_heads clock_balance_tolerance_ps
   set group_registers {}
   set group_heads {}
   if {[walk_clock_net $root_net] eq "free"} {
@@ -261,12 +262,45 @@ proc balance_clock_groups {root_net cell} {
     set target [expr {max($target, [mean_late_arrival_ps $pins])}]
   }
   puts [format "clock: %d register groups, target %.1f ps" [dict size $group_registers] $target]
-  set total 0
-  dict for {group pins} $group_registers {
-    set measure "mean_late_arrival_ps \[dict get \$group_registers [list $group]\]"
-    set added [delay_group [dict get $group_heads $group] $target $measure $cell clock_delay_[regsub -all {\W} $group _]]
-    incr total $added
+  set steps [dict create]
+  set counts [dict create]
+  set inserted 0
+  foreach round {1 2 3 4 5 6 7 8} {
+    set before [dict create]
+    dict for {group pins} $group_registers {
+      set mean [mean_late_arrival_ps $pins]
+      set step [expr {[dict exists $steps $group] ? [dict get $steps $group] : 0.0}]
+      set short [expr {$target - $mean}]
+      if {$short <= max($clock_balance_tolerance_ps, $step / 2)} continue
+      set count [expr {$step > 0 ? max(1, int($short / $step)) : 1}]
+      set name clock_delay_[regsub -all {\W} $group _]
+      for {set index 0} {$index < $count} {incr index} {
+        set nets {}
+        foreach pin [dict get $group_heads $group] {
+          dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+        }
+        dict for {net pins_on_net} $nets {
+          set iterm [sta::sta_to_db_pin [get_pins [lindex $pins_on_net 0]]]
+          lassign [$iterm getAvgXY] found x y
+          insert_buffer -load_pins $pins_on_net -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_${round}_$index -net_name ${name}_net
+          incr inserted
+        }
+      }
+      dict set before $group [list $mean $count]
+    }
+    if {![dict size $before]} break
+    estimate_parasitics -placement
+    dict for {group entry} $before {
+      lassign $entry mean count
+      set step [expr {([mean_late_arrival_ps [dict get $group_registers $group]] - $mean) / $count}]
+      if {$step <= 0} {
+        error "clock: delay buffers ahead of $group add no delay"
+      }
+      dict set steps $group $step
+    }
+    puts [format "clock: round %d, %d groups delayed" $round [dict size $before]]
   }
-  puts "clock: $total delay buffers in front of the clock groups"
+  puts "clock: $inserted delay buffers in front of the clock groups"
   return $target
 }
