@@ -212,23 +212,36 @@ Row writes
 Each row of a block is written once, with its parity, into its bank. A row is complete when its last word
 in the block has been accepted, and the last row of a block may be partial (its other bytes are written as
 0). Let word L be the last word of row R in the block and F the block's first word. The write of row R is
-tried in the slot of word ``max(L-5, F)`` and, if refused there, is made in the next slot, word
-``max(L-5, F) + 1``, if that word exists. A row whose tries both fail, or whose second slot does not
-exist, is not written. This can only happen to rows at the end of a very short block.
+tried in every slot from that of word ``max(L-5, F)`` up to that of word L, until it is granted. In a
+block ended by an ABORT word, a last row that is not full is only known to be complete when the ABORT word
+is accepted, so its tries start in the slot of word ``max(L-4, F)``.
+
+Rows are written in order. In each slot only the two lowest unwritten rows of the block whose tries have
+started are tried, and the higher of the two is granted only in a slot in which the lower one is granted
+too. When two rows are written in one slot, the lower one is the row written first (INJ_PARITY).
+
+A row write is always granted in the slot of its own last word (see Bank grant). Every row of a block is
+therefore written, at most five slots after the slot of word ``max(L-5, F)``. Before word k's slot every
+row of the block below ``row(P)`` has been written, while row ``row(P)`` and the row after it may or may
+not have been.
 
 Bank grant
 ~~~~~~~~~~
 
 In each slot, each history bank serves at most one request, a read or a write. A read needs the banks of
-all rows that hold its ``C`` source bytes. Requests are served in this order:
+all rows that hold its ``C`` source bytes. A valid continuation or hash candidate is one that passes the
+window rules (Candidates and the window). Requests are served in this order:
 
-1. a row write in its second try;
+1. a row write in the slot of its row's last word;
 2. the continuation;
-3. a row write in its first try;
-4. the valid hash candidates, by i and then by way (way 0 first).
+3. the other row writes, if word k has a valid continuation;
+4. the valid hash candidates, by i and then by way (way 0 first);
+5. the other row writes, if word k has no valid continuation.
 
-A request that finds one of its banks taken is refused. A refused row write in its first try moves to its
-second. A refused candidate is dropped. At most four candidates are granted in a slot.
+A request that finds one of its banks taken is refused. A row write in step 5 is also refused when a
+valid hash candidate of word k needs its bank, whether that candidate is granted or not. A refused row
+write is tried again in the next slot. A refused candidate is dropped. At most four candidates are granted
+in a slot.
 
 Compare
 ~~~~~~~
