@@ -98,8 +98,9 @@ Candidates and the continuation
 E4 keeps a candidate only when its source starts inside the block, every row holding its
 ``COMPARE_BYTES`` source bytes was written in a slot before the word's own, and its first source row
 is within the overwrite limit. The engine counts the rows written for the current block, since rows are
-written in order. A row written in the slot just before counts, so both cases are prepared at E4 and
-selected at E5.
+written in order. Rows written in the slot just before count too, and there can be up to two of them, so
+E4 prepares the candidates for all three windows (the word's own row not yet written, its own row
+written, its own and the next row written) and selects one as the word enters E5.
 
 Word k also gets a continuation candidate at byte 0. Its offset is that of the running match after word
 k-6 has been decided, or else that of word k-5's best START candidate, or else word k has none. Both
@@ -109,23 +110,84 @@ the same block count.
 Row writes and the bank grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Input words fill a 32-byte staging row. A complete row moves to a pending register. Let L be the last
-word of row R and F the first word of the block. The write of R is tried in the slot of word
-``max(L-5, F)``, when word L has been accepted, and if refused it is made in the next slot. Parity is
-computed at the write, one even bit per byte.
+Input words fill a 32-byte staging row. A row is complete when its last word L is accepted into E0, and
+the word in E5 is then word ``max(L-5, F)``, where F is the block's first word. The row's first try is
+made in that slot, straight from the staging row and E0. Row 0 is written in the slot of word F from the
+words in E2 to E5, and row 1 of a five-word block from E1 beside it. No read can be valid in that slot,
+so both are always written there. A row that is not written in the slot where it completes moves into
+one of two pending-row registers at the end of that slot, and it is tried from there in every later slot
+up to the slot of word L. Parity is computed as a row enters a register, one even bit per byte.
+
+When an ABORT word ends a block whose last row is not full, that row is taken from the staging row as the
+ABORT word enters E0. The word in E5 is then word ``max(L-4, F)``.
+
+=====================  =========  ==========================================================================
+register               bits       content
+=====================  =========  ==========================================================================
+staging row            256        bytes of the row being filled (as before)
+pending row 0, 1       2 x 288    a complete row that waits, with its parity
+pending row state      2 x 28     valid, row number (bank and address), relative position of word L
+tried banks            2 x 4 + 1  banks of the two rows tried in the next slot, and whether the lower one is
+                                  in its last try, registered from the next state of E5
+rows written           12         count for the block (as before), now advancing by 0, 1 or 2 per slot
+=====================  =========  ==========================================================================
 
 Each history bank serves one request per slot. The grant order is:
 
-1. a row write in its second try
+1. a row write in the slot of its row's last word
 2. the continuation
-3. a row write in its first try
+3. the other row writes, if the continuation is valid
 4. the valid hash candidates, by i and then by way
+5. the other row writes, if the continuation is not valid, and only on banks that no valid hash
+   candidate needs
 
-A request that finds one of its banks taken is refused. A refused continuation or hash candidate is
-dropped. If no granted candidate proves the word at the running offset, the running match ends at the
-coverage already proven. Because the second try outranks
-the continuation, every row of a block that has a second slot is written, and the write frontier
-advances only when the write happens.
+A request that finds one of its banks taken is refused. Only the two lowest unwritten rows are tried in a
+slot, and the higher one only with the lower one. A refused continuation or hash candidate is dropped. If
+no granted candidate proves the word at the running offset, the running match ends at the coverage
+already proven.
+
+The write grants depend only on registers: the tried banks, the continuation's valid bit and banks, and
+the banks of the valid hash candidates, which are the patterns of the E5 representatives. The hash grant
+then runs once, with the last-try write, the continuation and the step 3 writes taken, instead of once per
+outcome of the first try. The candidate filter works the write grants of the slot ahead out again from the
+same registers to select the next word's window, so neither the write grant nor the window select waits
+for the hash grant. Step 5 is why the rule for writes without a valid continuation looks at the hash
+candidates' needs rather than their grants.
+
+We checked the rule against these cases:
+
+- Repeated 96-byte records. With the match at offset 96 and ``C = 9``, the continuation of word w of
+  the block reads bytes ``8w - 96`` to ``8w - 88``. It needs the bank of row R in the slots of words 4R-5
+  to 4R-1, so row R is refused in its first two tries (words 4R-2 and 4R-1) and written in the slot of
+  word 4R, its third. No continuation is refused. The first words of the match (words 13 to 16 after a
+  START at word 12) have no continuation yet and are proven by byte-0 hash candidates at offset 96. Row 4
+  (words 16 to 19) is tried from word 14 and gives way to them under step 5.
+- One running match at a fixed offset, ``C = 9``. The continuation needs a given bank in five
+  consecutive slots out of every 16, and a row has six slots, so a row that waits only for the
+  continuation is never forced onto its bank. The longest such wait is at offsets of 113 to 120 mod
+  128, where row R is refused in words 4R-2 to 4R+2 and written in its last try at word 4R+3, when the
+  continuation has moved on to the next row. The engine bench's rows run uses 32,632, which is 120 mod
+  128. At depths of 10 to 16 the continuation can hold a bank for six slots, and at some offsets the
+  last try then refuses it once every four rows.
+- The worst case (second review, S-2). If a valid continuation needs the bank of every tried row in
+  every slot, each row is written in its last try, five slots after its first, and the continuation is
+  refused in that slot only. Rows complete every four slots, so a row waits while the next one is
+  refused in its first try (the slots of words L-1 and L), which is why there are two pending registers.
+- Block ends and short blocks. Every slot from ``max(L-5, F)`` to L belongs to a word of the block, so
+  no row is lost. A short last row can start its tries one slot after the row before it, and then the
+  last three rows overlap in the slot of word L of the lowest. Only two of them are tried there, the
+  lowest is granted, and the third moves into the register that the lowest frees. Blocks of up to six
+  words write rows 0 and 1 in the slot of word F.
+- The write frontier. Rows are written in order, so the count is the frontier. Before word k's slot it
+  covers every row below the word's own (each of those had its last try earlier) and at most the row
+  after the word's own (the earliest try is still at L-5). The filter's three windows and the overwrite
+  limit (section Largest offset) are therefore unchanged.
+- BIST, ABORT and reset. All tries of a row fall in slots of its own block, and an ABORT word makes the
+  block's words leave one per cycle, so both pending registers are empty long before the 32-cycle drain
+  ends and the collar selects move. The hash clear after a run touches no history state. Reset empties
+  the pending registers.
+
+The pipeline never waits for a row write, and the grant stays in E5, so the latency budget is unchanged.
 
 Compare, decision and check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
