@@ -52,10 +52,13 @@ First review
      - In 96-byte records the continuation needs the bank that the row write holds, is dropped, and the
        match ends every 32 bytes.
      - serious
-     - Changed from the first review's order. The grant order is now second-try row write,
-       continuation, first-try row write, hash candidates. A row write is tried at max(L-5, F) and in
-       the next slot. A byte-0 hash candidate at the running offset also proves a word.
-     - matches (offsets 1 to 200 against the model's token stream)
+     - Changed twice since the first review. A row write is tried in every slot from max(L-5, F) to
+       that of its last word L and waits in one of two pending-row registers. The grant order is now
+       last-try row write, continuation, other row writes if the continuation is valid, hash
+       candidates, other row writes if it is not (on banks no valid hash candidate needs). In 96-byte
+       records row R is written at word 4R, a slot the continuation leaves free. A byte-0 hash
+       candidate at the running offset also proves a word.
+     - records (one copy), matches (offsets 1 to 200 against the model's token stream)
    * - DR-5
      - END and LIT leave together at a word boundary, the sink drops ready for a cycle, and a one-entry
        skid buffer loses a token.
@@ -178,11 +181,12 @@ Second review
      - A full row arrives every four cycles while the continuation needs the same bank in every cycle,
        so a row write that waits for a free bank is never made before the next row replaces it.
      - fixed
-     - A row write is tried at max(L-5, F) and in the next slot, where it outranks the continuation, so
-       every row is written by its second try. A refused continuation is dropped, and the match ends at
-       its proven coverage.
-     - rows on the engine alone (offset 32,632, both tries of 38 row writes against the
-       continuation, then copies that read every row), matches (offsets 1 to 200)
+     - Changed for DR-4. A row write is tried in every slot up to that of its last word, where it
+       outranks the continuation, so every row is written at most five slots after its first try, and
+       two pending-row registers hold the rows that wait. A continuation is refused only by a last-try
+       write, at most once per row, and the match then ends at its proven coverage.
+     - rows on the engine alone (offset 32,632: each of 38 rows waits five slots and is written in its
+       last try, with no continuation refused, then copies that read every row), records
    * - S-3
      - A covered run ends at a word boundary while the sink stalls. The word makes two tokens and a new
        word is accepted in the same cycle, so the FIFO reservation is one entry short.
