@@ -63,13 +63,21 @@ The RTL is frozen as it stands since commit c759cd4 (declared at this README's c
 reason from a report, a review or a failing test. The engine bench, its coverage and its mutants ran
 on this RTL; the top's coverage and mutants wait for the records run below.
 
+One change against the freeze is specified and not yet in the RTL. A row write is now tried in every
+slot up to that of its own last word, waiting in one of two pending-row registers, and gives way to the
+continuation until that last try (interface specification, sections Row writes and Bank grant). The
+reason is the failing records run: a second-try write took the bank that the continuation at offset 96
+needs in every fourth word, which gave 6 copies where DR-4 expects one. The row writer, bank grant,
+candidate filter and history write select, and the reference model, are to follow.
+
 ## Known misses
 
 - The block of 96-byte records gives 6 copies instead of the one that the design review expects (DR-4).
   A row write in its second try takes the bank that the continuation at offset 96 needs in every fourth
-  word. The design and the specification agree, and the run stays in the bench as a listed failure
-  (tb/pending). Coverage at the top is counted only when every run passes, so it is pending too; without
-  that run the other seven cover 99.4% of the lines and 98.8% of the branches.
+  word. The specification now lets the write wait for a free bank (see RTL freeze), and the run stays in
+  the bench as a listed failure (tb/pending) until the RTL and the reference model follow it. Coverage
+  at the top is counted only when every run passes, so it is pending too; without that run the other
+  seven cover 99.4% of the lines and 98.8% of the branches.
 - The top's mutants do not run yet, for the same reason.
 - The hash banks' `~cfg` term in the insert slot is redundant, so its mutant survives: the lookup valid
   bit already folds `~cfg` in. The row writer's `next_valid` mutant is set aside by the tool (it only
