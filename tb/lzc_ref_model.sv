@@ -220,6 +220,7 @@ package lzc_ref_model;
     bit [15:0] blocks_failed;
     int        block_count;
     bit        trace;                     // print every slot
+    int        row_slots[$];              // slot of each row write of the last block, in order
     expected_t tokens[$];
 
     function new();
@@ -281,8 +282,8 @@ package lzc_ref_model;
       int base_row;
       int written_at[];
       int first_try[];
-      int first_row_of_slot[];
-      int second_rows[$];
+      int last_try[];
+      int next_row;
       int flip_position;
       bit run_after[];
       int run_offset_after[];
@@ -312,20 +313,19 @@ package lzc_ref_model;
       parity_fault = 1'b0;
       failed = 1'b0;
 
-      // rows in order of their first try, so each slot's rows are a run starting at first_row_of_slot
+      // try window of each row
       written_at = new[rows];
       first_try = new[rows];
-      first_row_of_slot = new[words];
-      second_rows.delete();
-      for (int k = 0; k < words; k++)
-        first_row_of_slot[k] = rows;
-      for (int r = rows - 1; r >= 0; r--) begin
-        int last_word;
-        last_word = (4 * r + 3 < words - 1) ? 4 * r + 3 : words - 1;
+      last_try = new[rows];
+      for (int r = 0; r < rows; r++) begin
+        int early;
+        last_try[r] = (4 * r + 3 < words - 1) ? 4 * r + 3 : words - 1;
+        early = (aborted && r == rows - 1 && length % 32 != 0) ? 4 : 5;
+        first_try[r] = (last_try[r] - early > 0) ? last_try[r] - early : 0;
         written_at[r] = -1;
-        first_try[r] = (last_word - 5 > 0) ? last_word - 5 : 0;
-        first_row_of_slot[first_try[r]] = r;
       end
+      next_row = 0;
+      row_slots.delete();
       run_after = new[words];
       run_offset_after = new[words];
       best_valid = new[words];
@@ -344,8 +344,14 @@ package lzc_ref_model;
         int cand_length [$];
         int cand_bank [$];
         bit cand_parity [$];
+        int granted_i [$];
+        int granted_offset [$];
         bit [3:0] taken;
+        bit [3:0] needed;
+        int lower;
+        int upper;
         bit have_continuation;
+        bit continuation_valid;
         int continuation_offset;
         int best;
         int proof_length;
@@ -393,47 +399,13 @@ package lzc_ref_model;
           continuation_offset = best_offset[k - 5];
         end
 
-        // bank grant
-        taken = '0;
-        foreach (second_rows[j]) begin
-          int r;
-          int bank;
-          r = second_rows[j];
-          bank = (base_row + r) & 3;
-          if (!taken[bank]) begin
-            taken[bank] = 1'b1;
-            written_at[r] = k;
-            if (arm_parity) begin
-              flip_position = 32 * r;
-              arm_parity = 1'b0;
-            end
-          end
-        end
-        second_rows.delete();
+        // rows tried in this slot, the two lowest unwritten ones whose tries have started
+        lower = (next_row < rows && first_try[next_row] <= k) ? next_row : -1;
+        upper = (lower >= 0 && lower + 1 < rows && first_try[lower + 1] <= k) ? lower + 1 : -1;
 
-        if (have_continuation && window_ok(p, 0, continuation_offset, k, rows, written_at)) begin
-          if (grant_read(p - continuation_offset, base_row, taken)) begin
-            cand_i.push_back(0);
-            cand_offset.push_back(continuation_offset);
-            cand_bank.push_back((base_row + (p - continuation_offset) / 32) & 3);
-          end
-        end
-
-        for (int r = first_row_of_slot[k]; r < rows && first_try[r] == k; r++) begin
-          int bank;
-          bank = (base_row + r) & 3;
-          if (!taken[bank]) begin
-            taken[bank] = 1'b1;
-            written_at[r] = k;
-            if (arm_parity) begin
-              flip_position = 32 * r;
-              arm_parity = 1'b0;
-            end
-          end else if (k + 1 < words) begin
-            second_rows.push_back(r);
-          end
-        end
-
+        // valid reads and the banks they need
+        continuation_valid = have_continuation && window_ok(p, 0, continuation_offset, k, rows, written_at);
+        needed = '0;
         for (int i = 0; i < 8; i++) begin
           for (int b = 0; b < 4; b++) begin
             if (pick[b] == i) begin
@@ -441,16 +413,42 @@ package lzc_ref_model;
                 int offset;
                 offset = int'(16'(position + 16'(i) - ways[b][w]));
                 if (window_ok(p, i, offset, k, rows, written_at)) begin
-                  if (grant_read(p + i - offset, base_row, taken)) begin
-                    cand_i.push_back(i);
-                    cand_offset.push_back(offset);
-                    cand_bank.push_back((base_row + (p + i - offset) / 32) & 3);
-                  end
+                  cand_i.push_back(i);
+                  cand_offset.push_back(offset);
+                  needed |= source_banks(p + i - offset, base_row);
                 end
               end
             end
           end
         end
+
+        // bank grant: last try, continuation, other writes behind a valid continuation, hash
+        // candidates, other writes on banks that no valid hash candidate needs
+        taken = '0;
+        if (lower >= 0 && last_try[lower] == k)
+          write_row(lower, k, base_row, taken, written_at, flip_position);
+        granted_i.delete();
+        granted_offset.delete();
+        if (continuation_valid && grant_read(p - continuation_offset, base_row, taken)) begin
+          granted_i.push_back(0);
+          granted_offset.push_back(continuation_offset);
+        end
+        if (continuation_valid)
+          try_rows(lower, upper, k, base_row, 4'b0000, taken, written_at, flip_position);
+        foreach (cand_i[c]) begin
+          if (grant_read(p + cand_i[c] - cand_offset[c], base_row, taken)) begin
+            granted_i.push_back(cand_i[c]);
+            granted_offset.push_back(cand_offset[c]);
+          end
+        end
+        if (!continuation_valid)
+          try_rows(lower, upper, k, base_row, needed, taken, written_at, flip_position);
+        while (next_row < rows && written_at[next_row] >= 0)
+          next_row++;
+        cand_i = granted_i;
+        cand_offset = granted_offset;
+        foreach (cand_i[c])
+          cand_bank.push_back((base_row + (p + cand_i[c] - cand_offset[c]) / 32) & 3);
 
         // compare
         for (int c = 0; c < cand_i.size(); c++) begin
@@ -600,16 +598,48 @@ package lzc_ref_model;
       return 1'b1;
     endfunction
 
+    // BANK GRANT
+    function bit [3:0] source_banks(int source, int base_row);
+      bit [3:0] banks;
+      banks = '0;
+      banks[(base_row + source / 32) & 3] = 1'b1;
+      banks[(base_row + (source + COMPARE_BYTES - 1) / 32) & 3] = 1'b1;
+      return banks;
+    endfunction
+
     function bit grant_read(int source, int base_row, ref bit [3:0] taken);
-      int first_bank;
-      int last_bank;
-      first_bank = (base_row + source / 32) & 3;
-      last_bank = (base_row + (source + COMPARE_BYTES - 1) / 32) & 3;
-      if (taken[first_bank] || taken[last_bank])
+      bit [3:0] banks;
+      banks = source_banks(source, base_row);
+      if ((taken & banks) != '0)
         return 1'b0;
-      taken[first_bank] = 1'b1;
-      taken[last_bank] = 1'b1;
+      taken |= banks;
       return 1'b1;
+    endfunction
+
+    function void write_row(int r, int k, int base_row, ref bit [3:0] taken, ref int written_at[],
+                            ref int flip_position);
+      taken[(base_row + r) & 3] = 1'b1;
+      written_at[r] = k;
+      row_slots.push_back(k);
+      if (arm_parity) begin
+        flip_position = 32 * r;
+        arm_parity = 1'b0;
+      end
+    endfunction
+
+    // The upper row is granted only in a slot in which the lower one is granted.
+    function void try_rows(int lower, int upper, int k, int base_row, bit [3:0] blocked, ref bit [3:0] taken,
+                           ref int written_at[], ref int flip_position);
+      if (lower < 0)
+        return;
+      if (written_at[lower] < 0) begin
+        if (taken[(base_row + lower) & 3] || blocked[(base_row + lower) & 3])
+          return;
+        write_row(lower, k, base_row, taken, written_at, flip_position);
+      end
+      if (upper < 0 || taken[(base_row + upper) & 3] || blocked[(base_row + upper) & 3])
+        return;
+      write_row(upper, k, base_row, taken, written_at, flip_position);
     endfunction
 
     // END OR ERROR
