@@ -115,6 +115,7 @@ module lzc_engine_tb;
     int     offset;                       // when set, every copy at this offset instead of tokens
     int     cover_first;                  // and these source bytes all read by the copies
     int     cover_last;
+    bit     one_copy;                     // when set, a single copy at offset spans every byte of the words
     token_window next;                    // a further window in the same block
   endclass
 
@@ -314,6 +315,9 @@ module lzc_engine_tb;
     int offset;
     int read_from [$];
     int read_to [$];
+    int span_first [$];
+    int span_last [$];
+    int span_offset [$];
     position = 0;
     offset = 0;
     foreach (group[t]) begin
@@ -335,6 +339,11 @@ module lzc_engine_tb;
             read_from.push_back(position - offset);
             read_to.push_back(position - offset + int'(token[73:58]) - 1);
           end
+          if (position <= 8 * window.last + 7 && position + int'(token[73:58]) > 8 * window.first) begin
+            span_first.push_back(position);
+            span_last.push_back(position + int'(token[73:58]) - 1);
+            span_offset.push_back(offset);
+          end
           position += int'(token[73:58]) + int'(token[76:74]);
           word = (token[76:74] == 3'd0 && !token[77]) ? position / 8 : (position - 1) / 8;
         end
@@ -342,6 +351,21 @@ module lzc_engine_tb;
       endcase
       if (word >= window.first && word <= window.last)
         seen.push_back(token);
+    end
+
+    if (window.one_copy) begin
+      if (span_first.size() != 1 || span_offset[0] != window.offset || span_first[0] > 8 * window.first ||
+          span_last[0] < 8 * window.last + 7) begin
+        fail($sformatf("%s: %0d copies over words %0d to %0d, expected one at offset %0d spanning them", window.name,
+                       span_first.size(), window.first, window.last, window.offset));
+        foreach (span_first[c])
+          $display("  copy of bytes %0d to %0d at offset %0d", span_first[c], span_last[c], span_offset[c]);
+        return;
+      end
+      windows_passed++;
+      $display("%s: one copy at offset %0d spans words %0d to %0d (bytes %0d to %0d)", window.name, window.offset,
+               window.first, window.last, span_first[0], span_last[0]);
+      return;
     end
 
     if (window.offset > 0) begin
@@ -934,17 +958,23 @@ module lzc_engine_tb;
     expect_windows(1);
   endtask
 
-  // With an offset of 120 mod 128 the continuation needs the bank of row R in the slots of both
-  // tries of its write (words 4R-2 and 4R-1), so each match ends after one byte of word 4R-1 and
-  // starts again at word 4R. Later words copy the region and the words ahead of it from 1,408 back,
-  // which reads every row of the region and finds it only if it was written. The offset 32,632 has
-  // no second period inside the window.
+  // With an offset of 120 mod 128 the continuation needs the bank of row R in the slots of words
+  // 4R-2 to 4R+2, so the write of row R is refused five times and made in its last try, at word 4R+3,
+  // without refusing the continuation. One copy at 32,632 therefore runs through rows 1,022 to 1,059
+  // (the first rows of the copy wait for byte-0 hash proofs, which the data leaves to chance). The
+  // word after the copy repeats bytes 16 back, in the row written in the slot before it. Later words
+  // copy the region and the words ahead of it from 1,408 back, which reads every row of the region
+  // and finds it only if it was written. The offset 32,632 has no second period inside the window.
   task automatic test_rows();
     byte unsigned data[$];
     token_window rows;
+    token_window next_slot;
     token_window far;
+    token_window records;
+    engine_model scratch;
     int first_row;
     int last_row;
+    int starts;
 
     data.delete();
     stim.add_random(data, 1408);
@@ -953,20 +983,36 @@ module lzc_engine_tb;
     set_other(data, 32576, 8'h00);
     stim.add_copy(data, 32632, 1280);
     stim.add_random(data, 64);
+    set_copy(data, 33920, COMPARE_BYTES, 16);
+    set_other(data, 33920 + COMPARE_BYTES, data[33920 + COMPARE_BYTES - 16]);
     stim.add_copy(data, 1408, 1344);
     stim.add_random(data, 64);
     set_other(data, 35328, data[33920]);
 
     first_row = 1022;
     last_row = 1059;
+    scratch = new();
+    scratch.run_block(to_block(data), 1'b0);
+    for (int r = first_row; r <= last_row; r++)
+      if (scratch.row_slots[r] != 4 * r + 3)
+        fail($sformatf("rows: the model writes row %0d in the slot of word %0d, not in its last try", r,
+                       scratch.row_slots[r]));
+
     rows = new();
     rows.name = "row writes against the continuation";
     rows.first = 4 * first_row;
     rows.last = 4 * last_row + 3;
-    for (int r = first_row; r <= last_row; r++) begin
-      rows.tokens.push_back(start_token(0, 32632, 2'd1, 64'd0));
-      rows.tokens.push_back(end_token(1'b0, 7, 25, pack_bytes(data, 32 * r + 25, 7)));
-    end
+    rows.offset = 32632;
+    rows.one_copy = 1'b1;
+
+    next_slot = new();
+    next_slot.name = "copy from a row written in the slot before";
+    next_slot.first = 4 * last_row + 4;
+    next_slot.last = 4 * last_row + 4;
+    next_slot.offset = 16;
+    next_slot.cover_first = 33904;
+    next_slot.cover_last = 33904 + COMPARE_BYTES - 1;
+    rows.next = next_slot;
 
     far = new();
     far.name = "copies from every row of the region";
@@ -975,11 +1021,38 @@ module lzc_engine_tb;
     far.offset = 1408;
     far.cover_first = 32 * first_row;
     far.cover_last = 32 * (last_row + 1) - 1;
-    rows.next = far;
+    next_slot.next = far;
     windows[blocks_queued] = rows;
     add_block(data);
+
+    // Repeated 96-byte records: row R gives way to the continuation until word 4R, and to the byte-0
+    // hash candidates of the first words of the copy, so one copy runs from word 12 to the end. Words
+    // 13 to 16 are proven only by those candidates, so a record is drawn again while one of them loses
+    // its bank to a newer entry of its bucket.
+    starts = 0;
+    for (int attempt = 0; attempt < 20 && starts != 1; attempt++) begin
+      engine_model trial;
+      data.delete();
+      stim.add_records(data, 96, 2048);
+      trial = new scratch;
+      trial.run_block(to_block(data), 1'b0);
+      starts = 0;
+      foreach (trial.tokens[t])
+        if (trial.tokens[t].block == 1 && trial.tokens[t].token[79:78] == KIND_START)
+          starts++;
+    end
+    if (starts != 1)
+      fail("96-byte records: no record found whose first words keep their proofs");
+    records = new();
+    records.name = "96-byte records";
+    records.first = 12;
+    records.last = 2048 / 8 - 1;
+    records.offset = 96;
+    records.one_copy = 1'b1;
+    windows[blocks_queued] = records;
+    add_block(data);
     drain();
-    expect_windows(2);
+    expect_windows(4);
   endtask
 
   // The sink stalls before a block of literal words, a copy and a word that makes END and LIT,

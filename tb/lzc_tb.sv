@@ -862,8 +862,9 @@ module lzc_tb;
     foreach (finished[f])
       if (finished[f].kind == ITEM_BLOCK && finished[f].label == 4) begin
         $display("FIGURE record_copies %0d", finished[f].copies);
-        if (finished[f].copies != 1)
-          fail($sformatf("block of 96-byte records gave %0d copies, expected one", finished[f].copies));
+        if (finished[f].copies != 1 || finished[f].largest_offset != 96 || finished[f].ended_by_error)
+          fail($sformatf("block of 96-byte records gave %0d copies up to offset %0d, expected one at 96",
+                         finished[f].copies, finished[f].largest_offset));
       end
   endtask
 
