@@ -685,6 +685,16 @@ module lzc_engine_tb;
     add_word_cfg(OP_STATUS);
     drain();
 
+    // An engine alone can be cut inside a row. That row is only complete when the ABORT word is
+    // taken, so its tries start one slot later, at max(L-4, F).
+    for (int cut = 0; cut < 6; cut++) begin
+      data.delete();
+      stim.add_aligned(data, 32 * 12 + 8 * (cut % 3 + 1));
+      add_block(data, 0, 1'b1);
+    end
+    add_word_cfg(OP_STATUS);
+    drain();
+
     // a block whose first copy reads byte 0 of row 0, after INJ_PARITY
     data.delete();
     stim.add_random(data, 8);
