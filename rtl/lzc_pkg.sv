@@ -45,17 +45,6 @@ package lzc_pkg;
     logic [63:0] data;
   } word_t;
 
-  // CANDIDATE AT THE HISTORY REQUEST
-  typedef struct packed {
-    logic valid_old;                                // valid if the last first try was refused
-    logic valid_new;                                // valid if it was granted
-    logic cont;
-    logic two_rows;
-    logic [2:0] index;
-    logic [15:0] source;
-    logic [15:0] offset;
-  } cand_t;
-
   // CANDIDATE AT AN ALIGNER
   typedef struct packed {
     logic granted;
@@ -64,6 +53,50 @@ package lzc_pkg;
     logic [4:0] start;
     logic [15:0] offset;
   } lane_t;
+
+  // BANKS OF A PATTERN REPRESENTATIVE (0-3 one bank, 4-7 banks b and b+1)
+  function automatic logic [3:0] pattern_banks(input int t);
+    logic [3:0] banks;
+    banks = 4'b0001 << (t % 4);
+    if (t >= 4) begin
+      banks = banks | (4'b0001 << ((t + 1) % 4));
+    end
+    return banks;
+  endfunction
+
+  function automatic logic [3:0] hash_needs(input logic [7:0] rep_valid);
+    logic [3:0] needs;
+    needs = 4'b0000;
+    for (int t = 0; t < 8; t++) begin
+      needs = needs | ({4{rep_valid[t]}} & pattern_banks(t));
+    end
+    return needs;
+  endfunction
+
+  // ROW WRITE GRANTS {higher, lower}
+  // A last try always wins and can refuse the continuation. Other writes give way to a valid
+  // continuation's banks, or with no valid continuation to every bank a valid hash candidate needs.
+  // The bank grant and the candidate filter both call this, so the two copies cannot differ.
+  function automatic logic [1:0] write_grants(
+    input logic [3:0] lower_banks,
+    input logic       lower_last,
+    input logic [3:0] higher_banks,
+    input logic       cont_valid,
+    input logic [3:0] cont_banks,
+    input logic [3:0] needs
+  );
+    logic [3:0] last_write;
+    logic       cont_grant;
+    logic [3:0] blocked;
+    logic       lower;
+    logic       higher;
+    last_write = lower_last ? lower_banks : 4'b0000;
+    cont_grant = cont_valid & ((cont_banks & last_write) == 4'b0000);
+    blocked = cont_grant ? cont_banks : (cont_valid ? 4'b0000 : needs);
+    lower = (lower_banks != 4'b0000) & (lower_last | ((lower_banks & blocked) == 4'b0000));
+    higher = lower & (higher_banks != 4'b0000) & ((higher_banks & blocked) == 4'b0000);
+    return {higher, lower};
+  endfunction
 
   function automatic logic [1:0] mod3_add(input logic [1:0] a, input logic [1:0] b);
     logic [2:0] sum;

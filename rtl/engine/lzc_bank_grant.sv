@@ -20,23 +20,19 @@ module lzc_bank_grant
   input  logic                  cont5_two_rows,
   input  logic [3:0]            cont5_banks,
 
-  input  logic                  a_req,
-  input  logic [3:0]            a_banks,
-  input  logic [7:0]            a_addr,
-  input  logic                  b_live,
-  input  logic [1:0]            b_live_bank,
-  input  logic [7:0]            b_live_addr,
-  input  logic                  b_short,
-  input  logic [1:0]            b_short_bank,
-  input  logic [7:0]            b_short_addr,
-  output logic                  a_grant,
-  output logic                  b_grant,
+  // ROW WRITES, THE HIGHER ONE ONLY WITH THE LOWER
+  input  logic [3:0]            lower_banks,
+  input  logic                  lower_last,
+  input  logic [7:0]            lower_addr,
+  input  logic [3:0]            higher_banks,
+  input  logic [7:0]            higher_addr,
+  output logic                  lower_grant,
+  output logic                  higher_grant,
 
   // BANK ACCESS
   output logic [3:0]            bank_ce,
   output logic [3:0]            bank_we,
   output logic [3:0][7:0]       bank_addr,
-  output logic [3:0]            bank_take_b,
 
   // ALIGNER LANES AT E6
   output lane_t [3:0]           lane6
@@ -57,15 +53,6 @@ module lzc_bank_grant
       rep5_offset[t] = stage[5].pos + {13'd0, rep5_index[t]} - rep5_source[t];
     end
   end
-
-  function automatic logic [3:0] pattern_banks(input int t);
-    logic [3:0] banks;
-    banks = 4'b0001 << (t % 4);
-    if (t >= 4) begin
-      banks = banks | (4'b0001 << ((t + 1) % 4));
-    end
-    return banks;
-  endfunction
 
   // Greedy grant over the representatives in position order, written as the one consistent choice
   // among the seven possible sets of two-bank grants. The choices are checked side by side.
@@ -114,43 +101,39 @@ module lzc_bank_grant
   endfunction
 
   // WRITES AND CONTINUATION
+  // The write grants come from registers alone, and the hash grant runs once behind them with the
+  // last-try write, the continuation and the writes made ahead of the hash candidates taken.
   logic       cont_grant;
+  logic [1:0] ahead_grants;
   logic [3:0] taken;
-  logic       grant_live;
-  logic       grant_short;
-  logic [3:0] live_write;
-  logic [3:0] short_write;
+  logic [3:0] lower_write;
+  logic [3:0] higher_write;
 
-  assign a_grant = a_req;
-  assign cont_grant = cont5_valid & ((cont5_banks & a_banks) == 4'b0000);
-  assign taken = a_banks | (cont_grant ? cont5_banks : 4'b0000);
+  assign {higher_grant, lower_grant} = write_grants(lower_banks, lower_last, higher_banks, cont5_valid, cont5_banks,
+                                                    hash_needs(rep5_valid));
+  assign cont_grant = cont5_valid & ((cont5_banks & lower_banks & {4{lower_last}}) == 4'b0000);
+  assign lower_write = lower_grant ? lower_banks : 4'b0000;
+  assign higher_write = higher_grant ? higher_banks : 4'b0000;
 
-  // The first try has one of two rows, so each is checked on its own bank.
-  assign grant_live = b_live & ~taken[b_live_bank];
-  assign grant_short = ~b_live & b_short & ~taken[b_short_bank];
-  assign b_grant = grant_live | grant_short;
-  assign live_write = grant_live ? (4'b0001 << b_live_bank) : 4'b0000;
-  assign short_write = grant_short ? (4'b0001 << b_short_bank) : 4'b0000;
+  // The writes ahead of the hash candidates are worked out again without the hash needs, which only
+  // count with no valid continuation. The writes made after the candidates avoid every bank that a
+  // valid candidate needs, so they are left out, and the hash grant does not wait for the needs.
+  assign ahead_grants = write_grants(lower_banks, lower_last, higher_banks, 1'b1, cont5_banks, 4'b0000);
+  assign taken = (lower_last ? lower_banks : 4'b0000) | (cont_grant ? cont5_banks : 4'b0000) |
+                 ({4{cont5_valid & ahead_grants[0]}} & lower_banks) |
+                 ({4{cont5_valid & ahead_grants[1]}} & higher_banks);
 
-  // HASH CANDIDATES, FOR EACH OUTCOME OF THE FIRST TRY
-  logic [7:0] fit_none;
-  logic [7:0] fit_live;
-  logic [7:0] fit_short;
+  // HASH CANDIDATES
+  logic [7:0] fit;
   logic [7:0] rep_grant;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      logic [3:0] banks;
-      banks = pattern_banks(t);
-      fit_none[t] = rep5_valid[t] & ((banks & taken) == 4'b0000);
-      fit_live[t] = fit_none[t] & ~banks[b_live_bank];
-      fit_short[t] = fit_none[t] & ~banks[b_short_bank];
+      fit[t] = rep5_valid[t] & ((pattern_banks(t) & taken) == 4'b0000);
     end
   end
 
-  assign rep_grant = ({8{grant_live}} & resolve(fit_live, rep5_before)) |
-                     ({8{grant_short}} & resolve(fit_short, rep5_before)) |
-                     ({8{~b_grant}} & resolve(fit_none, rep5_before));
+  assign rep_grant = resolve(fit, rep5_before);
 
   // BANK ROUTING
   lane_t [3:0] lane;
@@ -159,19 +142,18 @@ module lzc_bank_grant
     localparam int PREV = (b + 3) % 4;
     logic            cont_first;
     logic            cont_second;
-    logic [6:0]      users;
-    logic [6:0][7:0] addresses;
+    logic [5:0]      users;
+    logic [5:0][7:0] addresses;
     logic [7:0]      address;
 
     assign cont_first = cont_grant & (cont5_source[6:5] == 2'(b));
     assign cont_second = cont_grant & cont5_two_rows & (cont5_source[6:5] == 2'(PREV));
 
     // A bank serves one request at most, so its address is an AND-OR over the requests.
-    assign users = {a_banks[b], live_write[b], short_write[b], cont_first, cont_second, rep_grant[b],
+    assign users = {lower_write[b], higher_write[b], cont_first, cont_second, rep_grant[b],
                     rep_grant[4 + b] | rep_grant[4 + PREV]};
-    assign addresses[6] = a_addr;
-    assign addresses[5] = b_live_addr;
-    assign addresses[4] = b_short_addr;
+    assign addresses[5] = lower_addr;
+    assign addresses[4] = higher_addr;
     assign addresses[3] = cont5_source[14:7];
     assign addresses[2] = cont5_second;
     assign addresses[1] = rep5_source[b][14:7];
@@ -180,8 +162,8 @@ module lzc_bank_grant
 
     always_comb begin
       for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        logic [6:0] column;
-        for (int user = 0; user < 7; user++) begin
+        logic [5:0] column;
+        for (int user = 0; user < 6; user++) begin
           column[user] = (user == 0 ? 1'b1 : users[user]) & addresses[user][bit_index];
         end
         address[bit_index] = |column;
@@ -189,11 +171,8 @@ module lzc_bank_grant
     end
 
     assign bank_ce[b] = issue & (|users);
-    assign bank_we[b] = issue & (a_banks[b] | live_write[b] | short_write[b]);
+    assign bank_we[b] = issue & (lower_write[b] | higher_write[b]);
     assign bank_addr[b] = address;
-
-    // Write data follows A only where A writes, so the data select does not wait for the B grant.
-    assign bank_take_b[b] = ~a_banks[b];
 
     always_comb begin
       logic use_cont;

@@ -21,17 +21,14 @@ module lzc_cand_filter
   input  logic                  start9_valid,
   input  logic [15:0]           start9_offset,
 
-  // ROWS WRITTEN BEFORE THIS SLOT, WITHOUT AND WITH THE FIRST TRY OF THE SLOT AHEAD
+  // WINDOWS WITH 0, 1 OR 2 ROWS WRITTEN IN THE SLOT AHEAD
   // One-hot: no row of the word, its own row, its own and the next row.
-  input  logic [2:0]            written_old,
-  input  logic [2:0]            written_new,
+  input  logic [2:0][2:0]       windows,
 
-  // REQUESTS OF THE SLOT AHEAD, FOR ITS FIRST-TRY GRANT
-  input  logic [3:0]            a_banks,
-  input  logic                  b_live,
-  input  logic [1:0]            b_live_bank,
-  input  logic                  b_short,
-  input  logic [1:0]            b_short_bank,
+  // ROW WRITES OF THE SLOT AHEAD
+  input  logic [3:0]            lower_banks,
+  input  logic                  lower_last,
+  input  logic [3:0]            higher_banks,
 
   // E5 PATTERN REPRESENTATIVES (0-3 one bank, 4-7 banks b and b+1)
   output logic [7:0]            rep5_valid,
@@ -306,18 +303,17 @@ module lzc_cand_filter
   end
 
   // WINDOW SELECT
-  // The grant of the first try ahead is worked out again here from the requests and the continuation
-  // registers, the same as in the bank grant, so that the window select starts inside this module.
-  logic [3:0]   taken;
-  logic         select_new;
+  // The write grants of the slot ahead are worked out again here from the same registers as in the bank
+  // grant, so that the window select starts inside this module.
+  logic [1:0]   grants;
   logic [2:0]   window;
   logic [127:0] first_sel;
   logic [7:0]   rep_valid;
   logic [63:0]  before_sel;
 
-  assign taken = a_banks | ((cont5_valid && (cont5_banks & a_banks) == 4'b0000) ? cont5_banks : 4'b0000);
-  assign select_new = (b_live & ~taken[b_live_bank]) | (~b_live & b_short & ~taken[b_short_bank]);
-  assign window = select_new ? written_new : written_old;
+  assign grants = write_grants(lower_banks, lower_last, higher_banks, cont5_valid, cont5_banks, hash_needs(rep5_valid));
+  assign window = ({3{grants[1]}} & windows[2]) | ({3{grants[0] & ~grants[1]}} & windows[1]) |
+                  ({3{~grants[0]}} & windows[0]);
 
   always_comb begin
     first_sel = '0;

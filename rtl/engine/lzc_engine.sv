@@ -83,24 +83,22 @@ module lzc_engine
   // WORD SLOTS
   word_t [STAGES-1:0] stage;
   logic [STAGES-1:0]  move;
-  logic               abort_now;
-  logic [3:0]         data_tag;
-  logic               row_end;
+  logic               row_done_next;
+  logic [1:0]         row_bank_next;
 
   lzc_word_pipe u_pipe (
-    .clk        (clk),
-    .rst        (rst),
-    .word_data  (word_data),
-    .word_bytes (word_bytes),
-    .word_last  (word_last),
-    .word_cfg   (word_cfg),
-    .word_valid (word_valid),
-    .word_ready (word_ready),
-    .stage      (stage),
-    .move       (move),
-    .abort_now  (abort_now),
-    .data_tag   (data_tag),
-    .row_end    (row_end)
+    .clk           (clk),
+    .rst           (rst),
+    .word_data     (word_data),
+    .word_bytes    (word_bytes),
+    .word_last     (word_last),
+    .word_cfg      (word_cfg),
+    .word_valid    (word_valid),
+    .word_ready    (word_ready),
+    .stage         (stage),
+    .move          (move),
+    .row_done_next (row_done_next),
+    .row_bank_next (row_bank_next)
   );
 
   // HASH
@@ -159,8 +157,7 @@ module lzc_engine
   logic [15:0]      run_offset;
   logic             start9_valid;
   logic [15:0]      start9_offset;
-  logic [2:0]       written_old;
-  logic [2:0]       written_new;
+  logic [2:0][2:0]  windows;
   logic [7:0]       rep5_valid;
   logic [7:0][7:0]  rep5_before;
   logic [7:0][15:0] rep5_source;
@@ -173,30 +170,25 @@ module lzc_engine
   logic [3:0]       cont5_banks;
 
   // ROW WRITES
-  logic         a_req;
-  logic [3:0]   a_banks;
-  logic [7:0]   a_addr;
-  logic         a_fill;
-  logic [255:0] fill_data;
-  logic [31:0]  fill_parity;
-  logic [255:0] row0_data;
-  logic [31:0]  row0_parity;
-  logic         b_live;
-  logic [1:0]   b_live_bank;
-  logic [7:0]   b_live_addr;
-  logic [255:0] live_data;
-  logic [31:0]  live_parity;
-  logic         b_short;
-  logic [1:0]   b_short_bank;
-  logic [7:0]   b_short_addr;
-  logic [63:0]  short_data;
-  logic [7:0]   short_parity;
-  logic         a_grant;
-  logic         b_grant;
-  logic         inject_parity;
-  logic         inject_a;
-  logic         inject_b;
-  logic         parity_used;
+  logic [3:0]        lower_banks;
+  logic              lower_last;
+  logic [7:0]        lower_addr;
+  logic [3:0]        lower_source;
+  logic [3:0]        higher_banks;
+  logic [7:0]        higher_addr;
+  logic [3:0]        higher_source;
+  logic              lower_grant;
+  logic              higher_grant;
+  logic [1:0][255:0] pending_data;
+  logic [1:0][31:0]  pending_parity;
+  logic [255:0]      live_data;
+  logic [31:0]       live_parity;
+  logic [255:0]      row0_data;
+  logic [31:0]       row0_parity;
+  logic [63:0]       short_data;
+  logic [7:0]        short_parity;
+  logic              inject_parity;
+  logic              parity_used;
 
   lzc_cand_filter #(.COMPARE_BYTES(C)) u_filter (
     .clk            (clk),
@@ -211,13 +203,10 @@ module lzc_engine
     .run_offset     (run_offset),
     .start9_valid   (start9_valid),
     .start9_offset  (start9_offset),
-    .written_old    (written_old),
-    .written_new    (written_new),
-    .a_banks        (a_banks),
-    .b_live         (b_live),
-    .b_live_bank    (b_live_bank),
-    .b_short        (b_short),
-    .b_short_bank   (b_short_bank),
+    .windows        (windows),
+    .lower_banks    (lower_banks),
+    .lower_last     (lower_last),
+    .higher_banks   (higher_banks),
     .rep5_valid     (rep5_valid),
     .rep5_before    (rep5_before),
     .rep5_source    (rep5_source),
@@ -231,46 +220,38 @@ module lzc_engine
   );
 
   lzc_row_writer u_rows (
-    .clk          (clk),
-    .rst          (rst),
-    .stage        (stage),
-    .move         (move),
-    .abort_now    (abort_now),
-    .data_tag     (data_tag),
-    .row_end      (row_end),
-    .a_req        (a_req),
-    .a_banks      (a_banks),
-    .a_addr       (a_addr),
-    .a_fill       (a_fill),
-    .fill_data    (fill_data),
-    .fill_parity  (fill_parity),
-    .row0_data    (row0_data),
-    .row0_parity  (row0_parity),
-    .b_live       (b_live),
-    .b_live_bank  (b_live_bank),
-    .b_live_addr  (b_live_addr),
-    .live_data    (live_data),
-    .live_parity  (live_parity),
-    .b_short      (b_short),
-    .b_short_bank (b_short_bank),
-    .b_short_addr (b_short_addr),
-    .short_data   (short_data),
-    .short_parity (short_parity),
-    .a_grant      (a_grant),
-    .b_grant      (b_grant),
-    .inject_armed (inject_parity),
-    .inject_a     (inject_a),
-    .inject_b     (inject_b),
-    .inject_used  (parity_used),
-    .written_old  (written_old),
-    .written_new  (written_new)
+    .clk            (clk),
+    .rst            (rst),
+    .stage          (stage),
+    .move           (move),
+    .row_done_next  (row_done_next),
+    .row_bank_next  (row_bank_next),
+    .lower_banks    (lower_banks),
+    .lower_last     (lower_last),
+    .lower_addr     (lower_addr),
+    .lower_source   (lower_source),
+    .higher_banks   (higher_banks),
+    .higher_addr    (higher_addr),
+    .higher_source  (higher_source),
+    .lower_grant    (lower_grant),
+    .higher_grant   (higher_grant),
+    .pending_data   (pending_data),
+    .pending_parity (pending_parity),
+    .live_data      (live_data),
+    .live_parity    (live_parity),
+    .row0_data      (row0_data),
+    .row0_parity    (row0_parity),
+    .short_data     (short_data),
+    .short_parity   (short_parity),
+    .inject_armed   (inject_parity),
+    .inject_used    (parity_used),
+    .windows        (windows)
   );
 
   // BANK GRANT
   logic [3:0]      bank_ce;
   logic [3:0]      bank_we;
   logic [3:0][7:0] bank_addr;
-  logic [3:0]      bank_take_b;
   lane_t [3:0]     lane6;
 
   lzc_bank_grant u_grant (
@@ -288,21 +269,16 @@ module lzc_engine
     .cont5_offset   (cont5_offset),
     .cont5_two_rows (cont5_two_rows),
     .cont5_banks    (cont5_banks),
-    .a_req          (a_req),
-    .a_banks        (a_banks),
-    .a_addr         (a_addr),
-    .b_live         (b_live),
-    .b_live_bank    (b_live_bank),
-    .b_live_addr    (b_live_addr),
-    .b_short        (b_short),
-    .b_short_bank   (b_short_bank),
-    .b_short_addr   (b_short_addr),
-    .a_grant        (a_grant),
-    .b_grant        (b_grant),
+    .lower_banks    (lower_banks),
+    .lower_last     (lower_last),
+    .lower_addr     (lower_addr),
+    .higher_banks   (higher_banks),
+    .higher_addr    (higher_addr),
+    .lower_grant    (lower_grant),
+    .higher_grant   (higher_grant),
     .bank_ce        (bank_ce),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),
-    .bank_take_b    (bank_take_b),
     .lane6          (lane6)
   );
 
@@ -311,37 +287,36 @@ module lzc_engine
   logic [3:0][31:0]  parity7;
 
   lzc_history u_history (
-    .clk          (clk),
-    .rst          (rst),
-    .stage        (stage),
-    .move         (move),
-    .bank_ce      (bank_ce),
-    .bank_we      (bank_we),
-    .bank_addr    (bank_addr),
-    .bank_take_b  (bank_take_b),
-    .a_fill       (a_fill),
-    .fill_data    (fill_data),
-    .fill_parity  (fill_parity),
-    .row0_data    (row0_data),
-    .row0_parity  (row0_parity),
-    .inject_a     (inject_a),
-    .b_live       (b_live),
-    .live_data    (live_data),
-    .live_parity  (live_parity),
-    .short_data   (short_data),
-    .short_parity (short_parity),
-    .inject_b     (inject_b),
-    .row7         (row7),
-    .parity7      (parity7),
-    .bist_sel     (sel_q),
-    .bist_valid   (op_valid_q),
-    .bist_write   (op_write_q),
-    .bist_addr    (op_addr_q),
-    .bist_data    (op_data_q),
-    .bist_compare (op_compare_q),
-    .bist_clear   (clear_fail_q),
-    .data_fail    (bist_fail[11:4]),
-    .parity_fail  (bist_fail[15:12])
+    .clk            (clk),
+    .rst            (rst),
+    .stage          (stage),
+    .move           (move),
+    .bank_ce        (bank_ce),
+    .bank_we        (bank_we),
+    .bank_addr      (bank_addr),
+    .lower_source   (lower_source),
+    .higher_banks   (higher_banks),
+    .higher_source  (higher_source),
+    .pending_data   (pending_data),
+    .pending_parity (pending_parity),
+    .live_data      (live_data),
+    .live_parity    (live_parity),
+    .row0_data      (row0_data),
+    .row0_parity    (row0_parity),
+    .short_data     (short_data),
+    .short_parity   (short_parity),
+    .inject_armed   (inject_parity),
+    .row7           (row7),
+    .parity7        (parity7),
+    .bist_sel       (sel_q),
+    .bist_valid     (op_valid_q),
+    .bist_write     (op_write_q),
+    .bist_addr      (op_addr_q),
+    .bist_data      (op_data_q),
+    .bist_compare   (op_compare_q),
+    .bist_clear     (clear_fail_q),
+    .data_fail      (bist_fail[11:4]),
+    .parity_fail    (bist_fail[15:12])
   );
 
   // ALIGNERS

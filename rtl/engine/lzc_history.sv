@@ -10,21 +10,21 @@ module lzc_history
   input  logic [3:0]            bank_ce,
   input  logic [3:0]            bank_we,
   input  logic [3:0][7:0]       bank_addr,
-  input  logic [3:0]            bank_take_b,
 
   // WRITE ROWS
-  input  logic                  a_fill,
-  input  logic [255:0]          fill_data,
-  input  logic [31:0]           fill_parity,
-  input  logic [255:0]          row0_data,
-  input  logic [31:0]           row0_parity,
-  input  logic                  inject_a,
-  input  logic                  b_live,
+  // Sources one-hot: pending 0, pending 1, live row, then row 0 (lower) or short row 1 (higher).
+  input  logic [3:0]            lower_source,
+  input  logic [3:0]            higher_banks,
+  input  logic [3:0]            higher_source,
+  input  logic [1:0][255:0]     pending_data,
+  input  logic [1:0][31:0]      pending_parity,
   input  logic [255:0]          live_data,
   input  logic [31:0]           live_parity,
+  input  logic [255:0]          row0_data,
+  input  logic [31:0]           row0_parity,
   input  logic [63:0]           short_data,
   input  logic [7:0]            short_parity,
-  input  logic                  inject_b,
+  input  logic                  inject_armed,
 
   output logic [3:0][255:0]     row7,
   output logic [3:0][31:0]      parity7,
@@ -45,23 +45,29 @@ module lzc_history
   assign capture = move[6] & stage[6].valid & ~stage[6].cfg;
 
   // WRITE DATA
-  // The row selects sit here beside the macros, so their wide fanout stays off the request logic.
-  logic [255:0] a_data;
-  logic [31:0]  a_parity;
-  logic [255:0] b_data;
-  logic [31:0]  b_parity;
+  // The row selects sit here beside the macros, so their wide fanout stays off the request logic. They
+  // follow the registered sources and banks alone, and the grant only enables the write.
+  logic [255:0] lower_data;
+  logic [31:0]  lower_parity;
+  logic [255:0] higher_data;
+  logic [31:0]  higher_parity;
 
-  assign a_data = a_fill ? fill_data : row0_data;
-  assign a_parity = (a_fill ? fill_parity : row0_parity) ^ {31'd0, inject_a};
-  assign b_data = b_live ? live_data : {192'd0, short_data};
-  assign b_parity = (b_live ? live_parity : {24'd0, short_parity}) ^ {31'd0, inject_b};
+  assign lower_data = ({256{lower_source[0]}} & pending_data[0]) | ({256{lower_source[1]}} & pending_data[1]) |
+                      ({256{lower_source[2]}} & live_data) | ({256{lower_source[3]}} & row0_data);
+  assign lower_parity = ({32{lower_source[0]}} & pending_parity[0]) | ({32{lower_source[1]}} & pending_parity[1]) |
+                        ({32{lower_source[2]}} & live_parity) | ({32{lower_source[3]}} & row0_parity);
+  assign higher_data = ({256{higher_source[0]}} & pending_data[0]) | ({256{higher_source[1]}} & pending_data[1]) |
+                       ({256{higher_source[2]}} & live_data) | ({256{higher_source[3]}} & {192'd0, short_data});
+  assign higher_parity = ({32{higher_source[0]}} & pending_parity[0]) | ({32{higher_source[1]}} & pending_parity[1]) |
+                         ({32{higher_source[2]}} & live_parity) | ({32{higher_source[3]}} & {24'd0, short_parity});
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [255:0] wdata;
     logic [31:0]  wparity;
 
-    assign wdata = bank_take_b[b] ? b_data : a_data;
-    assign wparity = bank_take_b[b] ? b_parity : a_parity;
+    // An armed parity injection goes to the lower write, the first of the slot.
+    assign wdata = higher_banks[b] ? higher_data : lower_data;
+    assign wparity = higher_banks[b] ? higher_parity : (lower_parity ^ {31'd0, inject_armed});
 
     lzc_collar_sp #(.WIDTH(128)) u_low (
       .clk          (clk),

@@ -1,4 +1,4 @@
-// Staging of history rows, their write tries and the count of rows written per block.
+// Staging of history rows, the rows that wait for a bank, their requests and the rows written per block.
 module lzc_row_writer
   import lzc_pkg::*;
 (
@@ -6,43 +6,37 @@ module lzc_row_writer
   input  logic                  rst,
   input  word_t [STAGES-1:0]    stage,
   input  logic [STAGES-1:0]     move,
-  input  logic                  abort_now,
-  input  logic [3:0]            data_tag,
-  input  logic                  row_end,
+  input  logic                  row_done_next,
+  input  logic [1:0]            row_bank_next,
 
-  // REQUEST A OF THIS SLOT (second try or row 0)
-  output logic                  a_req,
-  output logic [3:0]            a_banks,
-  output logic [7:0]            a_addr,
-  output logic                  a_fill,         // A writes the fill row, else row 0
-  output logic [255:0]          fill_data,
-  output logic [31:0]           fill_parity,
-  output logic [255:0]          row0_data,
-  output logic [31:0]           row0_parity,
+  // REQUESTS OF THIS SLOT
+  // Sources one-hot: pending 0, pending 1, live row, then row 0 (lower) or short row 1 (higher).
+  output logic [3:0]            lower_banks,
+  output logic                  lower_last,
+  output logic [7:0]            lower_addr,
+  output logic [3:0]            lower_source,
+  output logic [3:0]            higher_banks,
+  output logic [7:0]            higher_addr,
+  output logic [3:0]            higher_source,
+  input  logic                  lower_grant,
+  input  logic                  higher_grant,
 
-  // REQUEST B OF THIS SLOT (first try of the row that the new word completes, or of row 1)
-  output logic                  b_live,
-  output logic [1:0]            b_live_bank,
-  output logic [7:0]            b_live_addr,
+  // ROW SOURCES
+  output logic [1:0][255:0]     pending_data,
+  output logic [1:0][31:0]      pending_parity,
   output logic [255:0]          live_data,
   output logic [31:0]           live_parity,
-  output logic                  b_short,
-  output logic [1:0]            b_short_bank,
-  output logic [7:0]            b_short_addr,
+  output logic [255:0]          row0_data,
+  output logic [31:0]           row0_parity,
   output logic [63:0]           short_data,
   output logic [7:0]            short_parity,
 
-  input  logic                  a_grant,
-  input  logic                  b_grant,
-
   input  logic                  inject_armed,
-  output logic                  inject_a,
-  output logic                  inject_b,
   output logic                  inject_used,
 
-  // WINDOW OF THE NEXT WORD (one-hot: no row, its own row, its own and the next row written)
-  output logic [2:0]            written_old,
-  output logic [2:0]            written_new
+  // WINDOWS OF THE NEXT WORD WITH 0, 1 OR 2 ROWS WRITTEN IN THIS SLOT
+  // One-hot: no row of the word, its own row, its own and the next row.
+  output logic [2:0][2:0]       windows
 );
 
   word_t entry;
@@ -59,7 +53,7 @@ module lzc_row_writer
     return other.valid & ~other.cfg & (other.tag == here.tag);
   endfunction
 
-  // FILL ROW
+  // STAGING ROW
   logic [3:0][63:0] fill_q;
   logic [1:0]       entry_lane;
 
@@ -76,54 +70,24 @@ module lzc_row_writer
     end
   end
 
-  // RETRY STATE
-  logic        retry_q;
-  logic [10:0] retry_row_q;
-  logic [11:0] count_q;
+  // LIVE ROW
+  // An ABORT word in E0 leaves its own lane empty, so the same select gives the partial row.
+  logic        live_q;
+  logic [15:0] live_last;
 
-  // REQUEST A
-  logic        row0;
-  logic [10:0] a_row;
-  logic [3:0]  a_banks_q;
-
-  assign row0 = slot_valid & slot.first;
-  assign a_banks = a_banks_q;
-  assign a_req = |a_banks_q;
-  assign a_fill = retry_q;
-  assign a_row = retry_q ? retry_row_q : slot.pos[15:5];
-  assign a_addr = a_row[9:2];
-  assign fill_data = fill_q;
-
-  always_comb begin
-    row0_data[63:0] = slot.data;
-    row0_data[127:64] = same_block(stage[4], slot) ? stage[4].data : 64'd0;
-    row0_data[191:128] = same_block(stage[3], slot) ? stage[3].data : 64'd0;
-    row0_data[255:192] = same_block(stage[2], slot) ? stage[2].data : 64'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q <= 1'b0;
+    end else begin
+      live_q <= row_done_next;
+    end
   end
-
-  // REQUEST B
-  logic        short_row1;
-  logic        b_req;
-  logic [10:0] b_row;
-
-  assign b_live = row_end & slot_valid & (data_tag == slot.tag);
-
-  // Row 1 of a five-word block is tried with row 0; the block may have ended by ABORT this cycle.
-  assign short_row1 = row0 & same_block(stage[1], slot) & (stage[1].rel == 16'd32) & (stage[1].last | abort_now);
-  assign b_short = short_row1;
-  assign b_req = b_live | short_row1;
-  assign b_live_bank = entry.pos[6:5];
-  assign b_live_addr = entry.pos[14:7];
-  assign b_short_bank = stage[1].pos[6:5];
-  assign b_short_addr = stage[1].pos[14:7];
-  assign b_row = b_live ? entry.pos[15:5] : stage[1].pos[15:5];
-  assign short_data = stage[1].data;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       if (2'(l) < entry_lane) begin
         live_data[64*l +: 64] = fill_q[l];
-      end else if (2'(l) == entry_lane) begin
+      end else if (2'(l) == entry_lane && !entry.cfg) begin
         live_data[64*l +: 64] = entry.data;
       end else begin
         live_data[64*l +: 64] = 64'd0;
@@ -131,50 +95,212 @@ module lzc_row_writer
     end
   end
 
+  assign live_last = entry.cfg ? stage[1].rel : entry.rel;
+
+  // ROW 0 AND SHORT ROW 1 OF THE FIRST SLOT
+  always_comb begin
+    row0_data[63:0] = slot.data;
+    row0_data[127:64] = same_block(stage[4], slot) ? stage[4].data : 64'd0;
+    row0_data[191:128] = same_block(stage[3], slot) ? stage[3].data : 64'd0;
+    row0_data[255:192] = same_block(stage[2], slot) ? stage[2].data : 64'd0;
+  end
+
+  assign short_data = stage[1].data;
+
   // PARITY
   // Parity is taken on every source row, so the row selects beside the macros stay off the XOR trees.
-  assign inject_a = inject_armed & a_grant;
-  assign inject_b = inject_armed & ~a_grant & b_grant;
-  assign inject_used = issue & (inject_a | inject_b);
-
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      fill_parity[8*l +: 8] = byte_parity(fill_data[64*l +: 64]);
       row0_parity[8*l +: 8] = byte_parity(row0_data[64*l +: 64]);
       live_parity[8*l +: 8] = byte_parity(live_data[64*l +: 64]);
     end
     short_parity = byte_parity(short_data);
   end
 
+  // PENDING ROWS
+  logic [1:0]        pending_q;
+  logic              head_q;                    // register of the lower row when both wait
+  logic [1:0][10:0]  pending_row_q;
+  logic [1:0][15:0]  pending_last_q;
+  logic [1:0]        written_here;
+  logic              live_written;
+  logic [1:0]        stays;
+  logic              load;
+  logic [1:0]        load_into;
+  logic [1:0]        pending_next;
+  logic              head_next;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      written_here[i] = (lower_source[i] & lower_grant) | (higher_source[i] & higher_grant);
+      stays[i] = pending_q[i] & ~(issue & written_here[i]);
+    end
+  end
+
+  // A live row that waits takes a register left free after this slot's writes. At a short last row the
+  // lower row is in its last try, so a register always frees when both are held.
+  assign live_written = (lower_source[2] & lower_grant) | (higher_source[2] & higher_grant);
+  assign load = issue & live_q & ~live_written & ~(stays[0] & stays[1]);
+  assign load_into = {load & stays[0], load & ~stays[0]};
+  assign pending_next = stays | load_into;
+  assign head_next = (stays[0] & stays[1]) ? head_q : (~stays[0] & stays[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= 2'b00;
+      head_q <= 1'b0;
+    end else begin
+      pending_q <= pending_next;
+      head_q <= head_next;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (load_into[i]) begin
+        pending_data[i] <= live_data;
+        pending_parity[i] <= live_parity;
+        pending_row_q[i] <= entry.pos[15:5];
+        pending_last_q[i] <= live_last;
+      end
+    end
+  end
+
+  // REQUESTS OF THE NEXT SLOT
+  // They are registered from the next state of E5 and of the pending rows, so the bank grant starts at
+  // flops. A row just loaded is never in its last try in the next slot.
+  word_t      next_slot;
+  logic       next_valid;
+  word_t      next_e1;
+  logic       next_e1_valid;
+  logic       next_short;
+  logic [1:0] next_row_bank [2];
+  logic [1:0] last_match;
+  logic       lower_high;
+  logic       both_wait;
+  logic [3:0] lower_banks_next;
+  logic       lower_last_next;
+  logic [3:0] lower_source_next;
+  logic [3:0] higher_banks_next;
+  logic [3:0] higher_source_next;
+
+  assign next_slot = move[4] ? stage[4] : slot;
+  assign next_valid = move[4] ? (stage[4].valid & ~stage[4].cfg) : (slot_valid & ~move[5]);
+  assign next_e1 = move[0] ? entry : stage[1];
+  assign next_e1_valid = move[0] ? entry.valid : (stage[1].valid & ~move[1]);
+
+  // Row 1 of a five-word block sits in E1 in the first slot; with an ABORT it is the live row instead.
+  assign next_short = next_e1_valid & ~next_e1.cfg & (next_e1.tag == next_slot.tag) & (next_e1.rel == 16'd32) &
+                      next_e1.last;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      next_row_bank[i] = load_into[i] ? entry.pos[6:5] : pending_row_q[i][1:0];
+      last_match[i] = ~load_into[i] & (pending_last_q[i] == next_slot.rel);
+    end
+  end
+
+  assign lower_high = pending_next[1] & (~pending_next[0] | head_next);
+  assign both_wait = &pending_next;
+
+  always_comb begin
+    lower_banks_next = 4'b0000;
+    lower_last_next = 1'b0;
+    lower_source_next = 4'b0000;
+    higher_banks_next = 4'b0000;
+    higher_source_next = 4'b0000;
+    if (next_valid && next_slot.first) begin
+      lower_banks_next = 4'b0001 << next_slot.pos[6:5];
+      lower_last_next = 1'b1;
+      lower_source_next = 4'b1000;
+      if (row_done_next) begin
+        higher_banks_next = 4'b0001 << row_bank_next;
+        higher_source_next = 4'b0100;
+      end else if (next_short) begin
+        higher_banks_next = 4'b0001 << next_e1.pos[6:5];
+        higher_source_next = 4'b1000;
+      end
+    end else if (next_valid) begin
+      if (pending_next != 2'b00) begin
+        lower_banks_next = 4'b0001 << next_row_bank[lower_high];
+        lower_last_next = last_match[lower_high];
+        lower_source_next = lower_high ? 4'b0010 : 4'b0001;
+        if (both_wait) begin
+          higher_banks_next = 4'b0001 << next_row_bank[~lower_high];
+          higher_source_next = lower_high ? 4'b0001 : 4'b0010;
+        end else if (row_done_next) begin
+          higher_banks_next = 4'b0001 << row_bank_next;
+          higher_source_next = 4'b0100;
+        end
+      end else if (row_done_next) begin
+        lower_banks_next = 4'b0001 << row_bank_next;
+        lower_source_next = 4'b0100;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lower_banks <= 4'b0000;
+      lower_last <= 1'b0;
+      lower_source <= 4'b0000;
+      higher_banks <= 4'b0000;
+      higher_source <= 4'b0000;
+    end else begin
+      lower_banks <= lower_banks_next;
+      lower_last <= lower_last_next;
+      lower_source <= lower_source_next;
+      higher_banks <= higher_banks_next;
+      higher_source <= higher_source_next;
+    end
+  end
+
+  // ADDRESSES
+  always_comb begin
+    lower_addr = ({8{lower_source[0]}} & pending_row_q[0][9:2]) | ({8{lower_source[1]}} & pending_row_q[1][9:2]) |
+                 ({8{lower_source[2]}} & entry.pos[14:7]) | ({8{lower_source[3]}} & slot.pos[14:7]);
+    higher_addr = ({8{higher_source[0]}} & pending_row_q[0][9:2]) | ({8{higher_source[1]}} & pending_row_q[1][9:2]) |
+                  ({8{higher_source[2]}} & entry.pos[14:7]) | ({8{higher_source[3]}} & stage[1].pos[14:7]);
+  end
+
+  // Of two rows written in one slot, the lower is the one written first.
+  assign inject_used = issue & inject_armed & lower_grant;
+
   // ROWS WRITTEN
-  // The rows written before the next word are the count base, one for request A and one for a granted
-  // request B. The lead of the count over that word's row is kept in a register of its own, so the
-  // three possible sums compare with small constants.
+  // The count is the write frontier, since rows are written in order. The lead of the count over the
+  // next word's row is kept in a register of its own, so the three windows compare with small constants.
+  logic [11:0]     count_q;
   logic [11:0]     count_base;
-  logic [11:0]     count_a;
-  logic [11:0]     count_b;
   logic [10:0]     row_next;
   logic [12:0]     lead_q;
-  logic [12:0]     lead_a;
-  logic [12:0]     lead_b;
+  logic [12:0]     lead_base;
   logic [12:0]     lead_held;
   logic [10:0]     next_row;
   logic [2:0][1:0] counted;
-  logic [1:0][1:0] reach;
+  logic            add_one;
+  logic            add_two;
 
+  assign add_two = higher_grant;
+  assign add_one = lower_grant & ~higher_grant;
   assign count_base = slot.first ? 12'd0 : count_q;
-  assign count_a = count_base + {11'd0, a_req};
-  assign count_b = count_a + 12'd1;
   assign row_next = move[3] ? stage[3].rel[15:5] : stage[4].rel[15:5];
-  assign lead_a = {1'b0, count_a} - {2'b00, row_next};
-  assign lead_b = lead_a + 13'd1;
+  assign lead_base = {1'b0, count_base} - {2'b00, row_next};
   assign lead_held = {1'b0, count_q} - {2'b00, row_next};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= 12'd0;
+    end else if (issue) begin
+      count_q <= count_base + {10'd0, add_two, add_one};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lead_q <= 13'd0 - {2'b00, row_next};
     end else if (issue) begin
-      lead_q <= ({13{b_grant}} & lead_b) | ({13{~b_grant}} & lead_a);
+      lead_q <= ({13{add_two}} & (lead_base + 13'd2)) | ({13{add_one}} & (lead_base + 13'd1)) |
+                ({13{~lower_grant}} & lead_base);
     end else begin
       lead_q <= lead_held;
     end
@@ -196,49 +322,8 @@ module lzc_row_writer
       counted[1] = {1'b0, next_row == 11'd0};
       counted[2] = {next_row == 11'd0, next_row <= 11'd1};
     end
-    reach[0] = a_req ? counted[1] : counted[0];
-    reach[1] = a_req ? counted[2] : counted[1];
-    written_old = {reach[0][1], reach[0][0] & ~reach[0][1], ~reach[0][0]};
-    written_new = {reach[1][1], reach[1][0] & ~reach[1][1], ~reach[1][0]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      retry_q <= 1'b0;
-      count_q <= 12'd0;
-    end else if (issue) begin
-      retry_q <= b_req & ~b_grant & ~slot.last;
-      count_q <= ({12{b_grant}} & count_b) | ({12{~b_grant}} & count_a);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      retry_row_q <= b_row;
-    end
-  end
-
-  // BANKS OF REQUEST A IN THE NEXT SLOT
-  // They are registered from the next state of E5 and of the retry, so the bank grant starts at flops.
-  logic       next_valid;
-  logic       next_first;
-  logic [1:0] next_bank;
-  logic       next_retry;
-  logic [1:0] next_retry_bank;
-
-  assign next_valid = move[4] ? (stage[4].valid & ~stage[4].cfg) : (slot_valid & ~move[5]);
-  assign next_first = move[4] ? stage[4].first : slot.first;
-  assign next_bank = move[4] ? stage[4].pos[6:5] : slot.pos[6:5];
-  assign next_retry = issue ? (b_req & ~b_grant & ~slot.last) : retry_q;
-  assign next_retry_bank = issue ? b_row[1:0] : retry_row_q[1:0];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      a_banks_q <= 4'b0000;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        a_banks_q[b] <= next_valid & (next_retry ? (next_retry_bank == 2'(b)) : (next_first & (next_bank == 2'(b))));
-      end
+    for (int j = 0; j < 3; j++) begin
+      windows[j] = {counted[j][1], counted[j][0] & ~counted[j][1], ~counted[j][0]};
     end
   end
 

@@ -14,9 +14,8 @@ module lzc_word_pipe
 
   output word_t [STAGES-1:0]    stage,
   output logic [STAGES-1:0]     move,
-  output logic                  abort_now,
-  output logic [3:0]            data_tag,        // tag that a data word in E0 carries
-  output logic                  row_end          // E0 holds a data word that ends its row
+  output logic                  row_done_next,   // the word taken now completes a row tried in its slot
+  output logic [1:0]            row_bank_next
 );
 
   // PORT REGISTERS
@@ -49,6 +48,7 @@ module lzc_word_pipe
   logic [3:0]  tag_q;
 
   logic        is_abort;
+  logic        abort_now;
   logic        stray;
   logic        live;
   logic [3:0]  new_tag;
@@ -109,17 +109,13 @@ module lzc_word_pipe
     end
   end
 
-  // The tag of a data word in E0 is registered from the next block state, because the row writer
-  // compares it with E5 early in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= 1'b0;
       tag_q <= 4'd0;
-      data_tag <= 4'd1;
     end else begin
       open_q <= open_next;
       tag_q <= tag_next;
-      data_tag <= open_next ? tag_next : tag_next + 4'd1;
     end
   end
 
@@ -144,21 +140,29 @@ module lzc_word_pipe
     end
   end
 
-  // A data word that ends its row is marked as it is taken, for the row writer's first try.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row_end <= 1'b0;
-    end else begin
-      row_end <= word_valid & word_ready & ~word_cfg & (word_last | (pos_next[4:3] == 2'd3));
-    end
-  end
+  logic [15:0] rel_next;
+
+  assign rel_next = (live && !in_cfg_q) ? entry.rel + 16'd8 : rel_q;
 
   always_ff @(posedge clk) begin
     if (live && !in_cfg_q) begin
       base_q <= entry.base;
-      rel_q <= entry.rel + 16'd8;
+      rel_q <= rel_next;
     end
   end
+
+  // ROW DONE
+  // The word taken now completes a row when it ends its row or the block, or when it is an ABORT word
+  // behind a partial row. The row is tried in that word's slot only if word k-5 of the block is then in
+  // E5, and the row writer registers its requests from this.
+  logic word_ends_row;
+  logic word_aborts_row;
+
+  assign word_ends_row = ~word_cfg & (word_last | (pos_next[4:3] == 2'd3));
+  assign word_aborts_row = word_cfg & (word_data[7:0] == OP_ABORT) & (pos_next[4:3] != 2'd0);
+  assign row_done_next = word_valid & word_ready & open_next & (rel_next[15:3] >= 13'd5) &
+                         (word_ends_row | word_aborts_row);
+  assign row_bank_next = pos_next[6:5];
 
   // SLOT ADVANCE
   // Every slot moves when a word is accepted; slots of ended blocks also move on their own.
