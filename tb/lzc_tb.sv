@@ -737,6 +737,21 @@ module lzc_tb;
     for (int e = 0; e < 4; e++)
       drop_left[e] = 50;
     drain();
+
+    // Every sink stalled from the start of a block of eight literal words and a covered run that ends
+    // at a word boundary. The literals fill the six entries of the top's token stages and the FIFO's
+    // output register, and the block is short enough to be taken whole during the stall, so the END
+    // and the next word's LIT are pushed together behind a FIFO entry.
+    for (int e = 0; e < 4; e++) begin
+      data.delete();
+      stim.add_random(data, 8 * 8);
+      stim.add_copy(data, 16, 8 * 4);
+      stim.add_random(data, 8 * 2);
+      add_packet(e, data);
+      drop_left[e] = 300;
+    end
+    interleave();
+    drain();
   endtask
 
   task automatic test_lengths();
@@ -915,6 +930,18 @@ module lzc_tb;
       lane[3].insert(first + 5, config_beat(3, OP_INJ_PARITY));
     end
     add_config(3, OP_STATUS);
+
+    // then every injection on every engine
+    for (int e = 0; e < 4; e++) begin
+      add_config(e, OP_INJ_RESIDUE);
+      add_packet(e, faulty, 11);
+      add_config(e, OP_INJ_PARITY);
+      add_packet(e, faulty, 13);
+      add_config(e, OP_INJ_POSITION);
+      add_packet(e, faulty, 14);
+      add_packet(e, clean, 12);
+      add_config(e, OP_STATUS);
+    end
     interleave();
     drain();
 
@@ -1014,6 +1041,27 @@ module lzc_tb;
       if (aborted[0] != 1 || aborted[1] != 1 || aborted[2] != 1 || aborted[3] != 0)
         fail($sformatf("blocks ended by ABORT on engines 0 to 3: %0d %0d %0d %0d, expected 1 1 1 0", aborted[0],
                        aborted[1], aborted[2], aborted[3]));
+    end
+
+    // The start beat follows a closed block of literal words for engine 0, whose sink stalls before
+    // and for 300 cycles after the beat is taken, so words of that block still wait in the top for
+    // engine 0 while the other engines are idle. The selects must not move before engine 0 has taken
+    // them. The wait is the sink's, so this run does not count towards the BIST figure.
+    begin
+      int started;
+      started = bist_start_cycle;
+      data.delete();
+      stim.add_random(data, 32 * 24);
+      add_packet(0, data);
+      interleave();
+      beat_queue.push_back(config_beat(0, OP_BIST_START));
+      drop_left[0] = 300;
+      wait (bist_start_cycle != started);
+      drop_left[0] = 300;
+      drain();
+      if (bist_done_cycle < 0 || test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
+        fail("BIST behind a stalled engine 0 did not pass");
+      $display("BIST behind a stalled engine 0: %0d cycles", bist_done_cycle - bist_start_cycle);
     end
     $display("FIGURE bist_cycles %0d", bist_cycles);
   endtask
