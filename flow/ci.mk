@@ -10,13 +10,20 @@ $(ENGINE)/gpl.odb: $(ENGINE)/gpl.key
 
 engine-gpl: $(ENGINE)/gpl.odb
 
-ci-bench:
-	signoff run signoff/lzc_engine.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/engine_bench
-	signoff run signoff/lzc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/top_bench
+SIGNOFF_CI = signoff run -j $(NUM_THREADS)
 
-# The engine's bench passes, so its mutants run. The top's waits for its records run.
-ci-mutants:
-	signoff run signoff/lzc_engine.toml --only mutants --out $(SIGNOFF_OUT)/engine_mutants
+ci-bench:
+	$(SIGNOFF_CI) signoff/lzc_engine.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/engine_bench
+	$(SIGNOFF_CI) signoff/lzc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/top_bench
+
+# Both benches pass, so the mutants of both levels run, each as a job of its own.
+ci-engine-mutants:
+	$(SIGNOFF_CI) signoff/lzc_engine.toml --only mutants --out $(SIGNOFF_OUT)/engine_mutants
+
+ci-top-mutants:
+	$(SIGNOFF_CI) signoff/lzc_top.toml --only mutants --out $(SIGNOFF_OUT)/top_mutants
+
+ci-mutants: ci-engine-mutants ci-top-mutants
 
 CHECK_RUN = $(OPENROAD)
 
@@ -42,13 +49,14 @@ ci-engine-checks: $(ENGINE)/gpl.odb
 	done
 
 ci-early: $(ENGINE)/gpl.odb $(TOP)/synth.v
-	signoff run signoff/lzc_engine.toml --early $(ENGINE)/gpl.odb --out $(SIGNOFF_OUT)/engine_early
-	signoff run signoff/lzc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/top_early
+	$(SIGNOFF_CI) signoff/lzc_engine.toml --early $(ENGINE)/gpl.odb --out $(SIGNOFF_OUT)/engine_early
+	$(SIGNOFF_CI) signoff/lzc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/top_early
 
 # The four-state reset check on the elaborated RTL, and its bad input.
 ci-reset-x:
 	$(MAKE) dft-reset-x test-reset-x
 
-ci: ci-bench ci-mutants ci-engine-checks ci-early ci-reset-x
+# The top's mutants are the longest job (about 13 minutes on 4 threads), so they start first.
+ci: ci-top-mutants ci-bench ci-engine-mutants ci-engine-checks ci-early ci-reset-x
 
-.PHONY: engine-gpl ci-bench ci-mutants ci-engine-checks ci-early ci-reset-x ci
+.PHONY: engine-gpl ci-bench ci-engine-mutants ci-top-mutants ci-mutants ci-engine-checks ci-early ci-reset-x ci

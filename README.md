@@ -34,8 +34,10 @@ measured it; runs/ holds the records.
 | engine latency, word port to token port | 15 cycles | 12 cycles | engine bench latency, 21a96a9 |
 | March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles (RTL) | top bench bist, c759cd4 |
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
-| engine coverage, lines and branches | 90% | 100%, 100% | engine sign-off, R08 |
-| engine mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor listed below) | engine sign-off, R08 |
+| engine coverage, lines and branches | 90% | 100%, 100% | signoff --only coverage, 9323fc9 |
+| engine mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors listed below) | signoff --only mutants, d85b339 |
+| top coverage, lines and branches | 90% | 99.2%, 98.6% | signoff --only coverage, d85b339 |
+| top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
 | engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) | R08 |
 | engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) | R08 |
 | engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew | R08 |
@@ -61,7 +63,7 @@ Figures that rest on the SRAM timing views are estimates, since those views are 
 
 The RTL is frozen as it stands since commit c759cd4 (declared at this README's commit). Later RTL changes need a
 reason from a report, a review or a failing test. The engine bench, its coverage and its mutants ran
-on this RTL; the top's coverage and mutants wait for the records run below.
+on this RTL.
 
 One change against the freeze is specified and not yet in the RTL. A row write is now tried in every
 slot up to that of its own last word, waiting in one of two pending-row registers, and gives way to the
@@ -72,17 +74,15 @@ candidate filter and history write select, and the reference model, are to follo
 
 ## Known misses
 
-- The block of 96-byte records gives 6 copies instead of the one that the design review expects (DR-4).
-  A row write in its second try takes the bank that the continuation at offset 96 needs in every fourth
-  word. The specification now lets the write wait for a free bank (see RTL freeze), and the run stays in
-  the bench as a listed failure (tb/pending) until the RTL and the reference model follow it. Coverage
-  at the top is counted only when every run passes, so it is pending too; without that run the other
-  seven cover 99.4% of the lines and 98.8% of the branches.
-- The top's mutants do not run yet, for the same reason.
-- The hash banks' `~cfg` term in the insert slot is redundant, so its mutant survives: the lookup valid
-  bit already folds `~cfg` in. The row writer's `next_valid` mutant is set aside by the tool (it only
-  moves RAM pins while idle), and the grant's `fit_short` mutant cannot be shown, because a short grant
-  happens only where no hash candidate exists.
+- The top's mutants catch 24 of 30 against 26 (control logic 18 of 20), listed in tb/pending. Two
+  survivors hold a BIST fail bit low, and the top has no way to fail a macro, so only the engine
+  bench's failing pass catches them. Two more change nothing we can see at the ports (a
+  `test_bist_fail` write while the fail bits are clear, and an E2 lookup valid bit of a configuration
+  word that E3 clears), and two need a case no run reaches. None of this is proved.
+- Three of the engine's mutants survive in the row writer's requests for the next slot: `next_short`
+  stuck low, and the stage-move terms of `next_valid` and `next_e1_valid`. The hash banks' `~cfg` term
+  in the insert slot is redundant, so its control mutant survives: the lookup valid bit already folds
+  `~cfg` in.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
 - The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold, and fails port skew,
@@ -119,17 +119,20 @@ the benches run in Verilator. The ASAP7 platform of OpenROAD-flow-scripts is rea
 
 The test command, which `.ci/run` calls after installing make and Tcl where they are missing:
 
-    make -j3 -Otarget ci NUM_THREADS=8
+    make -j3 -Otarget ci NUM_THREADS=5
 
-It runs `signoff run --only lock,design,bench,coverage` on both levels and the engine's mutants, takes
-the engine through synthesis, scan, floorplan, power grid and global placement with its own checks (an
-unconstrained endpoint, an SDC object that matches nothing, an unfixed or misplaced macro or an
-unconnected supply pin stops it), holds the placed engine to the floorplan targets, runs the four-state
-reset check on the RTL, shows each of those checks refusing a bad input from tests/cases, and runs
-`signoff run --early` on both levels.
+Three jobs of five threads fill the machine's 15 cores, and each `signoff run` gets the same thread
+count. It runs `signoff run --only lock,design,bench,coverage` on both levels and the mutants of both
+levels as jobs of their own, takes the engine through synthesis, scan, floorplan, power grid and global
+placement with its own checks (an unconstrained endpoint, an SDC object that matches nothing, an unfixed
+or misplaced macro or an unconnected supply pin stops it), holds the placed engine to the floorplan
+targets, runs the four-state reset check on the RTL, shows each of those checks refusing a bad input
+from tests/cases, and runs `signoff run --early` on both levels.
 
 A CI run (commit a428d71, 4 threads, three jobs, from a fresh clone, beside a sign-off run) took 7 min
-49 s and passed.
+49 s and passed, before the top's mutants joined it. Those take 12 min 41 s on 4 threads on their own
+and the engine's 4 min (d85b339), so a whole run is expected to take about 15 minutes. It has not been
+timed since.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
