@@ -37,7 +37,7 @@ if {[info exists clock_tree_script]} {
   }
 }
 fence_new_cells
-detailed_placement
+legalize
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the registers' mean arrival, which exists only once the tree is built.
@@ -55,7 +55,7 @@ repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_pass
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
 fence_new_cells
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 fence_new_cells
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -28,7 +28,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffe
 global_route -start_incremental
 settle_detours [cells_not_in $cells_before_repair]
 fence_new_cells
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
 check_placement -verbose
 

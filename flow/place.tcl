@@ -39,7 +39,7 @@ puts "scan: chains of [join $lengths {, }] flops"
 estimate_parasitics -placement
 repair_design
 fence_new_cells
-detailed_placement
+legalize
 estimate_parasitics -placement
 write_stage_report place_legal
 
@@ -47,7 +47,7 @@ write_stage_report place_legal
 # Setup is repaired at SS. Hold waits for the clock tree.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
 fence_new_cells
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -298,3 +298,12 @@ proc settle_fences {block} {
   }
   puts "fence: $moved_in members moved into their fence, $moved_out other cells moved to a channel's mouth"
 }
+
+# The legalizer gives up on a cell with no free site within 100 rows, which a cell pushed out of a
+# crowded fence mouth can meet, so it is run once more with the whole core's height in reach.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message, again with a reach of 500 rows"
+    detailed_placement -max_displacement {1000 500}
+  }
+}

@@ -7,8 +7,15 @@ set grown_cells [expr {$cell_area * $placement_growth}]
 set needed_core [expr {($grown_cells + $macro_area) / $target_utilization}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set needed_width [expr {$needed_core / $core_height + 2 * $core_margin}]
+# The sign-off limits cap the outline at the frozen netlist's size at 52%. Cells added since then raise
+# the utilization rather than the width.
 if {$die_width eq "auto"} {
   set die_width [expr {ceil($needed_width / 0.432) * 0.432}]
+  set widest [expr {floor($die_area_limit / $die_height / 0.432) * 0.432}]
+  if {$die_width > $widest} {
+    puts [format "outline: %.3f um would exceed the die area limit of %.0f um2, so the width is %.3f um" $die_width $die_area_limit $widest]
+    set die_width $widest
+  }
 }
 set die_width [format %.3f $die_width]
 set core_width [expr {$die_width - 2 * $core_margin}]

@@ -14,6 +14,8 @@ set synth_period_ps 1000
 set target_utilization 0.52
 set placement_growth 1.12
 set die_width auto
+# The die_area_um2 goal of the sign-off limits.
+set die_area_limit 46600.0
 # The height makes the top 3:1 with the width that the cell area gives (the plan, section Budgets).
 set die_height 121.50
 set core_margin 0.54
