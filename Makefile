@@ -152,6 +152,15 @@ test-check-floorplan-top: $(TOP)/place.odb
 	@if CHECK_LEVEL=lzc_top CHECK_ODB=$(TOP)/place.odb CHECK_SETTINGS=tests/cases/floorplan/top_token_pins_north.tcl $(CHECK); then \
 	  echo "check_floorplan passed top_token_pins_north.tcl"; exit 1; fi
 	@echo "check_floorplan refused top_token_pins_north.tcl"
+	@GOOD_ODB=$(TOP)/place.odb BAD_ODB=$(TOP)/outline_short.odb $(OPENROAD) tests/cases/floorplan/top_outline_short.tcl \
+	  > $(TOP)/outline_short.log 2>&1 || { tail -20 $(TOP)/outline_short.log; exit 1; }
+	@if CHECK_LEVEL=lzc_top CHECK_ODB=$(TOP)/outline_short.odb CHECK_SETTINGS=flow/lzc_top/setup.tcl $(CHECK) \
+	  > $(TOP)/outline_short_check.log 2>&1; then \
+	  echo "check_floorplan passed top_outline_short.tcl"; exit 1; fi
+	@grep "off 3.0:1" $(TOP)/outline_short_check.log || { tail -20 $(TOP)/outline_short_check.log; \
+	  echo "check_floorplan refused top_outline_short.tcl, but not for its outline"; exit 1; }
+	@rm -f $(TOP)/outline_short.odb
+	@echo "check_floorplan refused top_outline_short.tcl"
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

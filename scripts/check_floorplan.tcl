@@ -39,7 +39,7 @@ proc layer_number {name} {
 # TARGETS
 set targets [dict create \
   lzc_engine {utilization 0.52 tolerance 0.02 max_layer M6 pin_layer M5 chains 8 pin_edges {north}} \
-  lzc_top {max_layer M7 pin_layer M4 chains 6 pin_edges {west east} max_channel 10.0 aspect 3.0 aspect_tolerance 0.1}]
+  lzc_top {max_layer M7 pin_layer M4 chains 6 pin_edges {west east} max_channel 10.0 aspect 3.0 aspect_tolerance 0.005}]
 if {![dict exists $targets $level]} {
   fail "unknown level $level"
   exit 1
@@ -193,10 +193,12 @@ if {[dict exists $target utilization]} {
 if {[dict exists $target aspect]} {
   set die [$block getDieArea]
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
-    fail [format "outline %.1f x %.1f um is %.2f:1, the target is %.1f:1" [um [$die dx]] [um [$die dy]] $aspect [dict get $target aspect]]
+  set miss [expr {abs($aspect / [dict get $target aspect] - 1)}]
+  if {$miss > [dict get $target aspect_tolerance]} {
+    fail [format "outline %.1f x %.1f um is %.3f:1, %.2f%% off %.1f:1 (at most %.1f%%)" [um [$die dx]] [um [$die dy]] $aspect \
+      [expr {100 * $miss}] [dict get $target aspect] [expr {100 * [dict get $target aspect_tolerance]}]]
   } else {
-    pass [format "outline %.1f x %.1f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
+    pass [format "outline %.1f x %.1f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
   }
 }
 

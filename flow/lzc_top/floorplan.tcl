@@ -8,9 +8,6 @@ set engine_master [[ord::get_db] findMaster lzc_engine]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
 set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
 set channel [snap $max_channel 0.432 down]
-set column_x(west) [snap $west_column 0.432 up]
-set column_x(east) [expr {$column_x(west) + $engine_width + $channel}]
-set die_width [snap [expr {$column_x(east) + $engine_width + $east_column}] 0.432 up]
 
 set row_y(south) 0.0
 set row_y(north) ""
@@ -29,6 +26,17 @@ if {$row_y(north) eq ""} {
 }
 set die_height [format %.3f [expr {$row_y(north) + $engine_height}]]
 set band [expr {$row_y(north) - $engine_height}]
+
+# The width follows from the height at 3:1, snapped down so that the area stays within 3 h^2. What the
+# engines and the channel leave is shared between the two columns beyond their planned widths, so a
+# wider or narrower engine moves the columns and keeps the ratio.
+set die_width [snap [expr {$aspect_ratio * $die_height}] 0.432 down]
+set spare [expr {$die_width - 2 * $engine_width - $channel - $west_column - $east_column}]
+if {$spare < 0} {
+  error [format "floorplan: engines of %.3f um leave %.3f um too little for the columns at %.1f:1" $engine_width [expr {-$spare}] $aspect_ratio]
+}
+set column_x(west) [snap [expr {$west_column + $spare / 2}] 0.432 down]
+set column_x(east) [expr {$column_x(west) + $engine_width + $channel}]
 puts [format "outline: %s x %s um, engines %.3f x %.3f, west column %.3f, channel %.3f, east column %.3f, spine band %.3f" \
   $die_width $die_height $engine_width $engine_height $column_x(west) $channel \
   [expr {$die_width - $column_x(east) - $engine_width}] $band]

@@ -11,8 +11,10 @@ set clock_gate_min_flops 4
 set synth_period_ps 1000
 
 # FLOORPLAN
-# Columns and band are the plan's: a 20 um west column for the input pins and dealer, a 10 um east
-# column for the token registers, and a 30 um spine band between the two rows of engines.
+# Columns and band are the plan's: at least 20 um of west column for the input pins and dealer, at
+# least 10 um of east column for the token registers, and a 30 um spine band between the two rows of
+# engines. The outline is 3:1, and the columns share whatever width the engines leave.
+set aspect_ratio 3.0
 set west_column 20.0
 set east_column 10.0
 set spine_band 30.0
