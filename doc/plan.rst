@@ -301,17 +301,70 @@ Power grid
 ----------
 
 - The engine's grid runs on M1 and M2 rails with M5 and M6 straps. The M5 straps cross the macros and
-  connect their M4 supply pins. The M6 straps are the engine's supply pins, and its drop is judged from
-  them.
-- The top adds M7 straps over the engines, joined to the engines' M6 straps, and a mesh to M9.
-- The top is fed from package bumps. Each rail is on a 40 um grid of 16 um pads, VDD and VSS offset by
-  20 um in both directions, with source points on the M9 straps under each pad. Over 825 x 273 um that
-  is about 140 pads per rail, and no point is more than about 28 um (half the diagonal of a 40 um cell)
-  from a pad of each rail.
+  connect their M4 supply pins. The M6 straps (0.288 um, a VDD and a VSS strap every 5.376 um) are the
+  engine's supply pins, and its drop is judged from them.
+- The top is fed from package bumps of 16 um on a 40 um grid for each rail, VDD and VSS 20 um apart in
+  both directions. A pad joins every M9 strap of its net beneath it.
+- The top adds M7 straps over the engines, joined to the engines' M6 straps, and straps on M8 and M9
+  over the whole die.
+
+The top's share of the drop is 2% (section IR drop), 14 mV at 0.7 V. Sign-off counts each engine at its
+own run's power, 131.6 mW in R08 (SRAM Liberty power and the specification's estimates), and the top's
+own logic at about 12 mW, so each rail carries 0.77 A and each engine 188 mA. Over the 816 x 272 um die
+there are 126 VDD and 133 VSS pads, about 6 mA a pad. An engine's path from the bumps to its M6 straps
+must therefore stay under 14 mV / 188 mA = 0.074 ohm.
+
+The IR check draws each engine's current at the middle of every M6 pin strap of its abstract, so all
+188 mA leave the top's grid along the engine's middle line. In R09 the nearest M7 straps stood 2.6 um
+and 7.6 um from that line. The M6 strap between them is 1.32 ohm/um, and the worst of them carried
+15 mA over 2.6 um, which is 51 mV of the 93 mV that R09 measured. The M8 straps that led to those M7
+straps carried up to 32 mA. The grid is therefore sized around the engines' middles, and every layer
+above M6 is 0.40 ohm/square in sign-off, so width counts more than layer.
+
+==========  ==============================================================================
+layer       straps
+==========  ==============================================================================
+M7          0.544 um (the widest in the kit's width table). A VDD and a VSS strap 0.096 um
+            apart every 10.24 um over the die. Over each engine a column of 12 such straps at a
+            1.28 um pair pitch is centred on its middle, so a strap of each rail lies 0.32 um
+            from it, and the sparse straps there keep the column's phase.
+V6          28 cuts (4 x 7 at 0.078 um) where an M7 strap crosses an engine M6 strap of its net,
+            0.29 ohm at 8.2 ohm a cut.
+M8          0.496 um, a VDD and a VSS strap every 1.072 um (spacing 0.04 um) over the die. Below
+            0.5 um the spacing rule is 0.04 um, so each rail covers 46% of the layer, against 33%
+            for the 2 um maximum width with its 1 um spacing. M8 carries the current sideways to
+            the engines' middles.
+V7          42 cuts (6 x 7 at 0.078 um) at each crossing of M7 and M8 straps of one net.
+M9          2.0 um (the layer's maximum), a VDD and a VSS strap every 6 um (spacing 1 um). A pad
+            covers two or three straps of its net.
+V8          72 cuts (4 x 18 at 0.114 um) at each crossing of M8 and M9 straps of one net.
+==========  ==============================================================================
+
+The bump columns of each half of the die are placed about its engines' middle line: a VDD column
+10 um west of it and a VSS column 10 um east, and every 40 um on from there. Where the halves meet,
+a pad nearer than 28.3 um to another is left out.
+
+We sized the grid with OpenROAD's own drop analysis at sign-off's sheet and via resistances, on the
+power grid database with the engines at 131.6 mW each (estimates, without the top's own cells):
+
+=====================================================================  ==========  ==========
+grid                                                                   VDD         VSS
+=====================================================================  ==========  ==========
+R09 straps (M7 0.544 every 10.24 um, M8 and M9 1.6 um on the bumps)   11.9%       \-
+M7 every 2.56 um, M8 and M9 2 um every 6 um                            2.1%        \-
+the same, bump columns about the engines' middles                      2.1%        2.3%
+M8 0.496 um every 1.072 um                                             1.8%        \-
+M8 as above, M7 column at each engine's middle (chosen)                1.0%        1.1%
+the chosen grid with bump columns on the plain 40 um grid              1.5%        \-
+M8 and M9 2 um every 6 um with the M7 column                           1.2%        1.4%
+=====================================================================  ==========  ==========
+
+Taking each upper layer's resistance out in turn showed M8 as the largest share of the drop, then
+M7, M9 and the vias. Sign-off's figure on the routed top is in run record R10.
 
 Estimated macro power is 4 mW per 256x128, 3 mW per 128x64 and 1.5 mW per 256x32. That is 50 mW per
-engine (8 x 4 + 4 x 3 + 4 x 1.5) and 200 mW for the block. With logic the estimate is about 2.3 W/mm2
-over the top, or about 0.39 W.
+engine (8 x 4 + 4 x 3 + 4 x 1.5) and 200 mW for the block. Sign-off takes the SRAMs' Liberty power
+where their views give it, which brings an engine to the 131.6 mW above.
 
 Budgets
 -------

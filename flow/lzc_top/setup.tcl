@@ -37,9 +37,9 @@ set pin_groups {
 }
 
 # POWER
+# Bumps of 16 um stand on a 40 um grid for each rail, VDD and VSS 20 um apart in both directions
+# (scripts/bump_sources.tcl). The straps above M6 are sized in the plan, section Power grid.
 set supply_pins 0
-# The M7 straps land on the engines' M6 pins. M8 and M9 carry the bump grid: each rail has 16 um pads
-# on a 40 um grid, VDD and VSS 20 um apart in both directions, and an M9 strap under every pad column.
 set bump_pitch 40.0
 set bump_size 16.0
 set bump_offset 20.0
@@ -55,8 +55,14 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.416
 set m7_strap_pitch 10.24
 set m7_strap_first_x 2.016
-set m8_strap_width 1.6
-set m9_strap_width 1.6
+set m7_column_spacing 0.096
+set m7_column_straps 12
+set m8_strap_width 0.496
+set m8_strap_pitch 1.072
+set m8_strap_first_y 0.536
+set m9_strap_width 2.0
+set m9_strap_pitch 6.0
+set m9_strap_first_x 2.0
 
 # SCAN
 set chain_count 6
