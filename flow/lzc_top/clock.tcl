@@ -30,7 +30,7 @@ proc walk_clock_net {net} {
     set master [$inst getMaster]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     if {[$master isBlock]} continue
-    if {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]] || [string match clock_ports_* [$inst getName]]} {
       set group [$inst getName]
       dict set group_heads $group [list $pin]
       foreach out [$inst getITerms] {
@@ -174,12 +174,111 @@ proc split_long_leaves {span_um cell} {
   return [list $leaves $buffers]
 }
 
+# PORT REGISTERS
+# Registers that take an input port or drive an output port, by their clock pins. The free ones among
+# them leave the clock net while the tree is built. The tree builder would hang them on whichever leaf
+# reaches their corner of the band, and the west input registers ended 136 ps after the registers'
+# mean behind a leaf driven from 300 um away, which broke port skew and hold at FF.
+proc port_register_clocks {inputs outputs} {
+  set pins [concat \
+    [get_fanout -from [get_ports -filter "direction == input" $inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports -filter "direction == output" $outputs] -startpoints_only -flat]]
+  set iterms [dict create]
+  foreach pin $pins {
+    if {[sta::object_type $pin] ne "Pin"} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        dict set iterms [$inst getName] $iterm
+      }
+    }
+  }
+  return [dict values $iterms]
+}
+
+proc detach_free_clocks {iterms port} {
+  set root [[[ord::get_db_block] findBTerm $port] getNet]
+  set detached {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] eq $root} {
+      $iterm disconnect
+      lappend detached $iterm
+    }
+  }
+  return $detached
+}
+
+# Each side's registers are cut into runs along the edge of at most a leaf span, each run gets a leaf
+# buffer at its centre, and one buffer drives the side's leaves. It is reached from its driver net by
+# repeaters a trunk step apart, and the balance below then treats the side as a group of its own.
+proc port_leaves {side iterms driver_net} {
+  global clock_leaf_span clock_trunk_buffer clock_trunk_step
+  set sinks {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set runs {}
+  set run {}
+  foreach sink [lsort -real -index 2 $sinks] {
+    if {[llength $run] && ([lindex $sink 2] - [lindex $run 0 2] > $clock_leaf_span / 2 || [llength $run] >= 24)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+
+  set leaves {}
+  set index 0
+  foreach run $runs {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run]}]
+    lassign [create_buffer clock_leaf_${side}_$index $clock_trunk_buffer $x $y] inst net
+    foreach sink $run {
+      [lindex $sink 0] connect $net
+    }
+    lappend leaves [list $inst $x $y]
+    incr index
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]
+  lassign [create_buffer clock_ports_${side} $clock_trunk_buffer $x $y] root net
+  foreach leaf $leaves {
+    [[lindex $leaf 0] findITerm A] connect $net
+  }
+
+  set location [net_driver_location $driver_net]
+  if {![llength $location]} {
+    set box [[lindex [[lindex [$driver_net getBTerms] 0] getBPins] 0] getBBox]
+    set location [list [$box xMin] [$box yMin]]
+  }
+  set from_x [ord::dbu_to_microns [lindex $location 0]]
+  set from_y [ord::dbu_to_microns [lindex $location 1]]
+  set steps [expr {int(hypot($x - $from_x, $y - $from_y) / $clock_trunk_step)}]
+  set input [$root findITerm A]
+  for {set step $steps} {$step > 0} {incr step -1} {
+    set fraction [expr {double($step) / ($steps + 1)}]
+    lassign [create_buffer clock_ports_${side}_$step $clock_trunk_buffer \
+      [expr {$x + ($from_x - $x) * $fraction}] [expr {$y + ($from_y - $y) * $fraction}]] repeater net
+    $input connect $net
+    set input [$repeater findITerm A]
+  }
+  $input connect $driver_net
+  return [list [llength $iterms] [llength $leaves] $steps]
+}
+
 # ENGINES OFF THE TREE
 set block [ord::get_db_block]
 set engine_pins [detach_macro_clocks $clock_port]
 if {[llength $engine_pins] != [dict size $engine_slots]} {
   error "clock: [llength $engine_pins] engine clock pins on $clock_port, not [dict size $engine_slots]"
 }
+
+set port_registers [port_register_clocks $clock_port_inputs $clock_port_outputs]
+set port_clocks [detach_free_clocks $port_registers $clock_port]
+puts "clock: [llength $port_registers] port registers, [llength $port_clocks] free ones off the tree"
 
 # REGISTER TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
@@ -242,6 +341,21 @@ dict for {name tap} $taps {
   $iterm connect $net
 }
 puts "clock: trunk of [llength $stops] buffers at y $trunk_y um, taps at x [join $columns {, }] um"
+
+# PORT LEAVES
+# The west side hangs on the clock pin's net and the east side on the trunk's last buffer.
+set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set sides [dict create west {} east {}]
+foreach iterm $port_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend sides [expr {[ord::dbu_to_microns $x] < $die_middle ? "west" : "east"}] $iterm
+}
+dict for {side iterms} $sides {
+  if {![llength $iterms]} continue
+  set driver [expr {$side eq "west" ? $root_net : $driver_net}]
+  lassign [port_leaves $side $iterms $driver] count leaves repeaters
+  puts "clock: $count $side port registers on $leaves leaves, $repeaters repeaters from [$driver getName]"
+}
 detailed_placement
 
 # BALANCE
@@ -276,3 +390,33 @@ dict for {name tap} $taps {
   set added [delay_group [list $pin] $target $measure $clock_delay_buffer clock_delay_$name]
   puts "clock: $added delay buffers ahead of $name"
 }
+
+# PORT REGISTER TRIM
+# Sign-off holds every register on a port path within 5% of the period of the mean arrival of all
+# registers, and a group's mean says nothing of where its port registers stand in it. A port register
+# that comes more than the trim window early gets a delay buffer on its leaf, a round at a time.
+set all_pins [concat {*}[dict values $group_registers]]
+set port_pins [lmap iterm $port_registers {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_late_arrival_ps $all_pins]
+  set early [dict create]
+  foreach pin $port_pins {
+    if {[get_property $pin arrival_max_rise] < $mean - $clock_port_window_ps} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+  if {![dict size $early]} break
+  set count 0
+  dict for {net pins} $early {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pins -buffer_cell $clock_delay_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_port_trim_$round -net_name clock_port_trim_${round}_net
+    incr count [llength $pins]
+  }
+  puts [format "clock: trim round %d, %d port registers on %d leaves over %.1f ps early of the mean %.1f ps" \
+    $round $count [dict size $early] $clock_port_window_ps $mean]
+}
+set late [llength [lmap pin $port_pins {expr {[get_property $pin arrival_max_rise] > $mean + $clock_port_window_ps ? $pin : [continue]}}]]
+puts [format "clock: port registers trimmed, %d of %d over %.1f ps late of the mean %.1f ps" $late [llength $port_pins] $clock_port_window_ps $mean]

@@ -87,6 +87,11 @@ set clock_trunk_step 80.0
 set clock_tap_offset 3.0
 set clock_balance_tolerance_ps 6.0
 set clock_leaf_span 40.0
+# Free registers on these ports get leaves of their own near the pins, and every register on them is
+# trimmed to within the window of the registers' mean arrival (sign-off allows 50 ps).
+set clock_port_inputs {rst_n s_axis_*}
+set clock_port_outputs {s_axis_tready m_tok*}
+set clock_port_window_ps 20.0
 set clock_wire_layer M5
 set clock_min_layer M4
 set cts_setup_margin_ps 10
