@@ -102,10 +102,19 @@ set hold_margin_ps 10
 set hold_buffer_percent 50
 
 # ROUTING
-set routing_adjustment 0.25
+# M2 is left to the cells' pins and short hops, so the band's long wires go to M4 and M6. At a flat
+# 0.25, M2 carried 45% of the wire and most of the first detailed-route pass's markers (run record R10).
+set routing_adjustment {M2 0.6 M3 0.25 M4-M7 0.15}
 set antenna_iterations 3
 # Each Vt's rows take their own filler, so the filler list covers all three.
 set fill_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# ECO
+# Repair after detailed routing aims under the limits by a margin, since the rerouted nets' wires
+# differ from the estimate that repair sizes them with.
+set eco_rounds 3
+set eco_slew_margin_pct 10
+set eco_cap_margin_pct 10
 
 # VIEWS
 set extra_lefs [list $::env(ENGINE_DIR)/lzc_engine.lef]
