@@ -107,6 +107,8 @@ proc delay_group {heads target_ps measure cell name} {
       }
       incr inserted
     }
+    # Buffers inserted at one point spread when legalized, so the delay is measured on legal places.
+    detailed_placement
     estimate_parasitics -placement
     set after [uplevel #0 $measure]
     set step [expr {($after - $before) / $count}]
@@ -209,11 +211,13 @@ proc detach_free_clocks {iterms port} {
   return $detached
 }
 
-# Each side's registers are cut into runs along the edge of at most a leaf span, each run gets a leaf
-# buffer at its centre, and one buffer drives the side's leaves. It is reached from its driver net by
-# repeaters a trunk step apart, and the balance below then treats the side as a group of its own.
-proc port_leaves {side iterms driver_net} {
-  global clock_leaf_span clock_trunk_buffer clock_trunk_step
+# Each side's registers are cut into runs along the edge of at most a leaf span, and each run gets a
+# leaf buffer at its centre. The leaves hang on the input net of the free tree's leaf buffer nearest to
+# them, so they stand as deep in the tree as that leaf and need few delay buffers. Fed from the clock
+# pin instead, the west run needed 55 delay buffers, which legalization spread over the column, and
+# came 200 ps late of the registers' mean at SS.
+proc port_leaves {side iterms port} {
+  global clock_leaf_span clock_trunk_buffer
   set sinks {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
@@ -230,43 +234,44 @@ proc port_leaves {side iterms driver_net} {
   }
   lappend runs $run
 
-  set leaves {}
   set index 0
+  set parents {}
   foreach run $runs {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run]}]
-    lassign [create_buffer clock_leaf_${side}_$index $clock_trunk_buffer $x $y] inst net
+    set parent [free_parent_net $port $x $y]
+    lassign [create_buffer clock_ports_${side}_$index $clock_trunk_buffer $x $y] inst net
+    [$inst findITerm A] connect $parent
     foreach sink $run {
       [lindex $sink 0] connect $net
     }
-    lappend leaves [list $inst $x $y]
+    lappend parents [$parent getName]
     incr index
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]
-  lassign [create_buffer clock_ports_${side} $clock_trunk_buffer $x $y] root net
-  foreach leaf $leaves {
-    [[lindex $leaf 0] findITerm A] connect $net
-  }
+  return [list [llength $iterms] $index [lsort -unique $parents]]
+}
 
-  set location [net_driver_location $driver_net]
-  if {![llength $location]} {
-    set box [[lindex [[lindex [$driver_net getBTerms] 0] getBPins] 0] getBBox]
-    set location [list [$box xMin] [$box yMin]]
+# The input net of the free leaf buffer whose location is nearest to a point.
+proc free_parent_net {port x y} {
+  set best {}
+  set best_distance {}
+  foreach net [free_leaf_nets $port] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]] || [string match clock_ports_* [$driver getName]]} continue
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs([ord::dbu_to_microns $driver_x] - $x) + abs([ord::dbu_to_microns $driver_y] - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best [[$driver findITerm A] getNet]
+        set best_distance $distance
+      }
+    }
   }
-  set from_x [ord::dbu_to_microns [lindex $location 0]]
-  set from_y [ord::dbu_to_microns [lindex $location 1]]
-  set steps [expr {int(hypot($x - $from_x, $y - $from_y) / $clock_trunk_step)}]
-  set input [$root findITerm A]
-  for {set step $steps} {$step > 0} {incr step -1} {
-    set fraction [expr {double($step) / ($steps + 1)}]
-    lassign [create_buffer clock_ports_${side}_$step $clock_trunk_buffer \
-      [expr {$x + ($from_x - $x) * $fraction}] [expr {$y + ($from_y - $y) * $fraction}]] repeater net
-    $input connect $net
-    set input [$repeater findITerm A]
+  if {$best eq {}} {
+    error "clock: no free leaf buffer to hang the port leaves on"
   }
-  $input connect $driver_net
-  return [list [llength $iterms] [llength $leaves] $steps]
+  return $best
 }
 
 # ENGINES OFF THE TREE
@@ -343,7 +348,6 @@ dict for {name tap} $taps {
 puts "clock: trunk of [llength $stops] buffers at y $trunk_y um, taps at x [join $columns {, }] um"
 
 # PORT LEAVES
-# The west side hangs on the clock pin's net and the east side on the trunk's last buffer.
 set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
 set sides [dict create west {} east {}]
 foreach iterm $port_clocks {
@@ -352,9 +356,8 @@ foreach iterm $port_clocks {
 }
 dict for {side iterms} $sides {
   if {![llength $iterms]} continue
-  set driver [expr {$side eq "west" ? $root_net : $driver_net}]
-  lassign [port_leaves $side $iterms $driver] count leaves repeaters
-  puts "clock: $count $side port registers on $leaves leaves, $repeaters repeaters from [$driver getName]"
+  lassign [port_leaves $side $iterms $clock_port] count leaves parents
+  puts "clock: $count $side port registers on $leaves leaves, fed from [join $parents {, }]"
 }
 detailed_placement
 
