@@ -275,7 +275,7 @@ lie on the top's M5 track grid.
 Top
 ~~~
 
-The top is about 825 x 273 um (3:1). Its long edges face the neighbours and carry no pins.
+The top is 816.5 x 272.2 um (3:1) with the R08 engine. Its long edges face the neighbours and carry no pins.
 
 =================  ===========  ===========  ===========================
 instance           place        orientation  origin before snapping (um)
@@ -286,8 +286,8 @@ instance           place        orientation  origin before snapping (um)
 ``u_engine3``      north-east   MX           (422, 152)
 =================  ===========  ===========  ===========================
 
-- A west column 20 um wide holds the input and test pins and the dealer.
-- An east column 10 um wide holds the token pins and output registers.
+- A west column at least 20 um wide holds the input and test pins and the dealer.
+- An east column at least 10 um wide holds the token pins and output registers.
 - The spine band is 30 um tall through the middle. It is the top's placement region and not a channel.
 - The channel between the two engines on each side is 10 um.
 - The engines block M1 to M6. The top routes signals up to M7 and keeps M8 and M9 for the supply mesh.
@@ -395,9 +395,14 @@ The floorplan script derives the width this way from the scan netlist's cell are
 Top outline, columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Width: 20.3 (west column) + 392.3 + 9.9 (channel) + 392.3 + 10.4 (east column) = 825.2 um.
-- Height: 121.5 + 30.2 (spine band) + 121.5 = 273.2 um.
-- Aspect ratio: 825.2 / 273.2 = 3.02.
+- Height: 121.5 + 29.16 (spine band, set by the rows and the mirrored straps' tracks) + 121.5 =
+  272.16 um.
+- Width: 3 x 272.16 = 816.48 um, snapped down to the 0.432 um grid, so the die stays within
+  3 x 272.16^2 = 222,218 um2 and the die-area goal of 222,300 um2.
+- The engines and the channel take 2 x 380.16 + 9.936 = 770.26 um with the R08 engine. The columns
+  share the remaining 46.2 um beyond their planned 20 and 10 um: 28.08 um west and 18.14 um east.
+- The floorplan script derives these from the engine's LEF at every run, so an engine a few um wider
+  or narrower moves the columns and keeps 3:1. The floorplan check holds the ratio within 0.5%.
 
 The engine height follows from the aspect ratio. With the engine's core area fixed at about 47,100
 um2, a width w and height h give a top of (2w + 40.6) x (2h + 30.2), and 3:1 needs w = 3h + 25. That is
@@ -549,7 +554,7 @@ Summary
 budget                   figure                                          state
 =======================  ==============================================  ===========
 engine outline           392 x 121.5 um at 52%                           derived
-top outline              825 x 273 um, 3:1                               derived
+top outline              816.5 x 272.2 um, 3:1                           derived
 spine band               30 um, 38% of M4 and M6 tracks                  planned
 channel                  10 um at most                                   limit
 clock latency            350 ps trunk, 300 ps engine tree at SS          target

@@ -25,7 +25,9 @@ limit: its worst paths cross the macro row, where only M6 runs over the SRAMs (R
 among them DRC, LVS, equivalence and routing. It misses hold at its input port registers and IR drop
 now that each engine counts with its own power, and it was built against the engine's clock-tree
 views, so its engine abstract differs from the routed engine's (R09). The top's GDS holds the routed
-engine. RTL freeze is declared below. The table gives each target with the run and commit that
+engine. Run record R10 reworks the top around the routed engine: a 3:1 outline, a grid above M6 sized
+for the engines' own power, port registers clocked at the registers' mean and slew repair after
+routing. Its figures so far are the flow's own; sign-off has not judged a top built with them. RTL freeze is declared below. The table gives each target with the run and commit that
 measured it; runs/ holds the records.
 
 | target | limit | measured | run, commit |
@@ -46,12 +48,12 @@ measured it; runs/ holds the records.
 | top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) | R09 |
 | flat timing, both final netlists, every mode | 0 | setup -706 ps at SS, hold -99 ps at SS and -125 ps at FF | R09 |
 | top clock insertion at SS (plan 650 ps) | see plan | 921 ps mean, 206 ps skew | R09 |
-| top outline | 3:1 | 800.9 x 272.2 um, 2.94:1 | R04, c759cd4 |
+| top outline | 3:1 | 816.5 x 272.2 um, 3.000:1, 222,213 um2 | R10, 2c5a2cc |
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
 | scan shift through every chain, final netlists | pass | pass, 8 engine chains and 38 through the top | R08, R09 |
 | engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,430 synthesized, 88,201 placed | R08 |
-| top IR drop, engines at their own runs' power | 2% top share | 13.2% VDD, 13.7% VSS | R09 |
+| top IR drop, engines at their own runs' power | 2% top share | 13.2% VDD, 13.7% VSS (sign-off); 1.0% VDD, 1.1% VSS with the R10 grid (flow's own analysis, estimate) | R09, R10 |
 | top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes | R09 |
 | four-state reset check, final netlists | no unknown control output | pass | R09 |
 
@@ -90,11 +92,14 @@ on this RTL; the top's coverage and mutants wait for the records run below.
 - The top was built against the engine's views from its clock-tree database and judged with the
   routed engine's (R09). Its register tree is balanced to the former's latency, and sign-off finds
   the engine abstract that the top was made with different from the routed engine's.
-- The top's IR drop is 13.2% (VDD) against 2% since each engine counts with the 131.6 mW of its own
-  run, most of it the SRAMs' Liberty power (an estimate). The top's grid over the engines was sized for
-  the top's own 12 mW.
+- The top's IR drop was 13.2% (VDD) against 2% in R09, since each engine counts with the 131.6 mW of its
+  own run, most of it the SRAMs' Liberty power (an estimate), and sign-off draws it at the middle of the
+  engine's M6 straps. R10 resized the grid for that (plan, section Power grid); sign-off has not yet
+  judged it on a routed top.
 - The top misses hold by 106 ps at FF at its input port registers, whose leaf stands 300 um from its
-  driver behind the free group's delay buffers, which also gives 136 ps of port skew.
+  driver behind the free group's delay buffers, which also gives 136 ps of port skew (R09). The clock
+  script now gives the free port registers leaves near their pins and trims every port register to the
+  registers' mean (R10); that has not yet been judged by sign-off.
 - The top's timing views are written with the SDC's input drivers, so their arcs include the driver.
 - check_floorplan traces a scan hop through at most 32 buffers at either level. The routed engine
   needed more than 8 on some hops over the macro row, which the scan shift on the final netlist
@@ -134,8 +139,9 @@ and its detailed route 93 (R09). A sign-off run takes about 25 minutes for the e
 the top.
 
 Other targets: each stage by name (`engine-place`, `engine-cts`, `engine-grt`, `engine-route`,
-`engine-final`, `top-place` to `top-final`), `engine-eco` and `top-eco` for repair on the routed
-database (not in the chain to final, see Known misses), `make top-bumps` to regenerate the bump sources,
+`engine-final`, `top-place` to `top-final`), `engine-eco` for repair on the routed engine (not in
+the chain to final, see Known misses), `top-route` for the top's detailed route (route_drt.odb) and
+`top-eco` for the slew and capacitance rounds that the top's final stage reads, `make top-bumps` to regenerate the bump sources,
 `make dft-checks DFT_ODB=...` with their bad inputs in `make test-dft`, and `make test-flat-timing`.
 Stages rerun when the content of their inputs changes. `COMPARE_BYTES` (default 9) and `NUM_THREADS`
 may be set on the command line.
