@@ -158,7 +158,7 @@ proc walk_clock_net {net} {
     set master [$inst getMaster]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     if {[$master isBlock]} continue
-    if {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]] || [string match clock_ports_* [$inst getName]]} {
       set group [$inst getName]
       dict set group_heads $group [list $pin]
       foreach out [$inst getITerms] {
@@ -235,6 +235,8 @@ proc delay_group {heads target_ps measure cell name} {
       }
       incr inserted
     }
+    # Buffers inserted at one point spread when legalized, so the delay is measured on legal places.
+    detailed_placement
     estimate_parasitics -placement
     set after [uplevel #0 $measure]
     set step [expr {($after - $before) / $count}]

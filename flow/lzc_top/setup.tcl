@@ -11,8 +11,10 @@ set clock_gate_min_flops 4
 set synth_period_ps 1000
 
 # FLOORPLAN
-# Columns and band are the plan's: a 20 um west column for the input pins and dealer, a 10 um east
-# column for the token registers, and a 30 um spine band between the two rows of engines.
+# Columns and band are the plan's: at least 20 um of west column for the input pins and dealer, at
+# least 10 um of east column for the token registers, and a 30 um spine band between the two rows of
+# engines. The outline is 3:1, and the columns share whatever width the engines leave.
+set aspect_ratio 3.0
 set west_column 20.0
 set east_column 10.0
 set spine_band 30.0
@@ -35,9 +37,9 @@ set pin_groups {
 }
 
 # POWER
+# Bumps of 16 um stand on a 40 um grid for each rail, VDD and VSS 20 um apart in both directions
+# (scripts/bump_sources.tcl). The straps above M6 are sized in the plan, section Power grid.
 set supply_pins 0
-# The M7 straps land on the engines' M6 pins. M8 and M9 carry the bump grid: each rail has 16 um pads
-# on a 40 um grid, VDD and VSS 20 um apart in both directions, and an M9 strap under every pad column.
 set bump_pitch 40.0
 set bump_size 16.0
 set bump_offset 20.0
@@ -53,8 +55,14 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.416
 set m7_strap_pitch 10.24
 set m7_strap_first_x 2.016
-set m8_strap_width 1.6
-set m9_strap_width 1.6
+set m7_column_spacing 0.096
+set m7_column_straps 12
+set m8_strap_width 0.496
+set m8_strap_pitch 1.072
+set m8_strap_first_y 0.536
+set m9_strap_width 2.0
+set m9_strap_pitch 6.0
+set m9_strap_first_x 2.0
 
 # SCAN
 set chain_count 6
@@ -79,6 +87,11 @@ set clock_trunk_step 80.0
 set clock_tap_offset 3.0
 set clock_balance_tolerance_ps 6.0
 set clock_leaf_span 40.0
+# Free registers on these ports get leaves of their own near the pins, and every register on them is
+# trimmed to within the window of the registers' mean arrival (sign-off allows 50 ps).
+set clock_port_inputs {rst_n s_axis_*}
+set clock_port_outputs {s_axis_tready m_tok*}
+set clock_port_window_ps 20.0
 set clock_wire_layer M5
 set clock_min_layer M4
 set cts_setup_margin_ps 10
@@ -89,10 +102,19 @@ set hold_margin_ps 10
 set hold_buffer_percent 50
 
 # ROUTING
-set routing_adjustment 0.25
+# M2 is left to the cells' pins and short hops, so the band's long wires go to M4 and M6. At a flat
+# 0.25, M2 carried 45% of the wire and most of the first detailed-route pass's markers (run record R10).
+set routing_adjustment {M2 0.6 M3 0.25 M4-M7 0.15}
 set antenna_iterations 3
 # Each Vt's rows take their own filler, so the filler list covers all three.
 set fill_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# ECO
+# Repair after detailed routing aims under the limits by a margin, since the rerouted nets' wires
+# differ from the estimate that repair sizes them with.
+set eco_rounds 3
+set eco_slew_margin_pct 10
+set eco_cap_margin_pct 10
 
 # VIEWS
 set extra_lefs [list $::env(ENGINE_DIR)/lzc_engine.lef]
