@@ -19,17 +19,24 @@ estimate_parasitics -global_routing
 write_stage_report grt_routed
 
 # REPAIR ON ROUTED WIRES
-set cells_before_repair [cell_names]
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
+# A level may repair twice: legalizing the first round's cells and rerouting their nets moves slack,
+# so the second round starts from the rerouted wires.
 # A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
-global_route -start_incremental
-settle_detours [cells_not_in $cells_before_repair]
-fence_new_cells
-legalize
-global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
+set rounds [expr {[info exists grt_repair_rounds] ? $grt_repair_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set cells_before_repair [cell_names]
+  repair_design
+  repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+  global_route -start_incremental
+  settle_detours [cells_not_in $cells_before_repair]
+  fence_new_cells
+  legalize
+  global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  write_stage_report grt_round$round
+}
 check_placement -verbose
 
 # ANTENNAS

@@ -22,7 +22,7 @@ foreach {layers adjustment} [routing_adjustments] {
 }
 # Cells on a channel's collars alone, such as the write-data selects and the ties of the write masks,
 # join the channel's fence before the placer sees them.
-fence_new_cells
+fence_new_cells 0
 
 # Timing-driven placement keeps the buffers its resizer adds, placed before any legalization.
 set placement_modes {-routability_driven}

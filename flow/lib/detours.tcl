@@ -211,18 +211,34 @@ proc load_fence {inst macro_groups} {
   return $target
 }
 
-proc fence_new_cells {} {
+# Once cells are placed, a cell joins only the fence that it already stands in or at the mouth of.
+# Repair splits a net from the centre into one buffer a channel, and pulling such a buffer into its
+# channel left the 150 um wire from the centre unbuffered (-305 ps at global route).
+proc fence_new_cells {{placed 1}} {
   set block [ord::get_db_block]
   if {![llength [$block getRegions]]} {
     return 0
   }
   set macro_groups [macro_fence_groups $block]
+  set boxes [dict create]
+  set mouth [ord::microns_to_dbu 5.0]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    dict set boxes [lindex [$region getGroups] 0] [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + $mouth}]]
+  }
   set joined 0
   foreach pass {1 2 3 4 5 6 7 8} {
     set changed 0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
       set group [load_fence $inst $macro_groups]
+      if {$group ne {} && $placed} {
+        lassign [$inst getLocation] x y
+        lassign [dict get $boxes $group] x0 y0 x1 y1
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+          set group {}
+        }
+      }
       if {$group ne {}} {
         $group addInst $inst
         incr changed

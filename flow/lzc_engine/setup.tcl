@@ -68,6 +68,7 @@ set cts_setup_margin_ps 10
 set hold_margin_ps 5
 
 # ROUTING
+set grt_repair_rounds 2
 # The macro row is a wall 84 um high that only M6 crosses, and about 1,200 nets cross it over the
 # innermost data macros, so M4 to M6 keep more of their tracks than the pin layers below.
 set routing_adjustment {M2-M3 0.25 M4-M6 0.10}
