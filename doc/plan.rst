@@ -360,7 +360,8 @@ M8 and M9 2 um every 6 um with the M7 column                           1.2%     
 =====================================================================  ==========  ==========
 
 Taking each upper layer's resistance out in turn showed M8 as the largest share of the drop, then
-M7, M9 and the vias. Sign-off's figure on the routed top is in run record R10.
+M7, M9 and the vias. Sign-off's ir check on the routed top (run record R10) reads 1.09% on VDD and
+1.23% on VSS.
 
 Estimated macro power is 4 mW per 256x128, 3 mW per 128x64 and 1.5 mW per 256x32. That is 50 mW per
 engine (8 x 4 + 4 x 3 + 4 x 1.5) and 200 mW for the block. Sign-off takes the SRAMs' Liberty power

@@ -3,9 +3,9 @@ R10: top outline, power grid, port clocks and ECO stage
 
 This run reworked the top around the routed engine of R08 (380.16 x 121.5 um): the outline, the grid
 above M6, the clock leaves of the port registers, the global-route layer adjustments and a repair
-stage after detailed routing. It was built from synthesis to the clock tree with 4 threads from commit
-48649ce, with the first version of the port leaves (without the trim below). It did not reach global
-or detailed routing, so sign-off has not judged any of it yet (see the last section).
+stage after detailed routing. It was built from synthesis to detailed routing with 4 threads from
+commit a7aba6f, with the first version of the port leaves. The second version of the port leaves was
+taken to global route in a side run from the same placement (commit 247545a).
 
 Outline
 -------
@@ -63,6 +63,30 @@ Setting one layer's resistance to zero at a time on the third row gave the share
 2.08, M7 0.54, M9 0.43, V7 and V8 together 0.30, V6 0.13. M8 is at its 2 um maximum width there, so
 narrow straps at the 0.04 um spacing were the way to more metal. The chosen grid costs many cuts:
 2.0 million V7 and 4.9 million V8 cuts, against 150,000 and 51,000 in R09.
+
+Sign-off's ir check on the routed top (``signoff run ... --only ir``), with each engine at the
+131.6 mW of its R08 run:
+
+::
+
+    Total power      : 5.40e-01 W
+    Worstcase IR drop: 7.63e-03 V
+    Percentage drop  : 1.09 %            (VDD)
+    Worstcase IR drop: 8.62e-03 V
+    Percentage drop  : 1.23 %            (VSS)
+
+==================  ==============  ==============
+rail                R09             R10
+==================  ==============  ==============
+VDD                 13.2%           1.09%
+VSS                 13.7%           1.23%
+==================  ==============  ==============
+
+This worktree holds no sign-off run of the engine, so the run took the engine's power from a
+configuration of its own with ``macro_mw.lzc_engine = 131.614`` (the R08 run's power_mw), on a final
+database written from the detailed route without the ECO rounds. The largest currents are now 6.6 mA
+through a V6 array and 5.2 mA along an M9 strap, where R09 had 15 mA on an engine's M6 strap and
+32 mA on an M8 strap.
 
 Port registers and clocks
 -------------------------
@@ -122,19 +146,27 @@ markers, 4,273 of them on M2, and the next two passes took 41 minutes to clear t
 M4 and M6. The global-route adjustments are now 0.6 on M2, 0.25 on M3 and 0.15 from M4 to M7, in
 place of a flat 0.25. The first pass of R10's route (4 threads, first clock version):
 
-==================================  ==============  ==============
-first pass of detailed route        R09             R10
-==================================  ==============  ==============
-markers, all layers                 7,672           6,695
-markers on M2                       4,273           2,959
-wire on M2 / M4                     120 / 80 mm     88 / 107 mm
-elapsed, threads                    21.0 min, 3     19.4 min, 4
-==================================  ==============  ==============
+==================================  ==================  ==================
+detailed route                      R09 (3 threads)     R10 (4 threads)
+==================================  ==================  ==================
+first pass markers, all / M2        7,672 / 4,273       6,695 / 2,959
+markers after passes 1, 2, 3        975, 592, 9         828, 547, 7
+wire on M2 / M4                     120 / 80 mm         88 / 107 mm
+router time, elapsed                70.0 min            62.5 min
+router time, CPU                    2 h 55 min          3 h 52 min
+stage time, peak memory             93 min, 8.9 GB      67 min, 10.8 GB
+final markers                       0                   0
+==================================  ==================  ==================
 
-The cells fill 2% of the die, but each pass walks every gcell of it, and the router's region query
-holds the followpin rails' cuts (3.2 million V1 shapes in R09's log). The adjustments cut the first
-pass's M2 markers by a third and its time by a little; the other passes are in the table below once
-the route ends.
+The adjustments moved a quarter of M2's wire to M4 and cut the first pass's M2 markers by a third,
+but the router's CPU time rose by a third, so the stage's gain in elapsed time comes from the fourth
+thread. The cells fill 2% of the die, but each pass walks every gcell of it, and the new grid adds
+7 million V7 and V8 cuts to what the router loads, which may account for the rest and for the
+memory. The adjustment is kept because it follows the plan's use of M2, not for speed.
+
+On extracted wires (final stage, first version of the port leaves) the top read -9.7 ps of setup at
+SS, -67.3 ps of hold at SS and -13.0 ps at FF, and 31 pins over the 320 ps slew limit at SS, the worst
+at 385 ps.
 
 ECO stage
 ---------
@@ -153,6 +185,8 @@ a first pass of the top's router, since the router walks the whole die even for 
 Not run
 -------
 
-For about half an hour from 03:45 the machine's memory was taken by several thousand simulator builds of
-another worktree (0 GB available, and the kernel killed processes). The ECO rounds have not run to
-their end, and sign-off has not judged the clock or the ECO changes.
+For about half an hour from 03:45 the machine's memory was taken by several thousand simulator builds
+of another worktree (0 GB available, and the kernel killed processes). The ECO rounds have not run on
+R10's route, so make top-final was not run and the chain's own final database and GDS are not built.
+Sign-off has judged only the ir check; the second version of the port leaves and the ECO rounds wait
+for a route of their own.

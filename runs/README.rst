@@ -19,5 +19,5 @@ R06    engine, global route    22fba1a    -972.0      -48.98        -378.1      
 R07    top, final              787e5af    -30.8       -0.09         -65.4        0          0          no   3,808         routed
 R08    engine, final           a428d71    -706.1      -52.77        -79.0        0          0          no   10,163        routed
 R09    top, final              a428d71    -23.4       -0.04         -110.0       0          0          no   4,153         engine views
-R10    top, clock tree         48649ce    -118.2      -14.60        -157.6       \-         \-        no   4,105         3:1, new grid
+R10    top, detailed route     a7aba6f    -9.7        -0.03         -13.0        0          0          no   4,200         3:1, IR 1.2%
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

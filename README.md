@@ -27,7 +27,8 @@ now that each engine counts with its own power, and it was built against the eng
 views, so its engine abstract differs from the routed engine's (R09). The top's GDS holds the routed
 engine. Run record R10 reworks the top around the routed engine: a 3:1 outline, a grid above M6 sized
 for the engines' own power, port registers clocked at the registers' mean and slew repair after
-routing. Its figures so far are the flow's own; sign-off has not judged a top built with them. RTL freeze is declared below. The table gives each target with the run and commit that
+routing. Sign-off's ir check passes on its routed top (1.09% VDD, 1.23% VSS); the rest of its
+figures are the flow's own. RTL freeze is declared below. The table gives each target with the run and commit that
 measured it; runs/ holds the records.
 
 | target | limit | measured | run, commit |
@@ -53,7 +54,7 @@ measured it; runs/ holds the records.
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
 | scan shift through every chain, final netlists | pass | pass, 8 engine chains and 38 through the top | R08, R09 |
 | engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,430 synthesized, 88,201 placed | R08 |
-| top IR drop, engines at their own runs' power | 2% top share | 13.2% VDD, 13.7% VSS (sign-off); 1.0% VDD, 1.1% VSS with the R10 grid (flow's own analysis, estimate) | R09, R10 |
+| top IR drop, engines at their own runs' power | 2% top share | 1.09% VDD, 1.23% VSS (13.2% and 13.7% in R09) | R10, a7aba6f |
 | top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes | R09 |
 | four-state reset check, final netlists | no unknown control output | pass | R09 |
 
@@ -92,10 +93,6 @@ on this RTL; the top's coverage and mutants wait for the records run below.
 - The top was built against the engine's views from its clock-tree database and judged with the
   routed engine's (R09). Its register tree is balanced to the former's latency, and sign-off finds
   the engine abstract that the top was made with different from the routed engine's.
-- The top's IR drop was 13.2% (VDD) against 2% in R09, since each engine counts with the 131.6 mW of its
-  own run, most of it the SRAMs' Liberty power (an estimate), and sign-off draws it at the middle of the
-  engine's M6 straps. R10 resized the grid for that (plan, section Power grid); sign-off has not yet
-  judged it on a routed top.
 - The top misses hold by 106 ps at FF at its input port registers, whose leaf stands 300 um from its
   driver behind the free group's delay buffers, which also gives 136 ps of port skew (R09). The clock
   script now gives the free port registers leaves near their pins and trims every port register to the
