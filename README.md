@@ -69,12 +69,14 @@ The RTL is frozen as it stands since commit c759cd4 (declared at this README's c
 reason from a report, a review or a failing test. The engine bench, its coverage and its mutants ran
 on this RTL.
 
-One change against the freeze is specified and not yet in the RTL. A row write is now tried in every
-slot up to that of its own last word, waiting in one of two pending-row registers, and gives way to the
-continuation until that last try (interface specification, sections Row writes and Bank grant). The
-reason is the failing records run: a second-try write took the bank that the continuation at offset 96
-needs in every fourth word, which gave 6 copies where DR-4 expects one. The row writer, bank grant,
-candidate filter and history write select, and the reference model, are to follow.
+One change has been made against the freeze. A row write is now tried in every slot up to that of its
+own last word, waiting in one of two pending-row registers, and gives way to the continuation until
+that last try (interface specification, sections Row writes and Bank grant). The reason is the failing
+records run: a second-try write took the bank that the continuation at offset 96 needs in every fourth
+word, which gave 6 copies where DR-4 expects one. The row writer, bank grant, candidate filter and
+history write select changed (c9105d1), and the reference model and benches follow the specification
+(37f98c0 to 21c8439). Both benches pass with it, the records run gives one copy, and the engine grew
+from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 
 ## Known misses
 
