@@ -4,7 +4,7 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 
 $(ENGINE)/gpl.key: $(ENGINE)/pdn.odb FORCE
-	$(call stamp,flow/gpl.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+	$(call stamp,flow/gpl.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/detours.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/gpl.odb: $(ENGINE)/gpl.key
 	$(call stage,lzc_engine,gpl)
 

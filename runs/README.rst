@@ -20,4 +20,8 @@ R07    top, final              787e5af    -30.8       -0.09         -65.4       
 R08    engine, final           a428d71    -706.1      -52.77        -79.0        0          0          no   10,163        routed
 R09    top, final              a428d71    -23.4       -0.04         -110.0       0          0          no   4,153         engine views
 R10    top, detailed route     a7aba6f    -9.7        -0.03         -13.0        0          0          no   4,200         3:1, IR 1.2%
+R11    engine, placement       ab35fec    +21.5       0             -8.8         \-         \-        yes  9,748         fenced, A
+R11    engine, global route    0bde96a    -304.8      -15.01        -110.5       0          \-        no   10,860        old RTL, A
+R11    engine, placement       cecbe73    +14.9       0             -9.9         \-         \-        yes  10,208        new RTL, D
+R11    engine, clock tree      cecbe73    -9.0        -0.02         +4.5         \-         \-        yes  10,882        skew 67 ps, D
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
