@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``lzc_top`` is a hard block of 800.9 x 272.2 um (2.94:1) in ASAP7. It takes a 256-bit AXI4-Stream at
+``lzc_top`` is a hard block of 816.5 x 272.2 um (3:1) in ASAP7. It takes a 256-bit AXI4-Stream at
 its west edge and returns four 80-bit token streams at its east edge, all on one clock at 1.0 GHz. The
-controller carries two of these blocks. Inside are four hardened engines (``lzc_engine``, 380.2 x 121.5
+controller carries two of these blocks. Inside are four hardened engines (``lzc_engine``, 383.2 x 121.5
 um each) around a spine, 64 SRAM macros with BIST collars, and 38 scan chains. Port behaviour is defined
 in the interface specification, and the floorplan and budgets in the plan. Measured figures below name
 the run that made them: the engine's databases are those of run R08 and the top's those of run R09.
@@ -123,7 +123,7 @@ token's data and valid hold while it waits.
 Engine abstract
 ---------------
 
-The engine's abstract (``lzc_engine.lef``) is a ``CLASS BLOCK`` of 380.16 x 121.5 um, written from the
+The engine's abstract (``lzc_engine.lef``) is a ``CLASS BLOCK`` of 383.184 x 121.5 um, written from the
 routed database of run R08. In its own R0 view all 204 signal pins are on the north edge, on M5, each
 0.024 um wide and centred on an M5 track. ``clk`` is at x = 190.176 um, the middle of the edge. The
 supply pins are the engine's M6 straps: 0.288 um wide on a 5.376 um pitch, VSS centred at y = 120.08 um

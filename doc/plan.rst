@@ -314,7 +314,7 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine is a strip of 380.2 x 121.5 um (run R08), drawn here in R0 with its pin edge north, facing
+The engine is a strip of 383.2 x 121.5 um (run R11), drawn here in R0 with its pin edge north, facing
 the spine. It routes M1 to M6. The 16 macros stand in one row along the south edge, 84 um tall, and
 only M6 crosses a macro column. The rest of the engine is one logic region: a centre column between
 the two macro groups, the full height of the core, and a band 36.4 um tall over the macro row.
@@ -439,10 +439,10 @@ The top is 816.5 x 272.2 um (3:1) with the R08 engine. Its long edges face the n
 =================  ===========  ===========  ===========================
 instance           place        orientation  origin before snapping (um)
 =================  ===========  ===========  ===========================
-``u_engine0``      south-west   R0           (20, 0)
-``u_engine1``      north-west   MX           (20, 152)
-``u_engine2``      south-east   R0           (422, 0)
-``u_engine3``      north-east   MX           (422, 152)
+``u_engine0``      south-west   R0           (25, 0)
+``u_engine1``      north-west   MX           (25, 151)
+``u_engine2``      south-east   R0           (418, 0)
+``u_engine3``      north-east   MX           (418, 151)
 =================  ===========  ===========  ===========================
 
 - A west column at least 20 um wide holds the input and test pins and the dealer.
@@ -452,8 +452,8 @@ instance           place        orientation  origin before snapping (um)
 - The engines block M1 to M6. The top routes signals up to M7 and keeps M8 and M9 for the supply mesh.
 
 Partition origins are snapped to 0.432 um in x, the common multiple of the site width (0.054 um) and
-the M5 pitch (0.048 um). For example, west origins at x = 19.872 um, east origins at x = 366.768 um and
-an engine width of 336.96 um give a channel of 9.936 um. The y origins are snapped so that the rows and
+the M5 pitch (0.048 um). For example, west origins at x = 25.056 um, east origins at x = 418.176 um and
+an engine width of 383.184 um give a channel of 9.936 um. The y origins are snapped so that the rows and
 the M6 straps line up in both orientations.
 
 Power grid
@@ -560,8 +560,8 @@ Top outline, columns and channels
   272.16 um.
 - Width: 3 x 272.16 = 816.48 um, snapped down to the 0.432 um grid, so the die stays within
   3 x 272.16^2 = 222,218 um2 and the die-area goal of 222,300 um2.
-- The engines and the channel take 2 x 380.16 + 9.936 = 770.26 um with the R08 engine. The columns
-  share the remaining 46.2 um beyond their planned 20 and 10 um: 28.08 um west and 18.14 um east.
+- The engines and the channel take 2 x 383.184 + 9.936 = 776.30 um with the engine of run R11. The
+  columns share the remaining 40.2 um: 25.056 um west and 15.120 um east.
 - The floorplan script derives these from the engine's LEF at every run, so an engine a few um wider
   or narrower moves the columns and keeps 3:1. The floorplan check holds the ratio within 0.5%.
 
