@@ -166,11 +166,9 @@ place_pin_row $east_pins [expr {$die_width - 1.5 - $east_span}]
 place_pin_row $middle_pins [expr {$die_width / 2}]
 
 # MARGIN KEEP-OUT
-# A routing blockage along the south margin, below the rails, keeps the router out of it and puts the
-# abstract's obstructions on the whole outline. The abstract is then the same from the clock tree to
-# the final database, so the top can be built on it while the engine routes.
-set tech [ord::get_db_tech]
-foreach layer_name {M1 M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer_name] 0 0 \
-    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu [expr {$core_margin / 2}]]
-}
+# An M1 blockage along the south margin, below the rails, puts the abstract's obstructions on the whole
+# outline, so the abstract is the same from the clock tree to the final database and the top can be
+# built on it while the engine routes. M1 carries no routing, so the blockage takes no track. On M1 to
+# M6 it left the bottom row of global-route cells without vertical capacity (35 overflows, run D).
+odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M1] 0 0 \
+  [ord::microns_to_dbu $die_width] [ord::microns_to_dbu [expr {$core_margin / 2}]]
