@@ -34,13 +34,13 @@ R08 found most detour buffers came from timing-driven global placement, so side 
 it. It read -797.6 ps after legalizing and -168.8 ps after setup repair, against -102.7 and +21.5 ps
 with it (A). Timing-driven placement stays.
 
-=====================================  ============  ============  ============
-after placement                        A (timing)    B (no timing) R08
-=====================================  ============  ============  ============
-setup WNS at SS, legalized             -102.7 ps     -797.6 ps     -172.8 ps
-setup WNS at SS, repaired              +21.5 ps      -168.8 ps     +21.1 ps
-hold WNS at FF                         -8.8 ps       -11.5 ps      -6.5 ps
-=====================================  ============  ============  ============
+=====================================  ============  ==============  ============
+after placement                        A (timing)    B (no timing)   R08
+=====================================  ============  ==============  ============
+setup WNS at SS, legalized             -102.7 ps     -797.6 ps       -172.8 ps
+setup WNS at SS, repaired              +21.5 ps      -168.8 ps       +21.1 ps
+hold WNS at FF                         -8.8 ps       -11.5 ps        -6.5 ps
+=====================================  ============  ==============  ============
 
 Clock tree
 ----------
@@ -98,6 +98,32 @@ held at 383.184 um and the utilization rises to 52.1% after placement and 53.6% 
 A side run C of the same RTL on a 387.9 um die was stopped in its global route's overflow
 iterations (29 of 50 after 40 minutes), since its outline was over the goal in any case.
 
+=====================================  ============  ============
+run D, at SS unless noted              placement     clock tree
+=====================================  ============  ============
+setup WNS                              +14.9 ps      -9.0 ps
+hold WNS at FF                         -9.9 ps       +4.5 ps
+utilization                            52.10%        53.56%
+cells                                  86,756        93,234
+=====================================  ============  ============
+
+D's global route did not converge. After 50 extra iterations (58 minutes) it stopped with 168
+overflows (M5 111, M3 53, M4 1, M6 3) and 1.50 m of wire. Run A, on the old RTL, had converged
+after 13 iterations with 1.21 m, and R08 with 1.04 m::
+
+  M3   1066734   541738   50.78%   0 / 1 / 53
+  M5   1040908   323830   31.11%   0 / 2 / 111
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Counted by place in the congestion report, about 35 overflows lie in the bottom row of global-route
+cells, where the margin blockage on M1 to M6 took every track, and most of the rest are vertical, at
+the mouths of the east group's channels (x 310 to 380 um, y 70 to 90 um), on the read data of banks 2
+and 3 and the write data buffers climbing out of channels E and F. The blockage is now on M1 alone.
+The mouths are review finding F-6 seen in the router: the channels' reads and writes leave through
+about 470 vertical tracks, and the band above the east group also holds the token FIFO. A side run D2
+of D's clock-tree database with lower layer adjustments (0.15 on M2 and M3, 0.05 on M4 to M6)
+was still in its overflow iterations when this record was written.
+
 The abstract is also taken from the whole outline now. R09's top failed its macro check because
 routed wires in the engine's south margin moved the abstract's obstruction edge from 0.517 um at the
 tree to 0.031 um in the final database. A routing blockage on M1 to M6 along the margin below the
@@ -106,5 +132,7 @@ rails makes the obstructions cover the whole outline at every stage.
 Not run
 -------
 
-A's and C's detailed routes were not run. The review's findings on insertion (F-2) and on the
-address path (F-3) are judged by D's global route and sign-off.
+No detailed route was run on the new floorplan, so no sign-off has judged it: the latest sign-off
+figures are still R08's. Run D3 (commit of the M1 blockage) was started from the floorplan. The
+review's findings on insertion (F-2) and on the address path (F-3) wait for a global route with no
+overflow.
