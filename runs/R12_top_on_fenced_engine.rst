@@ -9,7 +9,7 @@ outline (R11), so the macro check that failed R09 has nothing to find there. Its
 the clock-tree stage's, with the engine's insertion at 393.6 ps late and 259.3 ps early in the SS and
 FF views.
 
-The top was built in its own folder while the engine's global routes ran. The outline follows the
+The top was built in its own folder from commit 338920b while the engine's global routes ran. The outline follows the
 engine: 816.480 x 272.160 um (3.000:1, 222,213 um2), with a west column of 25.056 um, a channel of
 9.936 um and an east column of 15.120 um. The bump sources were regenerated for the new engine
 middles (VDD 120 pads, VSS 133) and committed.
