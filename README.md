@@ -18,17 +18,21 @@ table and the integration notes.
 
 ## Status
 
-Both levels are routed with no DRC marker and streamed to GDS, and each has a full sign-off run
-recorded in runs/signoff.csv (engine R08, top R09). Neither is signed off. The engine passes 24 checks,
-among them equivalence, DRC, LVS, IR drop, power and routing, and fails slack, clocks and the slew
-limit: its worst paths cross the macro row, where only M6 runs over the SRAMs (R08). The top passes 18,
-among them DRC, LVS, equivalence and routing. It misses hold at its input port registers and IR drop
-now that each engine counts with its own power, and it was built against the engine's clock-tree
-views, so its engine abstract differs from the routed engine's (R09). The top's GDS holds the routed
-engine. Run record R10 reworks the top around the routed engine: a 3:1 outline, a grid above M6 sized
-for the engines' own power, port registers clocked at the registers' mean and slew repair after
-routing. Sign-off's ir check passes on its routed top (1.09% VDD, 1.23% VSS); the rest of its
-figures are the flow's own. RTL freeze is declared below. The table gives each target with the run and commit that
+Neither level is signed off. The latest full sign-off runs are R08 (engine) and R09 (top), recorded
+in runs/signoff.csv: the engine passed 24 checks and failed slack (-706 ps), clocks and the slew limit;
+the top passed 18 and failed hold, port skew and IR drop.
+
+Since then the engine's floorplan has been redrawn around its data flow (R11, plan section Floorplan):
+the macros stand in two groups at the ends of the core, the hash stacks beside a centre column, and
+every channel is a fence that holds only its own collars. With the clock groups balanced after the
+tree, the engine's register skew fell from 298 to 67 ps and hold is repaired before routing. The
+row-write change that the records run needed is in the RTL, and both benches, their coverage and the
+engine's mutants pass with it. On that RTL the engine's global route (run D) ended with 168 overflows
+at the mouths of the east group's channels and in the bottom row of the margin, so the engine has not
+been routed on the new floorplan; run D3 with the margin fix was started. The top has a 3:1 outline,
+a grid that passes sign-off's ir check (1.09% VDD, 1.23% VSS, R10), and was rebuilt and routed
+clean around the new engine's abstract (R12), which is now the same at every stage. Sign-off has not
+judged either level on the new floorplan. The table gives each target with the run and commit that
 measured it; runs/ holds the records.
 
 | target | limit | measured | run, commit |
@@ -43,8 +47,8 @@ measured it; runs/ holds the records.
 | top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
 | engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) | R08 |
 | engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) | R08 |
-| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew | R08 |
-| engine utilization | 52% | 52.4% | R08 |
+| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 417 ps mean, 67 ps skew after the tree on the new floorplan (flow's estimate) | R08; R11 run D, cecbe73 |
+| engine utilization | 52% | 52.1% after placement, 53.6% after the tree, outline held to the 46,600 um2 goal | R11 run D, cecbe73 |
 | engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass | R08 |
 | SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
 | top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) | R09 |
@@ -55,7 +59,7 @@ measured it; runs/ holds the records.
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
 | scan shift through every chain, final netlists | pass | pass, 8 engine chains and 38 through the top | R08, R09 |
-| engine cells (planned 27,000) | 81,000 (sign-off size bar) | 73,430 synthesized, 88,201 placed | R08 |
+| engine cells (planned 27,000) | 81,000 (sign-off size bar) | 75,359 synthesized, 86,756 placed | R11 run D, cecbe73 |
 | top IR drop, engines at their own runs' power | 2% top share | 1.09% VDD, 1.23% VSS (13.2% and 13.7% in R09) | R10, a7aba6f |
 | top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes | R09 |
 | four-state reset check, final netlists | no unknown control output | pass | R09 |
@@ -92,18 +96,19 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
 - The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold, and fails port skew,
-  clock slew and the slew limit (R08, tb/pending). A net between cells on either side of a macro column
-  climbs over the column, and global placement does not count that climb: the worst cone crosses the
-  macro row four times. The flow moves clock-tree buffers and the cells that repair adds off such
-  detours, but not the cells of global placement.
+  clock slew and the slew limit (R08, tb/pending). Those figures are of the first floorplan, whose
+  worst cone crossed the macro row four times. The redrawn floorplan (R11) has not been routed: with
+  the row-write change its global route ended with 168 overflows (run D), at the mouths of the east
+  group's channels and in the bottom row of the margin blockage, which is now on M1 alone.
+- The engine's clock insertion after the tree is 417 ps at SS against the plan's 300 ps, because every
+  clock group is raised to the latest group's mean (R11).
 - Repair on the routed engine (make engine-eco) reaches -109 ps of setup and +5 ps of hold, but the
   detailed route after its 5,483 hold buffers was stopped at 1.2 million markers and 37 GB. The stage
   stays out of the chain to final.
-- Hold at global route is not repaired in the engine: on global-route parasitics it ran 15 minutes
-  without a first iteration.
-- The top was built against the engine's views from its clock-tree database and judged with the
-  routed engine's (R09). Its register tree is balanced to the former's latency, and sign-off finds
-  the engine abstract that the top was made with different from the routed engine's.
+- The top of R12 was built against the engine's timing views from its clock-tree database, so its
+  register tree is balanced to that latency. Its abstract is the same as the routed engine's will be
+  (R11), but no routed engine exists yet to merge into its GDS, and sign-off has not judged it. Its
+  global route misses setup by 94 ps on the engines' scan outputs in func mode (R12).
 - The top misses hold by 106 ps at FF at its input port registers, whose leaf stands 300 um from its
   driver behind the free group's delay buffers, which also gives 136 ps of port skew (R09). The clock
   script now gives the free port registers leaves near their pins and trims every port register to the
@@ -134,10 +139,10 @@ or misplaced macro or an unconnected supply pin stops it), holds the placed engi
 targets, runs the four-state reset check on the RTL and the top bench's BIST run on the RTL, shows each
 of those checks refusing a bad input from tests/cases, and runs `signoff run --early` on both levels.
 
-A CI run (commit a428d71, 4 threads, three jobs, from a fresh clone, beside a sign-off run) took 7 min
-49 s and passed, before the top's mutants joined it. Those take 12 min 41 s on 4 threads on their own
-and the engine's 4 min (d85b339), so a whole run is expected to take about 15 minutes. It has not been
-timed since.
+A CI run from a fresh clone of commit 9980e0c passed in 23 min 0 s with `NUM_THREADS=2` (three jobs of
+two threads), beside the engine's and the top's back-end runs. The top's mutants took 23 minutes of
+it. With the default of five threads a job the run is expected near 15 minutes; that has not been
+timed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
