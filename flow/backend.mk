@@ -15,14 +15,14 @@ $(ENGINE)/grt.odb: $(ENGINE)/grt.key
 	$(call stage,lzc_engine,grt)
 
 $(ENGINE)/route.key: $(ENGINE)/grt.odb FORCE
-	$(call stamp,flow/route.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+	$(call stamp,flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/route.odb: $(ENGINE)/route.key
 	$(call stage,lzc_engine,route)
 
 # Repair on the routed database with extracted parasitics, written as eco.odb. It is not yet in the
 # chain to final: its detailed route after 5,483 hold buffers stalled (run record R08).
 $(ENGINE)/eco.key: $(ENGINE)/route.odb FORCE
-	$(call stamp,flow/eco.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+	$(call stamp,flow/eco.tcl flow/lib/eco.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/eco.odb: $(ENGINE)/eco.key
 	$(call stage,lzc_engine,eco)
 

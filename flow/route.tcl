@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/eco.tcl
 
 set ::clock_tree_built 1
 load_stage grt
@@ -19,27 +20,8 @@ for {set round 0} {$antenna_nets > 0 && $round < $antenna_iterations} {incr roun
 # The routed database is kept before fill, so a failure after it costs no second route.
 write_db $level_dir/route_unfilled.odb
 
-# FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires above them. A gap
-# takes the flavour of its neighbours, so every flavour's fillers are offered.
-set fill_cells [lsort -unique [concat $fill_cells [lmap vt $vt_tags {string cat FILLER_ASAP7_75t_ $vt}] \
-  [lmap vt $vt_tags {string cat FILLERxp5_ASAP7_75t_ $vt}]]]
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# ROUTE FIGURES
-# Every marker that the router leaves is one entry of its DRC report.
-set drc_markers 0
-if {[file exists $level_dir/route_drc.rpt]} {
-  set drc [open $level_dir/route_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_markers
-    }
-  }
-  close $drc
-}
+fill_and_connect
+set drc_markers [drc_marker_count $level_dir/route_drc.rpt]
 
 # A route with markers is kept under another name for inspection, so make never takes it as done.
 if {$drc_markers > 0} {

@@ -27,7 +27,7 @@ $(TOP)/grt.odb: $(TOP)/grt.key
 # The detailed route is kept as route_drt.odb. The ECO rounds repair slew and capacitance on its
 # extracted wires and write route.odb, which the final stage reads.
 $(TOP)/route.key: $(TOP)/grt.odb FORCE
-	$(call stamp,flow/route.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+	$(call stamp,flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP)/route_drt.odb: $(TOP)/route.key
 	$(call stage,lzc_top,route)
 	@mv $(TOP)/route.odb $@
@@ -37,7 +37,7 @@ $(TOP)/route_drt.odb: $(TOP)/route.key
 TOP_ECO = LEVEL=lzc_top LEVEL_DIR=$(TOP) ENGINE_DIR=$(ENGINE) $(OPENROAD)
 
 $(TOP)/eco.key: $(TOP)/route_drt.odb FORCE
-	$(call stamp,flow/lzc_top/eco.tcl flow/lzc_top/eco_extract.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+	$(call stamp,flow/lzc_top/eco.tcl flow/lzc_top/eco_extract.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP)/route.odb: $(TOP)/eco.key
 	@echo "== lzc_top eco"
 	@rm -f $(TOP)/eco.rpt $(TOP)/eco.log $(TOP)/eco_misses $(TOP)/eco_*.odb
