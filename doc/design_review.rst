@@ -273,7 +273,8 @@ grid snapping, the BIST depth and the token side.
        keep-out leaves 7.72 um for cells.
      - moderate
      - Reads leave east on M6 and write data comes in on M5 over the columns. Channel congestion is judged
-       by global route before any detailed route.
+       by global route before any detailed route. Run D's global route overflowed at the mouths of the
+       east channels, under the token FIFO, so a corridor above each mouth is kept free of cells.
      - global route congestion report
    * - F-7
      - Aligners 1 and 3 take one bank from each group, so one input travels about 170 um plus the climb out
