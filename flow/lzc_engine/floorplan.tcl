@@ -121,16 +121,6 @@ foreach channel $channels {
   incr fence_index
 }
 
-# CHANNEL MOUTHS
-# A channel's reads and write data climb out of its mouth into the band. Where the band above held the
-# token FIFO, global routing overflowed there (run D), so no cell stands in a corridor above each mouth.
-set row_top [expr {$macro_bottom + 84.0}]
-foreach channel $channels {
-  lassign $channel x0 x1 top
-  odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu [expr {$x0 - $mouth_margin}]] [ord::microns_to_dbu $top] \
-    [ord::microns_to_dbu [expr {$x1 + $mouth_margin}]] [ord::microns_to_dbu [expr {$row_top + $mouth_height}]]
-}
-
 # PINS
 # All pins stand on the north (spine) edge on M5. Word, BIST and scan pins gather at the west end and
 # token pins at the east end, so data flows west to east. The clock pin is in the middle, where the top's
