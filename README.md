@@ -8,13 +8,7 @@ and both levels carry scan chains. The specification is in `doc/`: the plan (flo
 budgets), the interface specification (ports, registers, tokens, every ordering rule), the design review
 table and the integration notes.
 
-![Placed engine](doc/images/engine_place.png)
-
-![Placed top](doc/images/top_place.png)
-
-![Routed engine (run record R08)](doc/images/engine_route.png)
-
-![Routed top with the routed engines (run record R09)](doc/images/top_route.png)
+![Placed top around the fenced engines (run record R12)](doc/images/top_place.png)
 
 ## Status
 
@@ -117,6 +111,14 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 - check_floorplan traces a scan hop through at most 32 buffers at either level. The routed engine
   needed more than 8 on some hops over the macro row, which the scan shift on the final netlist
   confirms are intact chains.
+
+## Layout pictures
+
+![Placed engine on the redrawn floorplan (run record R11, run D)](doc/images/engine_place.png)
+
+![Routed engine on the first floorplan (run record R08)](doc/images/engine_route.png)
+
+![Routed top with the routed engines of R08 (run record R09)](doc/images/top_route.png)
 
 ## Tools
 
