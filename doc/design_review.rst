@@ -274,7 +274,7 @@ grid snapping, the BIST depth and the token side.
      - moderate
      - Reads leave east on M6 and write data comes in on M5 over the columns. Channel congestion is judged
        by global route before any detailed route. Run D's global route overflowed at the mouths of the
-       east channels, under the token FIFO, so a corridor above each mouth is kept free of cells.
+       east channels, under the token FIFO, and the fix is still open (run record R11).
      - global route congestion report
    * - F-7
      - Aligners 1 and 3 take one bank from each group, so one input travels about 170 um plus the climb out

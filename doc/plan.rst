@@ -396,8 +396,7 @@ that each row's rail takes), and the other group is the same. Inside a channel t
 270 M3 and 202 M5 tracks north to the band against about 530 outside signals, so the read data leaves
 east on M6 at the height of its registers and the write data comes in over the columns on M5. Early
 global routes judge the channels' congestion. Run D's overflowed where the east channels' wires climb
-into the band under the token FIFO, so no cell stands in a corridor 6 um tall above each mouth, 2 um
-wider than the channel on each side.
+into the band under the token FIFO (run record R11).
 
 Aligners 1 and 3 each take one bank from each group, so one of their inputs travels from channel A or
 F to the centre column, about 170 um plus the climb out of the channel. That is about 120 ps at SS,

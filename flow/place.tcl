@@ -30,9 +30,6 @@ if {![info exists place_timing_driven] || $place_timing_driven} {
   lappend placement_modes -timing_driven
 }
 global_placement {*}$placement_modes -density $place_density -pad_left 1 -pad_right 1
-if {[info exists mouth_height]} {
-  block_fence_mouths $mouth_margin $mouth_height
-}
 
 # SCAN CHAINS
 set lengths [scan_stitch $chain_count $chain_first_port $level_dir/scan_chains.map BUFx2_ASAP7_75t_$primary_vt]

@@ -323,28 +323,3 @@ proc legalize {} {
     detailed_placement -max_displacement {1000 500}
   }
 }
-
-# CHANNEL MOUTHS
-# A channel's reads and write data climb out of its mouth into the band. Where the band above held the
-# token FIFO, global routing overflowed there (run D), so no cell stands in a corridor above each mouth.
-# The corridors are made after global placement, whose fence regions count any blockage that touches
-# them as taken.
-proc block_fence_mouths {margin_um height_um} {
-  set block [ord::get_db_block]
-  set row_top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
-    }
-  }
-  set margin [ord::microns_to_dbu $margin_um]
-  set corridors 0
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMax] [expr {[$box xMax] + $margin}] \
-        [expr {$row_top + [ord::microns_to_dbu $height_um]}]
-      incr corridors
-    }
-  }
-  puts "fence: $corridors corridors kept free above the channel mouths"
-}

@@ -20,8 +20,6 @@ set die_area_limit 46600.0
 set die_height 121.50
 set core_margin 0.54
 set macro_channel 9.72
-set mouth_margin 2.0
-set mouth_height 6.0
 set min_routing_layer M2
 set max_routing_layer M6
 set pin_layer M5
