@@ -122,7 +122,13 @@ and 3 and the write data buffers climbing out of channels E and F. The blockage 
 The mouths are review finding F-6 seen in the router: the channels' reads and writes leave through
 about 470 vertical tracks, and the band above the east group also holds the token FIFO. A side run D2
 of D's clock-tree database with lower layer adjustments (0.15 on M2 and M3, 0.05 on M4 to M6)
-was still in its overflow iterations when this record was written.
+also ended after 50 iterations, with 103 overflows, so the adjustments stay.
+
+Run D4 kept a corridor 6 um tall and 2 um wider than each channel free of cells above each mouth.
+Made at the floorplan, the blockage stopped global placement: the placer's fence regions counted it
+as taken (GPL-0301, 598% in channel 0). Made after global placement, it left 84 cells off the rows
+after legalizing (DPL-0033), with 1,828 setup endpoints that repair could not close. The corridors
+were taken out again, and the congestion at the mouths is open.
 
 The abstract is also taken from the whole outline now. R09's top failed its macro check because
 routed wires in the engine's south margin moved the abstract's obstruction edge from 0.517 um at the
@@ -133,6 +139,7 @@ Not run
 -------
 
 No detailed route was run on the new floorplan, so no sign-off has judged it: the latest sign-off
-figures are still R08's. Run D3 (commit of the M1 blockage) was started from the floorplan. The
+figures are still R08's. Run D3b, with the margin blockage on M1 alone, was started from the floorplan
+through the clock tree; its global route was not run. The
 review's findings on insertion (F-2) and on the address path (F-3) wait for a global route with no
 overflow.
