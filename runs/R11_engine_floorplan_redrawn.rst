@@ -139,7 +139,9 @@ Not run
 -------
 
 No detailed route was run on the new floorplan, so no sign-off has judged it: the latest sign-off
-figures are still R08's. Run D3b, with the margin blockage on M1 alone, was started from the floorplan
-through the clock tree; its global route was not run. The
+figures are still R08's. Run D3b, with the margin blockage on M1 alone and the fence rule for placed cells, read +21.6 ps
+after placement and -11.3 ps of setup and -5.6 ps of hold at FF after the tree, at 54.0%
+utilization. Its register skew after the tree is 182.8 ps late (384 to 567 ps), against D's 67 ps,
+and was not traced. Its global route was not run. The
 review's findings on insertion (F-2) and on the address path (F-3) wait for a global route with no
 overflow.

@@ -25,6 +25,7 @@ R11    engine, global route    0bde96a    -304.8      -15.01        -110.5      
 R11    engine, placement       cecbe73    +14.9       0             -9.9         \-         \-        yes  10,208        new RTL, D
 R11    engine, clock tree      cecbe73    -9.0        -0.02         +4.5         \-         \-        yes  10,882        skew 67 ps, D
 R11    engine, global route    71de5ae    \-          \-            \-           168        \-        no   \-            overflow, D
+R11    engine, clock tree      8f82c8b    -11.3       \-            -5.6         \-         \-        yes  \-            skew 183 ps, D3b
 R12    top, global route       338920b    -93.9       -0.22         -4.8         0          \-        no   3,736         engine D views
 R12    top, detailed route     338920b    \-          \-            \-           0          0          no   3,736         45 min, 10.8 GB
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
