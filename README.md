@@ -141,9 +141,8 @@ or misplaced macro or an unconnected supply pin stops it), holds the placed engi
 targets, runs the four-state reset check on the RTL and the top bench's BIST run on the RTL, shows each
 of those checks refusing a bad input from tests/cases, and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 9980e0c passed in 23 min 0 s with `NUM_THREADS=2` (three jobs of
-two threads), beside the engine's and the top's back-end runs. The top's mutants took 23 minutes of
-it. With the default of five threads a job the run is expected near 15 minutes; that has not been
+A CI run from a fresh clone of commit e419006 passed in 21 min 23 s with `NUM_THREADS=2` (three jobs
+of two threads), beside the engine's and the top's back-end runs. The top's mutants take most of it. With the default of five threads a job the run is expected near 15 minutes; that has not been
 timed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
