@@ -328,15 +328,22 @@ the two macro groups, the full height of the core, and a band 36.4 um tall over 
   group. The four hash stacks stand at the inner end of each group, beside the centre column.
 - Each channel is a fence. It holds only the cells of the collars that its two pin edges face: the
   collar's input mux, BIST registers and compare, and the read register. Cells that the flow adds,
-  buffers and tie cells among them, join a channel's fence only when all of their loads are in it, so
-  hold buffers, clock leaves and the ties of the hash banks' write masks stay in the channel and
-  nothing else enters it. The keep-out of 1 um beside each macro leaves 7.72 um of each channel's
+  buffers and tie cells among them, join a channel's fence only when all of their loads are in it and
+  they stand in the channel or at its mouth, or their driver is in it too, so hold buffers, clock
+  leaves and the ties of the hash banks' write masks stay in the channel and nothing else enters it.
+  A clock buffer between a channel's clock gate and its registers that the tree builder leaves at the
+  mouth comes back to the centre of its loads (run record R13). The keep-out of 1 um beside each macro leaves 7.72 um of each channel's
   width for cells.
 - The hash unit, candidate filter, grant, row writer, aligners, compare tree, decision, checker and
   FIFO are placed freely in the logic region. Data flows from the word pins at the west end of the
-  pin edge to the token pins at its east end.
-- Pins are on the north edge only, on M5. Input pins are at the west end and token pins at the east
-  end. ``clk`` is in the middle of the edge.
+  pin edge to the token pins east of its middle.
+- Pins are on the north edge only, on M5. Input, BIST control and scan pins are at the west end.
+  ``clk`` and the 16 BIST fail bits are in the middle of the edge, since the fail registers stand in
+  channels at both ends of the row. The token pins begin where the east third of the edge does, over
+  the east group's hash stacks, so the token FIFO stays in the centre column and out of the band over
+  the east data channels (run record R13).
+- Each scan chain opens with the flop nearest its scan input pin and closes with the flop nearest its
+  scan output pin, so the top's func mode, which times ``test_so``, sees a short path (run record R12).
 
 =======  ======================================  ===========  =============  ================================
 group    column, west to east                    width (um)   orientation    faces

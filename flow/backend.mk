@@ -14,17 +14,40 @@ $(ENGINE)/grt.key: $(ENGINE)/cts.odb FORCE
 $(ENGINE)/grt.odb: $(ENGINE)/grt.key
 	$(call stage,lzc_engine,grt)
 
+# The detailed route is kept as route_drt.odb. The ECO rounds repair it on its extracted wires and
+# write route.odb, which the final stage reads.
 $(ENGINE)/route.key: $(ENGINE)/grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
-$(ENGINE)/route.odb: $(ENGINE)/route.key
+$(ENGINE)/route_drt.odb: $(ENGINE)/route.key
 	$(call stage,lzc_engine,route)
+	@mv $(ENGINE)/route.odb $@
 
-# Repair on the routed database with extracted parasitics, written as eco.odb. It is not yet in the
-# chain to final: its detailed route after 5,483 hold buffers stalled (run record R08).
-$(ENGINE)/eco.key: $(ENGINE)/route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/lib/eco.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
-$(ENGINE)/eco.odb: $(ENGINE)/eco.key
-	$(call stage,lzc_engine,eco)
+# ECO ROUNDS
+# Each round extracts the routed database in a session of its own and repairs in the next. The stage
+# ends when a round starts with no miss, and fails when the rounds run out or a round gains nothing
+# (eco_extract.tcl).
+define eco_rounds
+	@echo "== $(1) eco"
+	@rm -f $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/eco.log $(BUILD)/$(1)/eco_misses $(BUILD)/$(1)/eco_*.odb
+	@cp $(BUILD)/$(1)/route_drt.odb $(BUILD)/$(1)/eco_0.odb
+	@round=0; while :; do \
+	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco_extract.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/eco.log; cat $(BUILD)/$(1)/eco.rpt; exit 1; }; \
+	  if [ "$$(cat $(BUILD)/$(1)/eco_next)" = done ]; then break; fi; \
+	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	mv $(BUILD)/$(1)/eco_$$round.odb $(BUILD)/$(1)/route.odb
+	@rm -f $(BUILD)/$(1)/eco_*.odb
+	@cat $(BUILD)/$(1)/eco.rpt
+endef
+
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/lib/eco.tcl flow/lib/detours.tcl
+$(ENGINE)/eco.key: $(ENGINE)/route_drt.odb FORCE
+	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+$(ENGINE)/route.odb: $(ENGINE)/eco.key
+	$(call eco_rounds,lzc_engine)
 
 $(ENGINE)/final.key: $(ENGINE)/route.odb FORCE
 	$(call stamp,flow/final.tcl $(CLOCK_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
@@ -55,8 +78,8 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def
 
 engine-cts: $(ENGINE)/cts.odb
 engine-grt: $(ENGINE)/grt.odb
-engine-route: $(ENGINE)/route.odb
-engine-eco: $(ENGINE)/eco.odb
+engine-route: $(ENGINE)/route_drt.odb
+engine-eco: $(ENGINE)/route.odb
 engine-final: $(ENGINE_FINAL) $(ENGINE)/final.gds
 engine-handoff: engine-final $(ENGINE_VIEWS)
 

@@ -17,6 +17,8 @@ pin_access
 global_route -congestion_report_file $level_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_stage_report grt_routed
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $level_dir/grt_routed_setup_ends.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} > $level_dir/grt_routed_setup_paths.rpt
 
 # REPAIR ON ROUTED WIRES
 # A level may repair twice: legalizing the first round's cells and rerouting their nets moves slack,
@@ -26,7 +28,11 @@ set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent
 set rounds [expr {[info exists grt_repair_rounds] ? $grt_repair_rounds : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set cells_before_repair [cell_names]
-  repair_design
+  # With global-route parasitics, repair_design legalizes the buffers it adds. A long-wire buffer over
+  # a macro column found no site within the legalizer's 100 rows and stopped the stage (DPL-0036, run
+  # record R13), so wire length is left to placement's repair and this one fixes slew, capacitance and
+  # fanout.
+  repair_design -max_wire_length 1000
   repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
   global_route -start_incremental

@@ -24,34 +24,18 @@ $(TOP)/grt.odb: $(TOP)/grt.key
 	$(call stage,lzc_top,grt)
 	$(call top_clock_report,grt)
 
-# The detailed route is kept as route_drt.odb. The ECO rounds repair slew and capacitance on its
-# extracted wires and write route.odb, which the final stage reads.
+# The detailed route is kept as route_drt.odb. The ECO rounds (backend.mk) repair it on its extracted
+# wires and write route.odb, which the final stage reads.
 $(TOP)/route.key: $(TOP)/grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP)/route_drt.odb: $(TOP)/route.key
 	$(call stage,lzc_top,route)
 	@mv $(TOP)/route.odb $@
 
-# Each round extracts the routed database in a session of its own and repairs in the next. The stage
-# ends when a round starts with no slew or capacitance miss (eco_extract.tcl says when it fails).
-TOP_ECO = LEVEL=lzc_top LEVEL_DIR=$(TOP) ENGINE_DIR=$(ENGINE) $(OPENROAD)
-
 $(TOP)/eco.key: $(TOP)/route_drt.odb FORCE
-	$(call stamp,flow/lzc_top/eco.tcl flow/lzc_top/eco_extract.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP)/route.odb: $(TOP)/eco.key
-	@echo "== lzc_top eco"
-	@rm -f $(TOP)/eco.rpt $(TOP)/eco.log $(TOP)/eco_misses $(TOP)/eco_*.odb
-	@cp $(TOP)/route_drt.odb $(TOP)/eco_0.odb
-	@round=0; while :; do \
-	  ECO_ROUND=$$round $(TOP_ECO) flow/lzc_top/eco_extract.tcl >> $(TOP)/eco.log 2>&1 \
-	    || { tail -5 $(TOP)/eco.log; cat $(TOP)/eco.rpt; exit 1; }; \
-	  if [ "$$(cat $(TOP)/eco_next)" = done ]; then break; fi; \
-	  ECO_ROUND=$$round $(TOP_ECO) flow/lzc_top/eco.tcl >> $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }; \
-	  round=$$((round + 1)); \
-	done; \
-	mv $(TOP)/eco_$$round.odb $@
-	@rm -f $(TOP)/eco_*.odb
-	@cat $(TOP)/eco.rpt
+	$(call eco_rounds,lzc_top)
 
 $(TOP)/final.key: $(TOP)/route.odb FORCE
 	$(call stamp,flow/final.tcl $(CLOCK_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)

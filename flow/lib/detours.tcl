@@ -211,9 +211,37 @@ proc load_fence {inst macro_groups} {
   return $target
 }
 
-# Once cells are placed, a cell joins only the fence that it already stands in or at the mouth of.
-# Repair splits a net from the centre into one buffer a channel, and pulling such a buffer into its
-# channel left the 150 um wire from the centre unbuffered (-305 ps at global route).
+# The fence of the cell that drives an instance's inputs, or {} if a driver stands outside every fence.
+proc driver_fence {inst macro_groups} {
+  set target {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} {
+      set group [expr {[dict exists $macro_groups $cell] ? [dict get $macro_groups $cell] : "NULL"}]
+    } else {
+      set group [$cell getGroup]
+    }
+    if {$group eq "NULL" || ($target ne {} && $target ne $group)} {
+      return {}
+    }
+    set target $group
+  }
+  return $target
+}
+
+# Once cells are placed, a cell joins only the fence that it already stands in or at the mouth of, or
+# whose cells drive it too. Repair splits a net from the centre into one buffer a channel, and pulling
+# such a buffer into its channel left the 150 um wire from the centre unbuffered (-305 ps at global
+# route). A clock buffer between a channel's clock gate and its registers belongs in the channel
+# wherever the tree builder put it: one left 0.04 um east of a channel's edge stayed out, and its
+# subtree ran up to the mouth and back, 130 ps later than its neighbours (run D3b).
 proc fence_new_cells {{placed 1}} {
   set block [ord::get_db_block]
   if {![llength [$block getRegions]]} {
@@ -222,11 +250,13 @@ proc fence_new_cells {{placed 1}} {
   set macro_groups [macro_fence_groups $block]
   set boxes [dict create]
   set mouth [ord::microns_to_dbu 5.0]
+  set side [ord::microns_to_dbu 2.0]
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     dict set boxes [lindex [$region getGroups] 0] [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + $mouth}]]
   }
   set joined 0
+  set members {}
   foreach pass {1 2 3 4 5 6 7 8} {
     set changed 0
     foreach inst [$block getInsts] {
@@ -235,19 +265,45 @@ proc fence_new_cells {{placed 1}} {
       if {$group ne {} && $placed} {
         lassign [$inst getLocation] x y
         lassign [dict get $boxes $group] x0 y0 x1 y1
-        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        if {($x < $x0 - $side || $x >= $x1 + $side || $y < $y0 || $y >= $y1) && [driver_fence $inst $macro_groups] ne $group} {
           set group {}
         }
       }
       if {$group ne {}} {
         $group addInst $inst
+        lappend members $inst
         incr changed
       }
     }
     incr joined $changed
     if {$changed == 0} break
   }
-  puts "fence: $joined added cells joined a channel fence"
+  # A placed member outside its fence goes to the centre of its loads, leaves first, so a clock
+  # buffer left at the mouth comes back beside the registers it drives.
+  set centred 0
+  foreach inst $members {
+    if {!$placed} break
+    lassign [$inst getLocation] x y
+    set box [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] eq $inst} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {$found} {
+          lappend xs $load_x
+          lappend ys $load_y
+        }
+      }
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    incr centred
+  }
+  puts "fence: $joined added cells joined a channel fence, $centred of them moved to their loads"
   settle_fences $block
   return $joined
 }

@@ -96,10 +96,43 @@ proc drop_dead_net {net} {
   odb::dbNet_destroy $net
 }
 
+# Each chain opens with a flop near its scan input pin and closes with one near its scan output pin,
+# taken from all flops before the rest are dealt into bands. A band's west end can lie far from the
+# pins: in the fenced engine the last flop of a band stood in the centre column or low in a channel,
+# up to 100 um from its scan output, and the top's func mode times that output (run record R12, -94 ps
+# at global route).
+proc take_nearest {flops_name port} {
+  upvar $flops_name flops
+  lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found px py
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach entry $flops {
+    lassign $entry inst x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set entry [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $entry
+}
+
 proc scan_stitch {chain_count first_port map_file port_buffer} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $port_buffer]
-  set chains [chain_order [scan_flops] $chain_count]
+  set flops [scan_flops]
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [expr {$first_port + $chain}]
+    lappend tails [take_nearest flops "test_so\[$port\]"]
+    lappend heads [take_nearest flops "test_si\[$port\]"]
+  }
+  set chains [chain_order $flops $chain_count]
   set map [open $map_file w]
   puts $map "# chain scan_in scan_out length; then position, flop (each flop inverts: QN = !SI)"
   set lengths {}
@@ -107,7 +140,7 @@ proc scan_stitch {chain_count first_port map_file port_buffer} {
     set port [expr {$first_port + $chain}]
     set scan_in "test_si\[$port\]"
     set scan_out "test_so\[$port\]"
-    set flops [lindex $chains $chain]
+    set flops [concat [list [lindex $heads $chain]] [lindex $chains $chain] [list [lindex $tails $chain]]]
     lappend lengths [llength $flops]
     puts $map "chain $chain $scan_in $scan_out [llength $flops]"
 

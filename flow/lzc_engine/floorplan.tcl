@@ -123,7 +123,7 @@ foreach channel $channels {
 
 # PINS
 # All pins stand on the north (spine) edge on M5. Word, BIST and scan pins gather at the west end and
-# token pins at the east end, so data flows west to east. The clock pin is in the middle, where the top's
+# token pins east of the middle, so data flows west to east. The clock pin is in the middle, where the top's
 # trunk taps it.
 if {$pin_edge ne "north"} {
   error "floorplan: the engine's pins belong on its north edge"
@@ -161,9 +161,13 @@ proc place_pin_row {pins x} {
 }
 
 place_pin_row $west_pins 1.0
-set east_span [expr {[llength $east_pins] * $pin_pitch * $m5_strap_pitch / ($m5_strap_pitch - 0.4)}]
-place_pin_row $east_pins [expr {$die_width - 1.5 - $east_span}]
-place_pin_row $middle_pins [expr {$die_width / 2}]
+# The token pins begin where the east third of the pin edge does, over the hash stacks at the inner
+# end of the east group. At the die's east end they drew the token FIFO into the band above the east
+# data channels, whose mouths then overflowed on M3 and M5 (run record R11, run D).
+place_pin_row $east_pins [expr {2 * $die_width / 3 + 0.5}]
+# The middle group is centred on the edge.
+set middle_span [expr {[llength $middle_pins] * $pin_pitch * $m5_strap_pitch / ($m5_strap_pitch - 0.4)}]
+place_pin_row $middle_pins [expr {($die_width - $middle_span) / 2}]
 
 # MARGIN KEEP-OUT
 # An M1 blockage along the south margin, below the rails, puts the abstract's obstructions on the whole

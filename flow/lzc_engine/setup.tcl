@@ -24,9 +24,11 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_layer M5
 set pin_edge north
+# The BIST fail bits come from collars at both ends of the macro row, so they leave in the middle:
+# from the west end, bank 3's fail register was 370 um from its pin, 21 ps over the port budget.
 set pin_groups {
-  west {rst_n word_valid word_ready word_last word_cfg word_bytes* word_data* bist_sel bist_op_* bist_clear bist_end bist_fail* test_se test_si* test_so*}
-  middle {clk}
+  west {rst_n word_valid word_ready word_last word_cfg word_bytes* word_data* bist_sel bist_op_* bist_clear bist_end test_se test_si* test_so*}
+  middle {clk bist_fail*}
   east {tok_ready tok_valid tok_data*}
 }
 set macro_halo 1.0
@@ -69,11 +71,20 @@ set hold_margin_ps 5
 
 # ROUTING
 set grt_repair_rounds 2
-# The macro row is a wall 84 um high that only M6 crosses, and about 1,200 nets cross it over the
-# innermost data macros, so M4 to M6 keep more of their tracks than the pin layers below.
-set routing_adjustment {M2-M3 0.25 M4-M6 0.10}
+# The macro row is a wall 84 um high that only M6 crosses, and about 1,500 nets cross each group's
+# inner edge, so M4 to M6 keep all of their tracks for global routing and M3 most of its own. At 0.25
+# on M2 and M3 and 0.10 above, the channels' mouths overflowed on M3 and M5 (run record R11).
+set routing_adjustment {M2 0.25 M3 0.15 M4-M6 0.0}
 set antenna_iterations 3
 set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+
+# ECO
+# Repair after detailed routing aims under the limits by a margin, since the rerouted nets' wires
+# differ from the estimate that repair sizes them with. Setup and hold are repaired in the rounds too.
+set eco_rounds 3
+set eco_slew_margin_pct 10
+set eco_cap_margin_pct 10
+set eco_timing 1
 
 # VIEWS
 set extra_lefs {}

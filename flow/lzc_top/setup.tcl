@@ -115,6 +115,8 @@ set fill_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5
 set eco_rounds 3
 set eco_slew_margin_pct 10
 set eco_cap_margin_pct 10
+# Setup and hold are repaired in the rounds too, on the extracted wires and the final engine views.
+set eco_timing 1
 
 # VIEWS
 set extra_lefs [list $::env(ENGINE_DIR)/lzc_engine.lef]

@@ -14,16 +14,21 @@ foreach corner {slow fast} {
 
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
-set misses [expr {$slew + $capacitance}]
+# A level that repairs timing in its rounds counts its setup and hold endpoints as misses too.
+set setup [sta::endpoint_violation_count max]
+set hold [sta::endpoint_violation_count min]
+set misses [expr {$slew + $capacitance + ($eco_timing ? $setup + $hold : 0)}]
 report_check_types -max_slew -max_capacitance -violators > $level_dir/eco_electrical_$round.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $level_dir/eco_setup_ends_$round.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $level_dir/eco_hold_ends_$round.rpt
 set report [open $level_dir/eco.rpt a]
 if {$round == 0} {
-  puts $report "round  slew  capacitance  setup_wns_slow_ps  hold_wns_fast_ps"
+  puts $report "round  slew  capacitance  setup_ends  hold_ends  setup_wns_slow_ps  hold_wns_fast_ps  hold_wns_slow_ps"
 }
-puts $report [format "%-5d  %-4d  %-11d  %-17.1f  %.1f" $round $slew $capacitance \
-  [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+puts $report [format "%-5d  %-4d  %-11d  %-10d  %-9d  %-17.1f  %-16.1f  %.1f" $round $slew $capacitance $setup $hold \
+  [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 close $report
-puts "eco: round $round starts with $slew slew and $capacitance capacitance misses"
+puts "eco: round $round starts with $slew slew, $capacitance capacitance, $setup setup and $hold hold misses"
 
 # The stage ends once a round starts clean, and fails when the rounds run out or a round gains nothing.
 set last ""

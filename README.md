@@ -164,9 +164,11 @@ bad input `make test-handoff-sdc`), the scan and BIST maps traced through the fi
 runs/flat_timing.rst from those reports; `HANDOFF_RUN` names the run they come from.
 
 Other targets: each stage by name (`engine-place`, `engine-cts`, `engine-grt`, `engine-route`,
-`engine-final`, `top-place` to `top-final`), `engine-eco` for repair on the routed engine (not in
-the chain to final, see Known misses), `top-route` for the top's detailed route (route_drt.odb) and
-`top-eco` for the slew and capacitance rounds that the top's final stage reads, `make top-bumps` to
+`engine-final`, `top-place` to `top-final`). At both levels `*-route` writes the detailed route as
+route_drt.odb, and `*-eco` runs the ECO rounds that the final stage reads: each round extracts the
+routed database in a session of its own, then repairs slew, capacitance, setup and hold on those
+wires, places the changed cells in free sites and routes only their nets again, until a round starts
+with no miss (flow/eco.tcl, flow/eco_extract.tcl); `make top-bumps` to
 regenerate the bump sources, `make dft-checks DFT_ODB=...` with their bad inputs in `make test-dft`,
 `make test-flat-timing`, and `make test-bist`, which plants a fault in the parity macros' models.
 Stages rerun when the content of their inputs changes. `COMPARE_BYTES` (default 9) and `NUM_THREADS`
