@@ -24,15 +24,32 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout c
 # A level may repair twice: legalizing the first round's cells and rerouting their nets moves slack,
 # so the second round starts from the rerouted wires.
 # A level with many scan hops between clock groups may allow more hold buffers than the resizer's 20%.
+# With global-route parasitics, repair_design legalizes the buffers that it adds itself. A long-wire
+# buffer over a macro column then found no site within the legalizer's 100 rows and stopped the stage
+# (DPL-0036, run record R13). Without wire repair (run M) the detours kept slews of 350 ps and wire
+# segments of 200 ps (-187 ps). So a stopped repair is legalized by the flow's own rules, which send a
+# cell over a macro to the band and retry with the whole core in reach, and the moved cells' nets are
+# routed again before repair goes on.
+proc repair_design_legal {} {
+  for {set try 1} {$try <= 5} {incr try} {
+    if {![catch {repair_design} message]} {
+      return
+    }
+    puts "grt: repair_design stopped ($message), legalizing before try [expr {$try + 1}]"
+    global_route -start_incremental
+    fence_new_cells
+    legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  error "grt: repair_design stopped five times"
+}
+
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 set rounds [expr {[info exists grt_repair_rounds] ? $grt_repair_rounds : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set cells_before_repair [cell_names]
-  # With global-route parasitics, repair_design legalizes the buffers it adds. A long-wire buffer over
-  # a macro column found no site within the legalizer's 100 rows and stopped the stage (DPL-0036, run
-  # record R13), so wire length is left to placement's repair and this one fixes slew, capacitance and
-  # fanout.
-  repair_design -max_wire_length 1000
+  repair_design_legal
   repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
   global_route -start_incremental

@@ -28,4 +28,8 @@ R11    engine, global route    71de5ae    \-          \-            \-          
 R11    engine, clock tree      8f82c8b    -11.3       \-            -5.6         \-         \-        yes  \-            skew 183 ps, D3b
 R12    top, global route       338920b    -93.9       -0.22         -4.8         0          \-        no   3,736         engine D views
 R12    top, detailed route     338920b    \-          \-            \-           0          0          no   3,736         45 min, 10.8 GB
+R13    engine, clock tree      f003190    -43.5       \-            +3.5         \-         \-        yes  \-            skew 113 ps, M
+R13    engine, global route    f003190    -187.2      -3.60         -24.1        0          \-        no   11,605        no overflow, M
+R14    top, global route       f003190    -76.9       -0.24         +1.2         0          \-        no   3,969         engine M views
+R14    top, detailed route     f003190    -48.1       \-            -55.4        0          0          no   \-            ECO stopped
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

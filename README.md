@@ -18,16 +18,15 @@ the top passed 18 and failed hold, port skew and IR drop.
 
 Since then the engine's floorplan has been redrawn around its data flow (R11, plan section Floorplan):
 the macros stand in two groups at the ends of the core, the hash stacks beside a centre column, and
-every channel is a fence that holds only its own collars. With the clock groups balanced after the
-tree, the engine's register skew fell from 298 to 67 ps and hold is repaired before routing. The
-row-write change that the records run needed is in the RTL, and both benches, their coverage and the
-engine's mutants pass with it. On that RTL the engine's global route (run D) ended with 168 overflows
-at the mouths of the east group's channels and in the bottom row of the margin, so the engine has not
-been routed on the new floorplan; run D3 with the margin fix was started. The top has a 3:1 outline,
-a grid that passes sign-off's ir check (1.09% VDD, 1.23% VSS, R10), and was rebuilt and routed
-clean around the new engine's abstract (R12), which is now the same at every stage. Sign-off has not
-judged either level on the new floorplan. The table gives each target with the run and commit that
-measured it; runs/ holds the records.
+every channel is a fence that holds only its own collars. R13 (commit f003190) moved the token pins to
+the east third of the pin edge and the BIST fail bits to its middle, ends each scan chain at its pins,
+keeps clock buffers of a channel's gate inside the channel, and routes globally with M4 to M6 whole:
+the engine's global route now converges with no overflow (run M), but reads -187 ps of setup at SS and
+-24 ps of hold at FF after repair, on detoured wires from the west channels, so it has not been
+routed. The top was rebuilt on those views and routed clean (R14); its ECO rounds, now shared with the
+engine and repairing setup and hold as well, stopped in their first incremental route (DRT-1231).
+Sign-off has not judged either level on the new floorplan. The table gives each target with the run
+and commit that measured it; runs/ holds the records.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -96,9 +95,13 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   group's channels and in the bottom row of the margin blockage, which is now on M1 alone.
 - The engine's clock insertion after the tree is 417 ps at SS against the plan's 300 ps, because every
   clock group is raised to the latest group's mean (R11).
-- Repair on the routed engine (make engine-eco) reaches -109 ps of setup and +5 ps of hold, but the
-  detailed route after its 5,483 hold buffers was stopped at 1.2 million markers and 37 GB. The stage
-  stays out of the chain to final.
+- The ECO rounds are in the chain to final at both levels (flow/eco.tcl, flow/eco_extract.tcl), but
+  have not converged on any routed database: at the top (R14) the first round's incremental detailed
+  route stopped on DRT-1231, a pin without access point on a net the round did not change. On the
+  engine of the first floorplan (R08) repair reached -109 ps and +5 ps, and its detailed route after
+  5,483 hold buffers was stopped at 1.2 million markers.
+- The engine's global route (R13, run M) misses setup by 187 ps at SS and hold by 24 ps at FF after
+  repair; detailed routing waits for about -30 ps.
 - The top of R12 was built against the engine's timing views from its clock-tree database, so its
   register tree is balanced to that latency. Its abstract is the same as the routed engine's will be
   (R11), but no routed engine exists yet to merge into its GDS, and sign-off has not judged it. Its
@@ -141,8 +144,9 @@ or misplaced macro or an unconnected supply pin stops it), holds the placed engi
 targets, runs the four-state reset check on the RTL and the top bench's BIST run on the RTL, shows each
 of those checks refusing a bad input from tests/cases, and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit e419006 passed in 21 min 23 s with `NUM_THREADS=2` (three jobs
-of two threads), beside the engine's and the top's back-end runs. The top's mutants take most of it. With the default of five threads a job the run is expected near 15 minutes; that has not been
+A CI run from a fresh clone of commit f003190 passed in 40 min 44 s with `NUM_THREADS=1` (three jobs
+of one thread), beside the engine's and the top's back-end runs; e419006 passed in 21 min 23 s with
+`NUM_THREADS=2`. The top's mutants take most of it. With the default of five threads a job the run is expected near 15 minutes; that has not been
 timed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
