@@ -102,7 +102,21 @@ set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent
 set rounds [expr {[info exists grt_repair_rounds] ? $grt_repair_rounds : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set cells_before_repair [cell_names]
-  repair_design_legal
+  if {$round == 1 && [info exists grt_first_repair_design] && $grt_first_repair_design eq "placement"} {
+    # A level may run the first round's wire repair on placement parasitics, legalize its buffers and
+    # route the whole design again, so that no incremental route runs inside repair_design.
+    estimate_parasitics -placement
+    repair_design
+    set new_cells [cells_not_in $cells_before_repair]
+    settle_detours $new_cells
+    fence_new_cells
+    legalize
+    global_route -congestion_report_file $level_dir/grt_congestion_repair.rpt {*}$route_timing
+    estimate_parasitics -global_routing
+    write_stage_report grt_rerouted
+  } else {
+    repair_design_legal
+  }
   repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
   global_route -start_incremental

@@ -7,6 +7,13 @@
 set grt_critical_nets_pct 10
 set grt_resistance_aware 1
 
+# The first round's wire repair runs on placement parasitics, and the whole design is then routed
+# again. After the resistance-aware route of the spread placement (density 0.54), repair_design's
+# incremental route stopped on a heap underflow (GRT-0183) on a net that it had just made (runs P1,
+# P1a, P1e). Run P1g took this way through: +2.7 ps of setup at SS and +4.7 ps of hold at FF after
+# the first round, and the second round's incremental repair ran through (R17).
+set grt_first_repair_design placement
+
 # The stage ends with a round that only resizes, after the last legalization: in run G1 it took the
 # second round's -273 ps after legalizing to +2.2 ps (R15).
 set grt_final_sizing 1

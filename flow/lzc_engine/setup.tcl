@@ -53,7 +53,10 @@ set chain_first_port 0
 
 # PLACEMENT
 set place_timing_driven 1
-set place_density 0.60
+# At 0.60 the cells stood densest where the macros' wires leave the channels and come down from M6,
+# and the detailed router left half of its markers there (R16). At 0.54 those bins hold a fifth to a
+# half less cell area (run P1, R16), and the global route converges with no overflow (R17).
+set place_density 0.54
 set setup_margin_ps 20
 set repair_passes 10
 set max_utilization 0.70

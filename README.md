@@ -32,9 +32,14 @@ iteration (21,796 violations after the second, 92 minutes in), since it would no
 session; half of its markers lie at channel 4's mouth and at both groups' inner edges, where dense
 logic meets the macros' wires. A lower placement density (0.54, run P1) spreads those cells by a fifth
 to a half. Its global route had no overflow and read -33.6 ps before repair, but repair stopped in the
-incremental global router (GRT-0183), so 0.54 is not yet taken; a probe's first detailed-route
-iteration on P1's unrepaired route left 38,552 violations, against 57,989 on V2's repaired one. The
-top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
+incremental global router (GRT-0183); a probe's first detailed-route iteration on P1's unrepaired
+route left 38,552 violations, against 57,989 on V2's repaired one. R17 traced the stop to the state
+that the resistance-aware route leaves for the incremental router (without that assignment the repair
+runs, but setup ends 130 ps short), and now runs the first round's wire repair on placement parasitics
+and routes the whole design again: with density 0.54 taken, run P1g ends the global route at +10.1 ps
+of setup at SS and -43.0 ps of hold at FF (hash banks 2 and 3's register-file inputs), and its detailed
+route was started. V2's detailed route stalled at 21,505 violations after its third iteration, at the
+same three places. The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
 gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
 floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
 records.
@@ -51,8 +56,8 @@ records.
 | top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
 | engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) | R08 |
 | engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) | R08 |
-| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 465 ps mean, 66 ps skew after the global route on the new floorplan (flow's estimate) | R08; R16 run V2, 08de9b9 |
-| engine utilization | 52% | 52.0% after placement, 53.9% after the tree, 54.4% after the global route, outline held to the 46,600 um2 goal | R16 run V2, 08de9b9 |
+| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 421 ps mean, 103 ps skew after the global route on the new floorplan (flow's estimate) | R08; R17 run P1g |
+| engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 54.5% after the global route, outline held to the 46,600 um2 goal | R16 run P1, R17 run P1g |
 | engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass | R08 |
 | SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
 | top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) | R09 |
@@ -103,9 +108,16 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   clock slew and the slew limit (R08, tb/pending). Those figures are of the first floorplan, whose
   worst cone crossed the macro row four times. The redrawn floorplan (R11) has no routed database:
   its detailed routes do not converge in a session. G1's stalled at 479 violations after 18
-  iterations and five hours (R15), and V2's took 92 minutes for two iterations and was stopped (R16).
-  The markers gather where dense logic meets the macros' wires: channel 4's mouth and both groups'
-  inner edges.
+  iterations and five hours (R15), and V2's stalled at 21,505 after its third iteration and was
+  stopped (R16, R17). The markers gather where dense logic meets the macros' wires: channel 4's mouth
+  and both groups' inner edges. The spread placement's route (P1g, R17) was started at the end of the
+  session and has no result yet.
+- The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
+  at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
+- The top's worst path at global route, a port's ready into the enable of a port stage's clock gate,
+  is open: leaving the port stages ungated moved it to their D pins on an early leaf (-84.8 ps), and
+  giving those registers port leaves stopped the top's clock balancing (R17, trials T2 and T3, not
+  committed).
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
