@@ -148,7 +148,7 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 
 ## Layout pictures
 
-![Placed engine on the redrawn floorplan (run record R11, run D)](doc/images/engine_place.png)
+![Placed engine at density 0.54, the placement that run P1g routes (written by the placement stage, flow/place.tcl; run records R16 and R17)](doc/images/engine_place.png)
 
 ![Routed engine on the first floorplan (run record R08)](doc/images/engine_route.png)
 
