@@ -123,9 +123,12 @@ route was stopped, 1 h 55 min in, to free the memory for P1g's route. No routed 
 P1g's detailed route
 --------------------
 
-P1g's database went into the detailed route on twelve threads at 08:53 (``make -o
-build/lzc_engine/grt.odb engine-route`` in its worktree). Its figures are in the runs table as they
-come; the session ended before the route could.
+P1g's database went into the detailed route on twelve threads (``make -o build/lzc_engine/grt.odb
+engine-route`` in its worktree). Pin access found an access point for every pin. The first iteration
+left 42,389 violations after 34 minutes at a peak of 34.4 GB, against V2's 57,989 on its repaired
+database: 27% fewer, from a database of about the same size (96,375 cells against 96,987). The route
+was still running when this record was written, so no later iteration and no marker map of P1g is
+recorded here.
 
 The top's port-fed clock gates (trials T2 and T3, not taken)
 -------------------------------------------------------------
