@@ -176,8 +176,9 @@ floorplan targets, runs the four-state reset check on the RTL and the top bench'
 shows each of those checks and the router's marker map (scripts/drc_map.py) refusing a bad input from
 tests/cases, and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 08de9b9 passed in 49 min 54 s with `NUM_THREADS=1` (three jobs
-of one thread), beside the engine's detailed route on twelve threads; 85666e1 passed in 44 min 50 s
+A CI run from a fresh clone of commit 5732042 passed in 49 min 37 s with `NUM_THREADS=1` (three jobs
+of one thread), beside the engine's detailed route on twelve threads; 08de9b9 passed in 49 min 54 s
+the same way, 85666e1 in 44 min 50 s
 and f003190 in 40 min 44 s the same way, and e419006 passed in 21 min 23 s with `NUM_THREADS=2`. The
 top's mutants take most of it. With the default of five threads a job the run is expected near 15
 minutes; that has not been timed.
