@@ -126,9 +126,22 @@ P1g's detailed route
 P1g's database went into the detailed route on twelve threads (``make -o build/lzc_engine/grt.odb
 engine-route`` in its worktree). Pin access found an access point for every pin. The first iteration
 left 42,389 violations after 34 minutes at a peak of 34.4 GB, against V2's 57,989 on its repaired
-database: 27% fewer, from a database of about the same size (96,375 cells against 96,987). The route
-was still running when this record was written, so no later iteration and no marker map of P1g is
-recorded here.
+database: 27% fewer, from a database of about the same size (96,375 cells against 96,987). The second
+left 13,508 after another 42 minutes at a peak of 38.3 GB, against V2's 21,796 (38% fewer). Its
+markers (route_drc.rpt-1.rpt, scripts/drc_map.py) no longer gather at channel 4's mouth; the west
+group's inner edge leads::
+
+  bin (x, y) um     V2, iteration 2   P1g, iteration 2
+  310, 80                     1,599      not among the eight busiest (under 250)
+  110, 70                       791        604   west group's inner edge
+  120, 70                       787        364
+  110, 80                       613        313
+  270, 100                        \-        320   east group's inner edge
+  260, 70                         \-        305
+
+By rule: end-of-line keep-outs on M4 (2,222) and M2 (1,794), metal spacing on M3 (1,792), shorts on M4
+(1,058). The route was still running in its third iteration when this record was written, so P1g
+has no routed database yet.
 
 The top's port-fed clock gates (trials T2 and T3, not taken)
 -------------------------------------------------------------

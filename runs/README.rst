@@ -49,6 +49,6 @@ R17    engine, global route    94df7f1    -130.0      \-            \-          
 R17    engine, global route    94df7f1    \-          \-            \-           0          \-        no   \-            GRT-0183, P1a, P1e
 R17    engine, global route    147e9b4    +10.1       0             -43.0        0          \-        no   11,296        0.54, P1g
 R17    engine, detailed route  08de9b9    \-          \-            \-           0          21,505    no   \-            3 iterations, V2
-R17    engine, detailed route  147e9b4    \-          \-            \-           0          42,389    no   \-            1 iteration, P1g
+R17    engine, detailed route  147e9b4    \-          \-            \-           0          13,508    no   \-            2 iterations, P1g
 R17    top, clock tree         94df7f1    -84.8       -26.30        -111.2       \-         \-        no   \-            ports ungated, T2
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

@@ -37,8 +37,8 @@ route left 38,552 violations, against 57,989 on V2's repaired one. R17 traced th
 that the resistance-aware route leaves for the incremental router (without that assignment the repair
 runs, but setup ends 130 ps short), and now runs the first round's wire repair on placement parasitics
 and routes the whole design again: with density 0.54 taken, run P1g ends the global route at +10.1 ps
-of setup at SS and -43.0 ps of hold at FF (hash banks 2 and 3's register-file inputs), and the first iteration
-of its detailed route left 42,389 violations, against 57,989 for V2. V2's detailed route stalled at 21,505 violations after its third iteration, at the
+of setup at SS and -43.0 ps of hold at FF (hash banks 2 and 3's register-file inputs), and the first two
+iterations of its detailed route left 42,389 and 13,508 violations, against V2's 57,989 and 21,796. V2's detailed route stalled at 21,505 violations after its third iteration, at the
 same three places. The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
 gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
 floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
@@ -110,8 +110,9 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   its detailed routes do not converge in a session. G1's stalled at 479 violations after 18
   iterations and five hours (R15), and V2's stalled at 21,505 after its third iteration and was
   stopped (R16, R17). The markers gather where dense logic meets the macros' wires: channel 4's mouth
-  and both groups' inner edges. The spread placement's route (P1g, R17) left 27% fewer violations after
-  its first iteration (42,389) and was still running at the end of the session.
+  and both groups' inner edges. The spread placement's route (P1g, R17) left 38% fewer violations than
+  V2's after its second iteration (13,508), none gathered at channel 4's mouth any more, and was still
+  running at the end of the session; the west group's inner edge leads its markers.
 - The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
   at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
 - The top's worst path at global route, a port's ready into the enable of a port stage's clock gate,
