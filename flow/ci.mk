@@ -63,7 +63,14 @@ ci-drc-map:
 	  echo "drc_map read marker_without_bbox.rpt"; exit 1; fi
 	@echo "drc_map refused marker_without_bbox.rpt"
 
-# The top's mutants are the longest job (about 13 minutes on 4 threads), so they start first.
-ci: ci-top-mutants ci-bench ci-engine-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map
+# The global-route demand map refuses a database without route guides: the placed engine.
+ci-guide-demand: $(ENGINE)/gpl.odb
+	@if GUIDE_ODB=$(ENGINE)/gpl.odb $(OPENROAD) scripts/guide_demand.tcl > $(ENGINE)/guide_demand_gpl.log 2>&1; then \
+	  echo "guide_demand read the placed engine"; exit 1; fi
+	@grep -q "holds no route guides" $(ENGINE)/guide_demand_gpl.log || { tail -5 $(ENGINE)/guide_demand_gpl.log; exit 1; }
+	@echo "guide_demand refused the placed engine, which has no route guides"
 
-.PHONY: engine-gpl ci-bench ci-engine-mutants ci-top-mutants ci-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci
+# The top's mutants are the longest job (about 13 minutes on 4 threads), so they start first.
+ci: ci-top-mutants ci-bench ci-engine-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci-guide-demand
+
+.PHONY: engine-gpl ci-bench ci-engine-mutants ci-top-mutants ci-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci-guide-demand ci

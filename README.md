@@ -175,7 +175,8 @@ placement with its own checks (an unconstrained endpoint, an SDC object that mat
 unfixed or misplaced macro or an unconnected supply pin stops it), holds the placed engine to the
 floorplan targets, runs the four-state reset check on the RTL and the top bench's BIST run on the RTL,
 shows each of those checks and the router's marker map (scripts/drc_map.py) refusing a bad input from
-tests/cases, and runs `signoff run --early` on both levels.
+tests/cases, shows the global route's guide demand map (scripts/guide_demand.tcl) refusing the placed
+engine, which has no guides, and runs `signoff run --early` on both levels.
 
 A CI run from a fresh clone of commit 5732042 passed in 49 min 37 s with `NUM_THREADS=1` (three jobs
 of one thread), beside the engine's detailed route on twelve threads; 08de9b9 passed in 49 min 54 s
@@ -222,7 +223,7 @@ may be set on the command line.
 | tb/ | reference model, top and engine testbenches, pending list |
 | constraints/ | SDC for each level, by mode |
 | flow/ | Tcl flow: shared library, a stage per file, settings per level |
-| scripts/ | floorplan, constraint, scan shift, reset, SLVT, BIST and flat timing checks; hand-off SDC, pin maps and flat netlist |
+| scripts/ | floorplan, constraint, scan shift, reset, SLVT, BIST and flat timing checks; hand-off SDC, pin maps and flat netlist; maps of the router's markers and of the global route's guide demand |
 | signoff/ | sign-off configurations and the locked limits |
 | designs/ | design descriptions for the sign-off command |
 | tests/cases/ | bad inputs for the project's own checks |
