@@ -405,6 +405,14 @@ east on M6 at the height of its registers and the write data comes in over the c
 global routes judge the channels' congestion. Run D's overflowed where the east channels' wires climb
 into the band under the token FIFO (run record R11).
 
+The count above takes only the wires that cross the edge. At the edge the band also carries the
+logic's own wires and the wires that turn there from M6 down to the cells, and the global route of run
+P1g (run record R18, scripts/guide_demand.tcl) fills the columns of both inner edges with route guides
+to 80% to 95% of M4's tracks and 69% to 89% of M2's across the band's height, against 43% to 62% of
+M4's in the middle of the logic. The detailed router leaves its last markers in those columns. The
+band's height sets the edge's supply, so a taller, narrower engine of the same area would widen it;
+that changes the top's floorplan and has not been tried.
+
 Aligners 1 and 3 each take one bank from each group, so one of their inputs travels from channel A or
 F to the centre column, about 170 um plus the climb out of the channel. That is about 120 ps at SS,
 well inside the cycle from the read register to E7.

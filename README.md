@@ -39,7 +39,11 @@ runs, but setup ends 130 ps short), and now runs the first round's wire repair o
 and routes the whole design again: with density 0.54 taken, run P1g ends the global route at +10.1 ps
 of setup at SS and -43.0 ps of hold at FF (hash banks 2 and 3's register-file inputs), and the first two
 iterations of its detailed route left 42,389 and 13,508 violations, against V2's 57,989 and 21,796. V2's detailed route stalled at 21,505 violations after its third iteration, at the
-same three places. The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
+same three places. R18 ran P1g's detailed route again from its global-route database, and it
+converges: 12,234 violations after the third iteration, 1,850 after the fourth and 112 after the
+thirteenth, three and a half hours in on twelve threads; it was still running when this README was
+written. Its last markers sit at both groups' inner edges, where the global route fills M4 to 80% to
+95% of its tracks (scripts/guide_demand.tcl). The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
 gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
 floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
 records.
@@ -110,15 +114,20 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   its detailed routes do not converge in a session. G1's stalled at 479 violations after 18
   iterations and five hours (R15), and V2's stalled at 21,505 after its third iteration and was
   stopped (R16, R17). The markers gather where dense logic meets the macros' wires: channel 4's mouth
-  and both groups' inner edges. The spread placement's route (P1g, R17) left 38% fewer violations than
-  V2's after its second iteration (13,508), none gathered at channel 4's mouth any more, and was still
-  running at the end of the session; the west group's inner edge leads its markers.
+  and both groups' inner edges. The spread placement's route (P1g, R17, R18) converges: 112 violations after its thirteenth
+  iteration, with the iterations growing longer as the markers grow fewer. It had not ended, and so
+  has no routed database, when this README was written; the routed engine has not been through the
+  ECO rounds, final or sign-off. Its last markers lie at both groups' inner edges, where the band is the
+  only horizontal way between a group and the logic (plan, section Floorplan).
 - The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
   at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
 - The top's worst path at global route, a port's ready into the enable of a port stage's clock gate,
   is open: leaving the port stages ungated moved it to their D pins on an early leaf (-84.8 ps), and
   giving those registers port leaves stopped the top's clock balancing (R17, trials T2 and T3, not
-  committed).
+  committed). With the balancing made to go on past a buffer that adds no delay and to size its chains
+  from an 18 ps floor (R18, T3d, not committed), the tree read -55.1 ps of setup but -175 ps of hold at
+  FF, and the global route's first repair ended at -94.6 ps: chains of delay buffers for each port
+  leaf give neither skew nor hold.
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
@@ -178,8 +187,9 @@ shows each of those checks and the router's marker map (scripts/drc_map.py) refu
 tests/cases, shows the global route's guide demand map (scripts/guide_demand.tcl) refusing the placed
 engine, which has no guides, and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 5732042 passed in 49 min 37 s with `NUM_THREADS=1` (three jobs
-of one thread), beside the engine's detailed route on twelve threads; 08de9b9 passed in 49 min 54 s
+A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
+of one thread), beside the engine's detailed route on twelve threads; 5732042 passed in 49 min 37 s,
+08de9b9 passed in 49 min 54 s
 the same way, 85666e1 in 44 min 50 s
 and f003190 in 40 min 44 s the same way, and e419006 passed in 21 min 23 s with `NUM_THREADS=2`. The
 top's mutants take most of it. With the default of five threads a job the run is expected near 15
