@@ -99,7 +99,7 @@ R17's T3 (the output stages ungated, as in T2, and ``m_tok*_ready`` added to ``c
 1,240 port registers) stopped in the balancing of the port leaves' groups (flow/lib/clock.tcl,
 ``delay_group``). The leaves' heads hang on long wires from the nearest free leaf buffer, so the first
 delay buffer in front of a leaf may add nothing: east_20 went from 914.0 ps to 911.3 ps with one buffer,
-and east_26 stopped the stage on such a round. Three runs of T3 on V2's early views followed, in a
+and east_26 stopped the stage on such a round. Four runs of T3 on V2's early views followed, in a
 worktree of commit 58f13b8 with T2's changes, three threads each; none is committed:
 
 - T3b: a round that adds no delay no longer stops the stage at once (three such rounds in a row do).
@@ -116,12 +116,25 @@ worktree of commit 58f13b8 with T2's changes, three threads each; none is commit
   ended at -94.6 ps (output stage 0's skid registers), and the hold repair began at -269.6 ps. It was
   stopped there.
 
-T3d does not beat the committed top's -89.1 ps at global route (R16) and breaks hold, so the committed
-top keeps its gated output stages. Port leaves for 1,240 registers from the nearest free leaf, each
-raised to the target by a chain of its own, give neither skew nor hold; the port registers of one edge
-need one shared branch taken from the trunk at the target's arrival, and a trim that also pulls late
-leaves in. That is the next change to try at the top; the hold misses at the output stages were not
-traced further.
+- T3e: as T3d, but each side's port leaves hang on one branch buffer at their centre, so that each
+  side's port registers form one clock group with one chain of delay buffers (31 groups in place of
+  82; west 20 delay buffers, east 8). The stage took 15 minutes less. After the tree: -47.9 ps of setup
+  at SS (TNS -3.66 ns) and -153.0 ps of hold at FF (TNS -7.80 ns). Stopped at the global route.
+
+In both T3d and T3e the worst hold paths end at port registers: from a dealer register clocked at
+512 ps at FF to ``bist_end_reg/SI`` clocked at 722 ps, and from ``m_tok2_ready``, whose external delay
+is taken from 511 ps, to ``m_tok2_data[17]`` clocked at 746 ps. At SS the same port registers stand
+within about 20 ps of the registers' mean. So the port leaves' clock path is balanced at SS but
+stands 210 to 235 ps late at FF: it runs over long unbuffered wires from the tree's leaf nets to the
+edge (and in T3e over the branch's net along the edge), whose delay does not shrink at FF as the
+cells' does, where the register groups' paths are mostly cells. The tree's hold repair could not add
+the buffers: it inserted one in T3e, since the top stands at 86% utilization against its 92% cap with
+the engines counted.
+
+Neither trial beats the committed top's -89.1 ps of setup at global route (R16) without breaking hold,
+so the committed top keeps its gated output stages and its port leaves for ``rst_n`` and ``s_axis_*``
+alone. The next change to try is to buffer the port leaves' long wires, so that their delay scales
+with the corner as the rest of the tree does, and then T3e's shared branch.
 
 CI
 --

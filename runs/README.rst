@@ -54,4 +54,5 @@ R17    top, clock tree         94df7f1    -84.8       -26.30        -111.2      
 R18    engine, detailed route  147e9b4    \-          \-            \-           0          112       no   \-            12 iterations, P1g
 R18    top, clock tree         58f13b8    -55.1       -13.95        -175.0       \-         \-        no   \-            port leaves, T3d
 R18    top, global route       58f13b8    -94.6       \-            -269.6       0          \-        no   \-            stopped, T3d
+R18    top, clock tree         58f13b8    -47.9       -3.66         -153.0       \-         \-        no   \-            one branch, T3e
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
