@@ -125,16 +125,16 @@ In both T3d and T3e the worst hold paths end at port registers: from a dealer re
 512 ps at FF to ``bist_end_reg/SI`` clocked at 722 ps, and from ``m_tok2_ready``, whose external delay
 is taken from 511 ps, to ``m_tok2_data[17]`` clocked at 746 ps. At SS the same port registers stand
 within about 20 ps of the registers' mean. So the port leaves' clock path is balanced at SS but
-stands 210 to 235 ps late at FF: it runs over long unbuffered wires from the tree's leaf nets to the
-edge (and in T3e over the branch's net along the edge), whose delay does not shrink at FF as the
-cells' does, where the register groups' paths are mostly cells. The tree's hold repair could not add
-the buffers: it inserted one in T3e, since the top stands at 86% utilization against its 92% cap with
-the engines counted.
+stands 210 to 235 ps late at FF: some 480 ps of it, by the two corners' figures, does not shrink at FF
+as the cells' delay does. Where that delay lies was not traced. A look at T3e's tree database rules out
+two suspects: each side's chain of delay buffers stands within 3 um of its branch buffer, and the east
+branch's 28 leaves lie within 33 um of it. The tree's hold repair could not make up the difference: it
+inserted one buffer in T3e, with the top at 86% utilization against its 92% cap, the engines counted.
 
 Neither trial beats the committed top's -89.1 ps of setup at global route (R16) without breaking hold,
 so the committed top keeps its gated output stages and its port leaves for ``rst_n`` and ``s_axis_*``
-alone. The next change to try is to buffer the port leaves' long wires, so that their delay scales
-with the corner as the rest of the tree does, and then T3e's shared branch.
+alone. The next step at the top is to trace the port leaves' clock path at FF against SS, stage by
+stage, before another trial.
 
 CI
 --
