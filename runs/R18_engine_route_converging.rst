@@ -121,20 +121,26 @@ worktree of commit 58f13b8 with T2's changes, three threads each; none is commit
   82; west 20 delay buffers, east 8). The stage took 15 minutes less. After the tree: -47.9 ps of setup
   at SS (TNS -3.66 ns) and -153.0 ps of hold at FF (TNS -7.80 ns). Stopped at the global route.
 
-In both T3d and T3e the worst hold paths end at port registers: from a dealer register clocked at
-512 ps at FF to ``bist_end_reg/SI`` clocked at 722 ps, and from ``m_tok2_ready``, whose external delay
-is taken from 511 ps, to ``m_tok2_data[17]`` clocked at 746 ps. At SS the same port registers stand
-within about 20 ps of the registers' mean. So the port leaves' clock path is balanced at SS but
-stands 210 to 235 ps late at FF: some 480 ps of it, by the two corners' figures, does not shrink at FF
-as the cells' delay does. Where that delay lies was not traced. A look at T3e's tree database rules out
-two suspects: each side's chain of delay buffers stands within 3 um of its branch buffer, and the east
-branch's 28 leaves lie within 33 um of it. The tree's hold repair could not make up the difference: it
-inserted one buffer in T3e, with the top at 86% utilization against its 92% cap, the engines counted.
+The worst hold paths of T3e were traced on its tree database with placement parasitics (clock path
+expanded, FF):
+
+- ``m_tok2_ready`` to ``m_tok2_data[17]`` (-239.8 ps): the capture clock runs from the tree's leaf net
+  ``wire6215`` over a long wire to the east branch's chain (its first delay buffer shows 159.1 ps), and
+  the port leaf ``clock_ports_east_10`` drives its 24 registers over 65 fF, reaching the register's
+  clock pin after 146.0 ps of wire with a slew of 440 ps. flow/lzc_top/clock.tcl cuts each side's
+  port registers into runs by their height alone (half a leaf span, at most 24 registers), which holds
+  for the input stage's registers along the west edge, but the output stages' registers that
+  ``m_tok*_ready`` adds lie spread east and west in the spine, so a run spans a long way in x.
+- ``bist_end_reg/SI`` (-153.0 ps): that register is not a port register. Its clock comes through the
+  free tree's long-leaf split (``wire6208``, ``wire6207``, ``clock_leaf_56189``: 97.4, 98.5 and 82.2
+  ps), while the dealer register that launches into it is clocked at 512 ps.
+
+The tree's hold repair could not make up the difference: it inserted one buffer in T3e.
 
 Neither trial beats the committed top's -89.1 ps of setup at global route (R16) without breaking hold,
 so the committed top keeps its gated output stages and its port leaves for ``rst_n`` and ``s_axis_*``
-alone. The next step at the top is to trace the port leaves' clock path at FF against SS, stage by
-stage, before another trial.
+alone. The next change at the top is to cut port registers into leaves by both coordinates, and then
+to try T3e's branch again.
 
 CI
 --

@@ -127,8 +127,9 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   committed). With the balancing made to go on past a buffer that adds no delay and to size its chains
   from an 18 ps floor (R18, T3d, not committed), the tree read -55.1 ps of setup but -175 ps of hold at
   FF, and the global route's first repair ended at -94.6 ps: a branch per side gave -47.9 ps and -153 ps
-  after the tree (T3e). The port leaves' clock stands 210 to 235 ps late at FF though balanced at
-  SS, for a cause not yet traced.
+  after the tree (T3e). The port leaves are cut by height alone, so a leaf of the output stages'
+  registers, which lie spread in x, reached its registers with a 440 ps slew; cutting them by both
+  coordinates is the next change.
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
