@@ -33,6 +33,14 @@ iteration  violations  time         peak memory
 10         369         9 min
 11         203         9 min
 12         112         22 min
+13         83          52 min
+14         60          12 min
+15         60          14 min
+16         36          14 min
+17         173         5 min
+18         1           4 min
+19         1           under 1 min
+20         1           under 1 min
 =========  ==========  ===========  ===========
 
 Unlike V2's route, which stalled near 21,500 after its third iteration (R17), P1g's falls by a factor
@@ -48,11 +56,22 @@ iteration 2 (scripts/drc_map.py on route_drc.rpt-N)::
   270, 10                           \-        49         29   M6 over the east group's foot
 
 After iteration 12 the leading rules are metal spacing on M3 (19) and shorts on M6 (17).
-The iterations grow longer as the markers grow fewer (22 minutes for iteration 12), so the twenty
-iterations were not expected to end before this record was written; the route's end is recorded in
-the runs table when it comes.
-When this record was committed iteration 13 stood at 112 violations at 40%, 3 h 48 min
-into the route.
+
+The router stopped at the limit after iteration 20, 5 h 8 min in, at a peak of 37.9 GB, with one
+marker left: metal spacing on M2 at (269.663, 57.276) um, between the obstruction of history bank 2's
+parity macro and a wire of aligner 3's net ``g_lane\[3\].u_aligner/net25692``, at the east group's
+inner edge. Iterations 18 to 20 did not clear it. The antenna check found nothing, and the stage kept
+its databases as route_unfilled.odb and route_markers.odb and stopped on the marker, as the flow
+requires (flow/route.tcl). So the engine still has no routed database that the ECO rounds, final and
+sign-off accept.
+
+One attempt to clear the marker did not work and is not committed. The net's wires were taken off in
+a new session on route_unfilled.odb, and detailed_route was run again. The router ran track assignment
+on every guide (402,708 vertical wires, as in the full route), and its iteration 0 went at the full
+route's pace (10% at 2 min 15 s, 16.3 GB). So a detailed route on a database read from disk routes
+every net again rather than the one without wires. It was stopped. The ECO rounds' incremental route
+(flow/eco.tcl) opens and closes an incremental global route around its changes, which this attempt
+did not do.
 
 The global route's demand at the groups' inner edges
 ----------------------------------------------------
@@ -99,7 +118,7 @@ R17's T3 (the output stages ungated, as in T2, and ``m_tok*_ready`` added to ``c
 1,240 port registers) stopped in the balancing of the port leaves' groups (flow/lib/clock.tcl,
 ``delay_group``). The leaves' heads hang on long wires from the nearest free leaf buffer, so the first
 delay buffer in front of a leaf may add nothing: east_20 went from 914.0 ps to 911.3 ps with one buffer,
-and east_26 stopped the stage on such a round. Four runs of T3 on V2's early views followed, in a
+and east_26 stopped the stage on such a round. Five runs of T3 on V2's early views followed, in a
 worktree of commit 58f13b8 with T2's changes, three threads each; none is committed:
 
 - T3b: a round that adds no delay no longer stops the stage at once (three such rounds in a row do).
@@ -137,10 +156,25 @@ expanded, FF):
 
 The tree's hold repair could not make up the difference: it inserted one buffer in T3e.
 
-Neither trial beats the committed top's -89.1 ps of setup at global route (R16) without breaking hold,
-so the committed top keeps its gated output stages and its port leaves for ``rst_n`` and ``s_axis_*``
-alone. The next change at the top is to cut port registers into leaves by both coordinates, and then
-to try T3e's branch again.
+- T3f: as T3e, with each side's port registers cut first into columns half a leaf span (20 um) wide
+  and then into runs along y (flow/lzc_top/clock.tcl, ``port_leaves``): 26 west and 35 east leaves in
+  place of 25 and 28. After the tree (24 minutes): -14.3 ps of setup at SS (TNS -0.98 ns), worst at
+  ``m_tok3_data[61]`` and output stage 1's skid registers, and -153.0 ps of hold at FF (TNS -6.61 ns).
+  The hold misses are now those of the test registers: ``bist_end_reg`` (-153.0 ps, the long-leaf
+  split above) and ``bist_op_addr[2..7]`` (-76 to -94 ps) on their scan inputs, then -47 ps and less.
+  Registers' late skew 259.6 ps, mean 969.4 ps; 367 of the 1,240 port registers stand more than 20 ps
+  after the mean.
+
+  Global route of T3f (three threads): -72.7 ps of setup at SS and -162.2 ps of hold at FF before
+  repair. The first setup repair ended at -72.4 ps at output stage 0's skid registers, and the first
+  hold repair was still running when this record was written. The committed top read -89.1 ps at
+  the end of its global-route stage (R16).
+
+T3d and T3e do not beat the committed top's -89.1 ps of setup at global route (R16) without breaking
+hold. T3f's tree is the first of the top's trials to come within 15 ps of setup with the output stages
+ungated. Its changes (T2's ungated port stages, ``m_tok*_ready`` among the port inputs, the delay
+chains' floor and tolerance, one branch per side and leaves cut by both coordinates) are not committed
+with this record. They change the top's synthesis, and CI from a fresh clone has not run on them.
 
 CI
 --

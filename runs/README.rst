@@ -51,8 +51,10 @@ R17    engine, global route    147e9b4    +10.1       0             -43.0       
 R17    engine, detailed route  08de9b9    \-          \-            \-           0          21,505    no   \-            3 iterations, V2
 R17    engine, detailed route  147e9b4    \-          \-            \-           0          13,508    no   \-            2 iterations, P1g
 R17    top, clock tree         94df7f1    -84.8       -26.30        -111.2       \-         \-        no   \-            ports ungated, T2
-R18    engine, detailed route  147e9b4    \-          \-            \-           0          112       no   \-            12 iterations, P1g
+R18    engine, detailed route  147e9b4    \-          \-            \-           0          1         no   \-            21 iterations, P1g
 R18    top, clock tree         58f13b8    -55.1       -13.95        -175.0       \-         \-        no   \-            port leaves, T3d
 R18    top, global route       58f13b8    -94.6       \-            -269.6       0          \-        no   \-            stopped, T3d
 R18    top, clock tree         58f13b8    -47.9       -3.66         -153.0       \-         \-        no   \-            one branch, T3e
+R18    top, clock tree         58f13b8    -14.3       -0.98         -153.0       \-         \-        no   \-            2-D leaves, T3f
+R18    top, global route       58f13b8    -72.4       -1.58         -162.2       0          \-        no   \-            round 1, T3f
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

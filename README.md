@@ -40,9 +40,10 @@ and routes the whole design again: with density 0.54 taken, run P1g ends the glo
 of setup at SS and -43.0 ps of hold at FF (hash banks 2 and 3's register-file inputs), and the first two
 iterations of its detailed route left 42,389 and 13,508 violations, against V2's 57,989 and 21,796. V2's detailed route stalled at 21,505 violations after its third iteration, at the
 same three places. R18 ran P1g's detailed route again from its global-route database, and it
-converges: 12,234 violations after the third iteration, 1,850 after the fourth and 112 after the
-thirteenth, three and a half hours in on twelve threads; it was still running when this README was
-written. Its last markers sit at both groups' inner edges, where the global route fills M4 to 80% to
+converges: 12,234 violations after the third iteration, 1,850 after the fourth, 112 after the
+thirteenth, and one after the nineteenth, which the last three iterations did not clear (5 h 8 min on
+twelve threads, the stage's limit of 21 iterations). The route is kept but not taken, so the engine
+still has no routed database for the ECO rounds, final and sign-off. Its markers sat at both groups' inner edges, where the global route fills M4 to 80% to
 95% of its tracks (scripts/guide_demand.tcl). The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
 gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
 floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
@@ -114,10 +115,11 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   its detailed routes do not converge in a session. G1's stalled at 479 violations after 18
   iterations and five hours (R15), and V2's stalled at 21,505 after its third iteration and was
   stopped (R16, R17). The markers gather where dense logic meets the macros' wires: channel 4's mouth
-  and both groups' inner edges. The spread placement's route (P1g, R17, R18) converges: 112 violations after its thirteenth
-  iteration, with the iterations growing longer as the markers grow fewer. It had not ended, and so
-  has no routed database, when this README was written; the routed engine has not been through the
-  ECO rounds, final or sign-off. Its last markers lie at both groups' inner edges, where the band is the
+  and both groups' inner edges. The spread placement's route (P1g, R17, R18) converged to one marker in 21 iterations and 5 h 8 min:
+  M2 spacing between history bank 2's parity macro and a wire of aligner 3, at the east group's inner
+  edge. The stage stops on any marker, so the engine has no routed database yet, and the ECO rounds,
+  final and sign-off have not run on it. A detailed route run again on the database read from disk,
+  with that net's wires taken off, routed every net again, and was stopped. Its last markers lie at both groups' inner edges, where the band is the
   only horizontal way between a group and the logic (plan, section Floorplan).
 - The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
   at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
@@ -127,9 +129,10 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   committed). With the balancing made to go on past a buffer that adds no delay and to size its chains
   from an 18 ps floor (R18, T3d, not committed), the tree read -55.1 ps of setup but -175 ps of hold at
   FF, and the global route's first repair ended at -94.6 ps: a branch per side gave -47.9 ps and -153 ps
-  after the tree (T3e). The port leaves are cut by height alone, so a leaf of the output stages'
-  registers, which lie spread in x, reached its registers with a 440 ps slew; cutting them by both
-  coordinates is the next change.
+  after the tree (T3e). The port leaves were cut by height alone, so a leaf of the output stages'
+  registers, which lie spread in x, reached its registers with a 440 ps slew. Cut by both coordinates
+  (T3f, not committed: CI has not run on it), the tree reads -14.3 ps of setup at SS and -153 ps of
+  hold at FF, the hold misses now at the test registers `bist_end_reg` and `bist_op_addr`.
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
