@@ -63,7 +63,8 @@ parity macro and a wire of aligner 3's net ``g_lane\[3\].u_aligner/net25692``, a
 inner edge. Iterations 18 to 20 did not clear it. The antenna check found nothing, and the stage kept
 its databases as route_unfilled.odb and route_markers.odb and stopped on the marker, as the flow
 requires (flow/route.tcl). So the engine still has no routed database that the ECO rounds, final and
-sign-off accept.
+sign-off accept. Its picture, doc/images/engine_route_P1g.png, was drawn from
+route_unfilled.odb by flow/picture_final.tcl (``PICTURE_ODB``, ``PICTURE_PNG``).
 
 One attempt to clear the marker did not work and is not committed. The net's wires were taken off in
 a new session on route_unfilled.odb, and detailed_route was run again. The router ran track assignment

@@ -165,6 +165,8 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 
 ![Placed engine at density 0.54, the placement that run P1g routes (written by the placement stage, flow/place.tcl; run records R16 and R17)](doc/images/engine_place.png)
 
+![P1g's detailed route of the engine with its one marker left, signal wires only, M6 on top (written by flow/picture_final.tcl from route_unfilled.odb; run record R18)](doc/images/engine_route_P1g.png)
+
 ![Routed engine on the first floorplan (run record R08)](doc/images/engine_route.png)
 
 ![Routed top with the routed engines of R08 (run record R09)](doc/images/top_route.png)
