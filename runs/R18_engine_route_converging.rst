@@ -70,9 +70,12 @@ One attempt to clear the marker did not work and is not committed. The net's wir
 a new session on route_unfilled.odb, and detailed_route was run again. The router ran track assignment
 on every guide (402,708 vertical wires, as in the full route), and its iteration 0 went at the full
 route's pace (10% at 2 min 15 s, 16.3 GB). So a detailed route on a database read from disk routes
-every net again rather than the one without wires. It was stopped. The ECO rounds' incremental route
-(flow/eco.tcl) opens and closes an incremental global route around its changes, which this attempt
-did not do.
+every net again rather than the one without wires. It was stopped. A second probe did as the ECO rounds do
+(flow/eco.tcl): it took the net's wires off between ``global_route -start_incremental`` and
+``-end_incremental`` and then ran detailed_route. It gave the same track assignment and the same pace
+(10% of iteration 0 at 2 min 11 s, 17.1 GB), and was stopped too. So on this build of the router a
+detailed route after reading a routed database from disk does not keep the other nets' wires. That
+bears on the ECO rounds as well, whose incremental route rests on it; it was not looked into further.
 
 The global route's demand at the groups' inner edges
 ----------------------------------------------------
