@@ -17,10 +17,28 @@ $(ENGINE)/grt.odb: $(ENGINE)/grt.key
 # The detailed route is kept as route_drt.odb. The ECO rounds repair it on its extracted wires and
 # write route.odb, which the final stage reads.
 $(ENGINE)/route.key: $(ENGINE)/grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+	$(call stamp,flow/route.tcl $(wildcard flow/lzc_engine/route.tcl) flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/route_drt.odb: $(ENGINE)/route.key
-	$(call stage,lzc_engine,route)
+	$(call route_rounds,lzc_engine)
 	@mv $(ENGINE)/route.odb $@
+
+# ROUTE ROUNDS
+# Round 0 routes the guides; a round that ends with markers and has a round left writes route_next,
+# and the next round starts in a session of its own (flow/route.tcl). Each round's log is kept.
+define route_rounds
+	@rm -f $(BUILD)/$(1)/route_next $(BUILD)/$(1)/route_round*.log $(BUILD)/$(1)/route.time
+	@round=0; while :; do \
+	  echo "== $(1) route, round $$round"; \
+	  ROUTE_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) \
+	    /usr/bin/time -f "$(1) route round $$round: %e s, %M KB" -a -o $(BUILD)/$(1)/route.time \
+	    $(OPENROAD) flow/route.tcl > $(BUILD)/$(1)/route_round$$round.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/route_round$$round.log; exit 1; }; \
+	  [ -f $(BUILD)/$(1)/route_next ] || break; \
+	  round=$$((round + 1)); \
+	done
+	@cp $(BUILD)/$(1)/route_round0.log $(BUILD)/$(1)/route.log
+	@cat $(BUILD)/$(1)/route.time
+endef
 
 # ECO ROUNDS
 # Each round extracts the routed database in a session of its own and repairs in the next. The stage

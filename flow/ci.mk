@@ -70,7 +70,13 @@ ci-guide-demand: $(ENGINE)/gpl.odb
 	@grep -q "holds no route guides" $(ENGINE)/guide_demand_gpl.log || { tail -5 $(ENGINE)/guide_demand_gpl.log; exit 1; }
 	@echo "guide_demand refused the placed engine, which has no route guides"
 
-# The top's mutants are the longest job (about 13 minutes on 4 threads), so they start first.
-ci: ci-top-mutants ci-bench ci-engine-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci-guide-demand
+# The detailed route's marker rounds refuse a marker that names no net of the block, or no net at all.
+ci-marker-nets: $(ENGINE)/gpl.odb
+	MARKER_ODB=$(ENGINE)/gpl.odb $(OPENROAD) scripts/test_marker_nets.tcl > $(ENGINE)/test_marker_nets.log 2>&1 \
+	  || { tail -5 $(ENGINE)/test_marker_nets.log; exit 1; }
+	@grep "^test:" $(ENGINE)/test_marker_nets.log
 
-.PHONY: engine-gpl ci-bench ci-engine-mutants ci-top-mutants ci-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci-guide-demand ci
+# The top's mutants are the longest job (about 13 minutes on 4 threads), so they start first.
+ci: ci-top-mutants ci-bench ci-engine-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci-guide-demand ci-marker-nets
+
+.PHONY: engine-gpl ci-bench ci-engine-mutants ci-top-mutants ci-mutants ci-engine-checks ci-early ci-reset-x ci-drc-map ci-guide-demand ci-marker-nets ci

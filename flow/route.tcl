@@ -1,28 +1,74 @@
 source flow/lib/common.tcl
 source flow/lib/eco.tcl
 
+# Settings of this stage alone, so that changing them redoes no earlier stage.
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
+# ROUNDS
+# Round 0 routes the global route's guides. A round that ends with markers keeps its database as
+# route_unfilled.odb and, while the level allows marker rounds (route_marker_rounds), writes
+# route_next = markers, and make starts the next round in a new session (flow/backend.mk, route_rounds).
+# Round k reads route_unfilled.odb, takes the wires off every net that a marker names, and routes
+# again. The router marks every net that it reads with wires as routed and leaves it alone in its
+# first three iterations (incremental mode), so a round routes the released nets, then repairs the
+# markers left. Each round starts a session of its own so that the router reads the wires as the
+# database holds them.
+set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 0}]
+set rounds [expr {[info exists route_marker_rounds] ? $route_marker_rounds : 0}]
+file delete -force $level_dir/route_next
 set ::clock_tree_built 1
-load_stage grt
+if {$round == 0} {
+  load_stage grt
+} else {
+  if {![file exists $level_dir/route_unfilled.odb] || ![file exists $level_dir/route_drc.rpt]} {
+    error "route: round $round finds no route_unfilled.odb and route_drc.rpt"
+  }
+  load_stage route_unfilled
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers above. It writes its markers after every
 # iteration (route_drc.rpt-N), so a route that stalls can be mapped while it runs (scripts/drc_map.py).
-# A probe may stop the router after ROUTE_END_ITER iterations, to judge a route that does not converge
-# in the time at hand. A route that ends so with markers skips the antenna rounds and is written as
+# A level may stop the router after route_end_iteration iterations and give the markers left to marker
+# rounds; a probe may set ROUTE_END_ITER instead, to judge a route that does not converge in the time
+# at hand. A route that ends with markers and no round left skips the antenna rounds and is written as
 # route_markers.odb alone, which make never takes as done; one that converges sooner is the same route
 # as without the limit.
 set route_args [list -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log -verbose 1]
-set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 0}]
+set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : \
+  ([info exists route_end_iteration] ? $route_end_iteration : 0)}]
 if {$end_iteration > 0} {
   lappend route_args -droute_end_iter $end_iteration
 }
-detailed_route {*}$route_args -drc_report_iter_step 1
-set stopped [expr {$end_iteration > 0 && [drc_marker_count $level_dir/route_drc.rpt] > 0}]
+if {$round == 0} {
+  detailed_route {*}$route_args -drc_report_iter_step 1
+} else {
+  file copy -force $level_dir/route_drc.rpt $level_dir/route_drc_before_round$round.rpt
+  set released [release_marker_nets $level_dir/route_drc.rpt]
+  puts "route: marker round $round, $released nets lose their wires"
+  detailed_route {*}$route_args
+  puts "route: marker round $round leaves [drc_marker_count $level_dir/route_drc.rpt] markers"
+}
+set drc_markers [drc_marker_count $level_dir/route_drc.rpt]
+if {$drc_markers > 0} {
+  write_db $level_dir/route_unfilled.odb
+  if {$round < $rounds} {
+    set next [open $level_dir/route_next w]
+    puts $next markers
+    close $next
+    puts "route: round $round ends with $drc_markers markers; round [expr {$round + 1}] follows"
+    return
+  }
+  write_stage route_markers
+  error "route: $drc_markers DRC markers left after detailed routing (round $round of $rounds)"
+}
 
 # ANTENNAS
 set antenna_nets [check_antennas -report_file $level_dir/route_antenna.rpt]
-for {set round 0} {$antenna_nets > 0 && $round < $antenna_iterations && !$stopped} {incr round} {
+for {set antenna_round 0} {$antenna_nets > 0 && $antenna_round < $antenna_iterations} {incr antenna_round} {
   repair_antennas
   detailed_route {*}$route_args
   set antenna_nets [check_antennas -report_file $level_dir/route_antenna.rpt]
@@ -37,12 +83,13 @@ set drc_markers [drc_marker_count $level_dir/route_drc.rpt]
 # A route with markers is kept under another name for inspection, so make never takes it as done.
 if {$drc_markers > 0} {
   write_stage route_markers
-  error "route: $drc_markers DRC markers left after detailed routing"
+  error "route: $drc_markers DRC markers left after the antenna rounds"
 }
 write_stage route
 estimate_parasitics -global_routing
 write_stage_report route
 set report [open $level_dir/route.rpt a]
+puts $report "route_rounds       $round"
 puts $report "drc_markers        $drc_markers"
 puts $report "antenna_nets       $antenna_nets"
 close $report

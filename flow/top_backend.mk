@@ -27,9 +27,9 @@ $(TOP)/grt.odb: $(TOP)/grt.key
 # The detailed route is kept as route_drt.odb. The ECO rounds (backend.mk) repair it on its extracted
 # wires and write route.odb, which the final stage reads.
 $(TOP)/route.key: $(TOP)/grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+	$(call stamp,flow/route.tcl $(wildcard flow/lzc_top/route.tcl) flow/lib/eco.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
 $(TOP)/route_drt.odb: $(TOP)/route.key
-	$(call stage,lzc_top,route)
+	$(call route_rounds,lzc_top)
 	@mv $(TOP)/route.odb $@
 
 $(TOP)/eco.key: $(TOP)/route_drt.odb FORCE

@@ -70,6 +70,51 @@ proc release_all_wires {} {
   return $released
 }
 
+# Every signal or clock net that a marker of the router's report names loses its wires. A marker that
+# names no such net stops the stage, since no net's reroute could clear it. Returns the number of nets.
+proc release_marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set file [open $report]
+  set markers 0
+  set named 0
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[string match "srcs:*" $line]} {
+      set found 0
+      foreach source [lrange [split $line] 1 end] {
+        if {[string match net:* $source]} {
+          set name [string range $source 4 end]
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            close $file
+            error "route: marker names net $name, which the block does not hold"
+          }
+          if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets $name $net
+            set found 1
+          }
+        }
+      }
+      if {$found} {
+        incr named
+      }
+    }
+  }
+  close $file
+  if {$named != $markers} {
+    error "route: [expr {$markers - $named}] of $markers markers name no signal or clock net"
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
 # FILL AND MARKERS
 # Plain fillers only: decap cells placed after routing can break spacing to the wires above them. A gap
 # takes the flavour of its neighbours, so every flavour's fillers are offered.

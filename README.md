@@ -192,7 +192,9 @@ unfixed or misplaced macro or an unconnected supply pin stops it), holds the pla
 floorplan targets, runs the four-state reset check on the RTL and the top bench's BIST run on the RTL,
 shows each of those checks and the router's marker map (scripts/drc_map.py) refusing a bad input from
 tests/cases, shows the global route's guide demand map (scripts/guide_demand.tcl) refusing the placed
-engine, which has no guides, and runs `signoff run --early` on both levels.
+engine, which has no guides, shows the detailed route's marker rounds (flow/lib/eco.tcl,
+`release_marker_nets`) refusing a marker that names an unknown net or no net
+(scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
 A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
 of one thread), beside the engine's detailed route on twelve threads; 5732042 passed in 49 min 37 s,
