@@ -50,6 +50,16 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # CLOCK GATES
 # SE is tied low here and joined to test_se by the scan step, so test_se opens every gate.
+# A level may leave ungated the registers whose enable comes from a port within the cycle (name
+# patterns in clock_gate_skip). The tree clocks a gate ahead of its registers by the depth below it,
+# and a port's path to the gate's enable loses that time: at the top, m_tok0_ready reached the gate of
+# an output stage's 80 registers, clocked 221 ps before the registers' mean, and missed setup by
+# 89 ps at global route (R16). Left ungated, the registers are port registers on leaves of their own.
+if {[info exists clock_gate_skip]} {
+  foreach pattern $clock_gate_skip {
+    dffunmap -ce-only c:$pattern
+  }
+}
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # FLOPS

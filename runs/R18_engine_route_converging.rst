@@ -158,7 +158,9 @@ expanded, FF):
   free tree's long-leaf split (``wire6208``, ``wire6207``, ``clock_leaf_56189``: 97.4, 98.5 and 82.2
   ps), while the dealer register that launches into it is clocked at 512 ps.
 
-The tree's hold repair could not make up the difference: it inserted one buffer in T3e.
+The tree's hold repair could not make up the difference. (This record first read from the stage's log
+that it inserted one buffer; the log prints only the repair's first and last rows, and R19 withdraws
+that reading.)
 
 - T3f: as T3e, with each side's port registers cut first into columns half a leaf span (20 um) wide
   and then into runs along y (flow/lzc_top/clock.tcl, ``port_leaves``): 26 west and 35 east leaves in
@@ -179,6 +181,7 @@ hold. T3f's tree is the first of the top's trials to come within 15 ps of setup 
 ungated. Its changes (T2's ungated port stages, ``m_tok*_ready`` among the port inputs, the delay
 chains' floor and tolerance, one branch per side and leaves cut by both coordinates) are not committed
 with this record. They change the top's synthesis, and CI from a fresh clone has not run on them.
+(They were committed later, with R19.)
 
 CI
 --

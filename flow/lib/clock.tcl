@@ -211,9 +211,10 @@ proc collect_registers {net group} {
 # Delay buffers go in front of the head pins, as many a round as the last round's delay per buffer
 # says are missing, until the group is within half a buffer of its target.
 proc delay_group {heads target_ps measure cell name} {
-  global clock_balance_tolerance_ps
+  global clock_balance_tolerance_ps clock_delay_step_floor_ps
   set inserted 0
   set step 0.0
+  set flat_rounds 0
   set before [uplevel #0 $measure]
   while {1} {
     set short [expr {$target_ps - $before}]
@@ -221,7 +222,10 @@ proc delay_group {heads target_ps measure cell name} {
     if {$inserted >= 100} {
       error "clock: $name still [format %.1f $short] ps early after $inserted delay buffers"
     }
-    set count [expr {$step > 0 ? max(1, int($short / $step)) : 1}]
+    # A round's step is no less than the level's floor (none unless set), so that a round whose buffers
+    # the wire mostly cancels does not ask for a long chain next.
+    set floor [expr {[info exists clock_delay_step_floor_ps] ? $clock_delay_step_floor_ps : 0.0}]
+    set count [expr {$step > 0 ? max(1, int($short / max($step, $floor))) : 1}]
     for {set index 0} {$index < $count} {incr index} {
       set nets {}
       foreach pin $heads {
@@ -239,9 +243,18 @@ proc delay_group {heads target_ps measure cell name} {
     detailed_placement
     estimate_parasitics -placement
     set after [uplevel #0 $measure]
+    puts [format "clock: %s, %d delay buffers, %.1f ps to %.1f ps against %.1f ps" $name $inserted $before $after $target_ps]
     set step [expr {($after - $before) / $count}]
+    # A buffer that the legalizer moves beside a shorter wire can add less delay than the wire it cuts
+    # off loses. The next buffer goes on from the new place; three such rounds in a row stop the stage.
     if {$step <= 0} {
-      error "clock: delay buffers ahead of $name add no delay"
+      incr flat_rounds
+      if {$flat_rounds >= 3} {
+        error "clock: delay buffers ahead of $name add no delay"
+      }
+      set step 0.0
+    } else {
+      set flat_rounds 0
     }
     set before $after
   }

@@ -114,23 +114,41 @@ proc port_leaves {side iterms port} {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
-  set runs {}
-  set run {}
-  foreach sink [lsort -real -index 2 $sinks] {
-    if {[llength $run] && ([lindex $sink 2] - [lindex $run 0 2] > $clock_leaf_span / 2 || [llength $run] >= 24)} {
-      lappend runs $run
-      set run {}
-    }
-    lappend run $sink
+  # The registers are first cut into columns half a leaf span wide, and each column into runs along y,
+  # so that no leaf reaches far in either direction.
+  set columns [dict create]
+  foreach sink $sinks {
+    dict lappend columns [expr {int([lindex $sink 1] / ($clock_leaf_span / 2))}] $sink
   }
-  lappend runs $run
+  set runs {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set run {}
+    foreach sink [lsort -real -index 2 [dict get $columns $column]] {
+      if {[llength $run] && ([lindex $sink 2] - [lindex $run 0 2] > $clock_leaf_span / 2 || [llength $run] >= 24)} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $sink
+    }
+    lappend runs $run
+  }
 
   set index 0
   set parents {}
+  # A level may hang all of a side's leaves on one branch buffer at their centre, so that the side's
+  # port registers form one clock group that takes one chain of delay buffers.
+  global clock_port_branch
+  if {[info exists clock_port_branch] && $clock_port_branch} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    set branch_parent [free_parent_net $port $x $y]
+    lassign [create_buffer clock_ports_${side}_branch $clock_trunk_buffer $x $y] inst branch_net
+    [$inst findITerm A] connect $branch_parent
+  }
   foreach run $runs {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run]}]
-    set parent [free_parent_net $port $x $y]
+    set parent [expr {[info exists branch_net] ? $branch_net : [free_parent_net $port $x $y]}]
     lassign [create_buffer clock_ports_${side}_$index $clock_trunk_buffer $x $y] inst net
     [$inst findITerm A] connect $parent
     foreach sink $run {

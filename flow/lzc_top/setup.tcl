@@ -8,6 +8,9 @@ set synth_macro_libs {}
 set keep_hierarchy 0
 set keep_min_cost 0
 set clock_gate_min_flops 4
+# The input stage's and the output stages' registers, whose enables come from s_axis_tvalid and
+# m_tok*_ready within the cycle, stay ungated (flow/synth.tcl).
+set clock_gate_skip {beat_* *u_input_buffer.skid_data* m_tok*_data* *u_output_stage.skid_data*}
 set synth_period_ps 1000
 
 # FLOORPLAN
@@ -86,12 +89,16 @@ set clock_delay_buffer BUFx2_ASAP7_75t_$primary_vt
 set clock_trunk_step 80.0
 set clock_tap_offset 3.0
 set clock_balance_tolerance_ps 6.0
+# A delay buffer adds 17 to 20 ps at SS in a chain; the first in front of a leaf on a long wire can add
+# nothing or 10 ps (run T3, R18). Rounds take no step below this floor when they size the next chain.
+set clock_delay_step_floor_ps 18.0
 set clock_leaf_span 40.0
 # Free registers on these ports get leaves of their own near the pins, and every register on them is
 # trimmed to within the window of the registers' mean arrival (sign-off allows 50 ps).
-set clock_port_inputs {rst_n s_axis_*}
+set clock_port_inputs {rst_n s_axis_* m_tok*_ready}
 set clock_port_outputs {s_axis_tready m_tok*}
 set clock_port_window_ps 20.0
+set clock_port_branch 1
 set clock_wire_layer M5
 set clock_min_layer M4
 set cts_setup_margin_ps 10

@@ -131,8 +131,10 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   FF, and the global route's first repair ended at -94.6 ps: a branch per side gave -47.9 ps and -153 ps
   after the tree (T3e). The port leaves were cut by height alone, so a leaf of the output stages'
   registers, which lie spread in x, reached its registers with a 440 ps slew. Cut by both coordinates
-  (T3f, not committed: CI has not run on it), the tree reads -14.3 ps of setup at SS and -153 ps of
-  hold at FF, the hold misses now at the test registers `bist_end_reg` and `bist_op_addr`.
+  (T3f, R18, now the committed top flow; the top has not been rebuilt with it in the main build), the
+  tree reads -14.3 ps of setup at SS and -153 ps of hold at FF, the hold misses now at the test
+  registers `bist_end_reg` and `bist_op_addr`, whose clocks arrive 150 to 210 ps after their launching
+  registers' (R19).
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
