@@ -38,7 +38,9 @@ global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.
 # The router can stop on a pin without access point (DRT-1231) on a net that the round did not touch,
 # once a new cell stands beside its cell (R14). Every signal wire then goes, the guides stay, and the
 # router takes the whole level again from them.
-if {[catch {detailed_route -output_drc $level_dir/eco_drc.rpt -output_maze $level_dir/eco_maze.log -verbose 1} message]} {
+# The route keeps every other net's wires and goes step by step (incremental_detailed_route).
+set route_steps [expr {[info exists eco_route_steps] ? $eco_route_steps : 20}]
+if {[catch {incremental_detailed_route $level_dir/eco_drc.rpt $level_dir/eco_maze.log $route_steps} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
   }

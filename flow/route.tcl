@@ -11,10 +11,9 @@ if {[file exists flow/$level/route.tcl]} {
 # route_unfilled.odb and, while the level allows marker rounds (route_marker_rounds), writes
 # route_next = markers, and make starts the next round in a new session (flow/backend.mk, route_rounds).
 # Round k reads route_unfilled.odb, takes the wires off every net that a marker names, and routes
-# again. The router marks every net that it reads with wires as routed and leaves it alone in its
-# first three iterations (incremental mode), so a round routes the released nets, then repairs the
-# markers left. Each round starts a session of its own so that the router reads the wires as the
-# database holds them.
+# again step by step (incremental_detailed_route in flow/lib/eco.tcl): the router keeps every net that
+# it reads with wires, routes the released nets, then repairs the tiles with markers. Each round starts
+# a session of its own so that the router reads the wires as the database holds them.
 set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 0}]
 set rounds [expr {[info exists route_marker_rounds] ? $route_marker_rounds : 0}]
 file delete -force $level_dir/route_next
@@ -49,8 +48,9 @@ if {$round == 0} {
   file copy -force $level_dir/route_drc.rpt $level_dir/route_drc_before_round$round.rpt
   set released [release_marker_nets $level_dir/route_drc.rpt]
   puts "route: marker round $round, $released nets lose their wires"
-  detailed_route {*}$route_args
-  puts "route: marker round $round leaves [drc_marker_count $level_dir/route_drc.rpt] markers"
+  set steps [expr {[info exists route_marker_steps] ? $route_marker_steps : 20}]
+  set left [incremental_detailed_route $level_dir/route_drc.rpt $level_dir/route_maze.log $steps]
+  puts "route: marker round $round leaves $left markers"
 }
 set drc_markers [drc_marker_count $level_dir/route_drc.rpt]
 if {$drc_markers > 0} {
@@ -60,7 +60,8 @@ if {$drc_markers > 0} {
     puts $next markers
     close $next
     puts "route: round $round ends with $drc_markers markers; round [expr {$round + 1}] follows"
-    return
+    # The session ends here; make starts the next round (a script's top level has no return).
+    exit 0
   }
   write_stage route_markers
   error "route: $drc_markers DRC markers left after detailed routing (round $round of $rounds)"

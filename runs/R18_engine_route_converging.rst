@@ -76,6 +76,8 @@ every net again rather than the one without wires. It was stopped. A second prob
 (10% of iteration 0 at 2 min 11 s, 17.1 GB), and was stopped too. So on this build of the router a
 detailed route after reading a routed database from disk does not keep the other nets' wires. That
 bears on the ECO rounds as well, whose incremental route rests on it; it was not looked into further.
+(Withdrawn in R19: the router keeps the wires it reads and routes only the released net in its first
+three iterations; what looked like a full route was the cost of building every tile.)
 
 The global route's demand at the groups' inner edges
 ----------------------------------------------------

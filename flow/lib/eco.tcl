@@ -115,6 +115,75 @@ proc release_marker_nets {report} {
   return [dict size $nets]
 }
 
+# INCREMENTAL DETAILED ROUTE
+# On a database read with wires, the router keeps every net that has wires in its first three
+# iterations (incremental mode) and routes only the nets without. Each of those iterations still
+# builds every tile of the level: 35 minutes and 38 GB on the engine (R19). One is enough to route the
+# released nets, so a round takes the router step by step (its single-step mode): one incremental
+# iteration, as the first row of the router's own schedule, then the rows of that schedule from its
+# fourth on that repair only the tiles with markers (DRC and near-DRC rows; the rows that rip up every
+# tile are left out), until no marker is left or the steps run out. Costs are in the router's units
+# (route shape 8, marker 32). Returns the number of markers, which the report also lists.
+proc incremental_route_schedule {} {
+  set shape 8
+  set marker 32
+  # size, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode
+  # (0 DRC, 2 near-DRC, 3 incremental), follow guides
+  set rows [list [list 7 0 3 $shape 0 $shape 0.95 3 1]]
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    lappend rows [list 7 $offset 8 $shape $marker [expr {2 * $shape}] 0.95 0 0]
+  }
+  foreach offset {0 -1 -2 -3 -4} fixed {3 3 3 3 3} {
+    lappend rows [list 7 $offset 8 [expr {2 * $shape}] $marker [expr {$fixed * $shape}] 0.95 0 0]
+  }
+  foreach offset {-5 -6} {
+    lappend rows [list 7 $offset 8 [expr {2 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0]
+  }
+  foreach offset {0 -1} {
+    lappend rows [list 7 $offset 8 [expr {4 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0]
+  }
+  foreach offset {-2 -3 -4} {
+    lappend rows [list 7 $offset 8 [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 0 0]
+  }
+  lappend rows [list 7 -5 8 $shape $marker [expr {10 * $shape}] 0.95 2 0]
+  lappend rows [list 7 -6 8 [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 0 0]
+  foreach offset {0 -1 -2 -3} {
+    lappend rows [list 7 $offset 8 [expr {8 * $shape}] [expr {2 * $marker}] [expr {10 * $shape}] 0.95 0 0]
+  }
+  lappend rows [list 7 -4 8 $shape $marker [expr {50 * $shape}] 0.95 2 0]
+  foreach offset {-5 -6} {
+    lappend rows [list 7 $offset 8 [expr {8 * $shape}] [expr {2 * $marker}] [expr {50 * $shape}] 0.95 0 0]
+  }
+  return $rows
+}
+
+proc incremental_detailed_route {drc_report maze_log steps} {
+  file delete -force $drc_report
+  detailed_route -single_step_dr -output_drc $drc_report -output_maze $maze_log -verbose 1
+  set step 0
+  set markers -1
+  foreach row [incremental_route_schedule] {
+    if {$step >= $steps} {
+      break
+    }
+    drt::step_dr {*}$row
+    incr step
+    set markers [detailed_route_num_drvs]
+    puts "route: step $step ([lindex $row 7] rip-up mode, offset [lindex $row 1]): $markers markers"
+    if {$markers == 0} {
+      break
+    }
+  }
+  drt::step_end
+  if {![file exists $drc_report]} {
+    error "route: the router wrote no marker report ($drc_report)"
+  }
+  if {[drc_marker_count $drc_report] != $markers} {
+    error "route: the router counts $markers markers, its report [drc_marker_count $drc_report]"
+  }
+  return $markers
+}
+
 # FILL AND MARKERS
 # Plain fillers only: decap cells placed after routing can break spacing to the wires above them. A gap
 # takes the flavour of its neighbours, so every flavour's fillers are offered.

@@ -5,3 +5,8 @@
 # markers left go to marker rounds, which route only the nets that they name again.
 set route_end_iteration 20
 set route_marker_rounds 3
+# A marker round reads the database (28 minutes for its incremental step on twelve threads) and then
+# repairs markers step by step, 10 to 25 minutes a step. On P1g's route the repair steps went from 427
+# markers to 46, 20, 18 and 18 (R19), so a round stops after three repair steps and gives what is
+# left to the next round, which routes those nets again from their guides.
+set route_marker_steps 4
