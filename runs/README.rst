@@ -57,4 +57,6 @@ R18    top, global route       58f13b8    -94.6       \-            -269.6      
 R18    top, clock tree         58f13b8    -47.9       -3.66         -153.0       \-         \-        no   \-            one branch, T3e
 R18    top, clock tree         58f13b8    -14.3       -0.98         -153.0       \-         \-        no   \-            2-D leaves, T3f
 R18    top, global route       58f13b8    -72.4       -1.58         -162.2       0          \-        no   \-            round 1, T3f
+R19    engine, route round 1   91d5cb4    \-          \-            \-           0          18        no   \-            427 read back
+R19    engine, sign-off probe  91d5cb4    -112.4      -9.04         -44.0        0          18        no   11,296        before ECO
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

@@ -42,8 +42,13 @@ iterations of its detailed route left 42,389 and 13,508 violations, against V2's
 same three places. R18 ran P1g's detailed route again from its global-route database, and it
 converges: 12,234 violations after the third iteration, 1,850 after the fourth, 112 after the
 thirteenth, and one after the nineteenth, which the last three iterations did not clear (5 h 8 min on
-twelve threads, the stage's limit of 21 iterations). The route is kept but not taken, so the engine
-still has no routed database for the ECO rounds, final and sign-off. Its markers sat at both groups' inner edges, where the global route fills M4 to 80% to
+twelve threads, the stage's limit of 21 iterations). The route is kept but not taken. R19 found that the router keeps
+the wires it reads from a database, added marker rounds to the route stage that route the nets a
+marker names step by step, and ran one: the route as read back showed 427 markers, and the round left
+18. Round 1's route, filled by hand and taken through final and sign-off before any ECO round (a
+probe, not the flow's database), reads -112 ps of setup at SS on 466 endpoints and -44 ps of hold at
+FF, 1,582 pins over the slew limit, port skew 52 ps and clock slew 105 ps; LVS fails on the router's
+one short, and drc, IR drop, power and the logic checks pass. Its markers sat at both groups' inner edges, where the global route fills M4 to 80% to
 95% of its tracks (scripts/guide_demand.tcl). The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
 gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
 floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
@@ -59,11 +64,11 @@ records.
 | engine mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors listed below) | signoff --only mutants, d85b339 |
 | top coverage, lines and branches | 90% | 99.2%, 98.6% | signoff --only coverage, d85b339 |
 | top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
-| engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) | R08 |
-| engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) | R08 |
+| engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints); -112.4 ps (466) on the redrawn floorplan's route before ECO, 18 router markers left (probe) | R08; R19, 91d5cb4 |
+| engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints); -44.0 ps (207) in the same probe | R08; R19, 91d5cb4 |
 | engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 421 ps mean, 103 ps skew after the global route on the new floorplan (flow's estimate) | R08; R17 run P1g |
 | engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 54.5% after the global route, outline held to the 46,600 um2 goal | R16 run P1, R17 run P1g |
-| engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass | R08 |
+| engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass; in the R19 probe pass (102 of 507 windows), fail (one short), pass | R08; R19, 91d5cb4 |
 | SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
 | top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) | R09 |
 | top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) | R09 |
@@ -118,8 +123,12 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   and both groups' inner edges. The spread placement's route (P1g, R17, R18) converged to one marker in 21 iterations and 5 h 8 min:
   M2 spacing between history bank 2's parity macro and a wire of aligner 3, at the east group's inner
   edge. The stage stops on any marker, so the engine has no routed database yet, and the ECO rounds,
-  final and sign-off have not run on it. A detailed route run again on the database read from disk,
-  with that net's wires taken off, routed every net again, and was stopped. Its last markers lie at both groups' inner edges, where the band is the
+  final and sign-off have not run on it. The route stage now hands the markers left to marker rounds
+  (R19): a round takes the wires off the nets that the markers name and routes step by step, keeping
+  every other net. Round 1 read 427 markers in the route as read back from its database, where the
+  route in memory had ended with one, and its steps left 18 (1 h 28 min, 40.6 GB): 15 between clock
+  gates' nets and the rails or their neighbours at the west group's inner edge, 3 on the released net.
+  Round 2 has not run. Its last markers lie at both groups' inner edges, where the band is the
   only horizontal way between a group and the logic (plan, section Floorplan).
 - The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
   at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
@@ -168,6 +177,8 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 ![Placed engine at density 0.54, the placement that run P1g routes (written by the placement stage, flow/place.tcl; run records R16 and R17)](doc/images/engine_place.png)
 
 ![P1g's detailed route of the engine with its one marker left, signal wires only, M6 on top (written by flow/picture_final.tcl from route_unfilled.odb; run record R18)](doc/images/engine_route_P1g.png)
+
+![The engine's route after marker round 1, filled and taken through final by hand before the ECO rounds (written by flow/picture_final.tcl from final.odb; run record R19)](doc/images/engine_final_R19.png)
 
 ![Routed engine on the first floorplan (run record R08)](doc/images/engine_route.png)
 
