@@ -123,7 +123,7 @@ of hold at FF, -19.3 ps of hold at SS; utilization 54.46%. Registers' clock arri
 
 Sign-off (signoff 1.6d) passed lock, design, size, structure, equiv, bench, coverage, placement,
 crossings, grid, gatesim, mutants, rtl, power, drc, macros, parasitics, corners, ir, exceptions,
-constrained and sdc, and did not pass:
+constrained and sdc, and did not pass (routing had not ended; see below):
 
 - lvs: one short, ``g_lane[3].u_aligner/_1180_`` to ``net25692`` to ``u_history/net18061``, the
   router's two shorts on the released net. drc ran on 102 of the die's 507 windows and found nothing
@@ -141,6 +141,12 @@ constrained and sdc, and did not pass:
   history's logic, which the ECO rounds' slew repair was to take.
 - clocks: port skew 52.0 ps against 50 (2 of 1,415 port registers, bank 3's ``fail_reg``), and clock
   slew up to 105.5 ps against 60 at TT on 16 register pins (bank 0's ``sel_q_reg``).
+
+The routing check had not ended when this record was written (about 70 minutes into it, at 22:20
+UTC). It runs the router's own rule check tile by tile; its first ten tile reports list 380 markers,
+mostly end-of-line keep-outs (234), metal spacing (50), corner spacing (44) and end-of-line spacing
+(29). Its verdict, whether those rules count against the block, and the run's last line are not known
+here, so the run's verdict is not given.
 
 Against R08 (the first floorplan): setup -706 ps to -112 ps, setup endpoints 729 to 466, hold at FF
 -79 ps to -44 ps, slew pins 739 to 1,582, port skew 102 ps to 52 ps, clock slew 346 ps to 105 ps.

@@ -48,7 +48,9 @@ marker names step by step, and ran one: the route as read back showed 427 marker
 18. Round 1's route, filled by hand and taken through final and sign-off before any ECO round (a
 probe, not the flow's database), reads -112 ps of setup at SS on 466 endpoints and -44 ps of hold at
 FF, 1,582 pins over the slew limit, port skew 52 ps and clock slew 105 ps; LVS fails on the router's
-one short, and drc, IR drop, power and the logic checks pass. Its markers sat at both groups' inner edges, where the global route fills M4 to 80% to
+one short, and drc, IR drop, power and the logic checks pass. Its routing check, the router's rule
+check tile by tile, had listed 380 markers in its first ten tiles and had not ended when this was
+written. Its markers sat at both groups' inner edges, where the global route fills M4 to 80% to
 95% of its tracks (scripts/guide_demand.tcl). The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
 gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
 floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
