@@ -211,7 +211,8 @@ engine, which has no guides, shows the detailed route's marker rounds (flow/lib/
 `release_marker_nets`) refusing a marker that names an unknown net or no net
 (scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
+A CI run from a fresh clone of commit 1b9f710 passed in 2 h 2 min as `make -j1 -Otarget ci
+NUM_THREADS=1` (one job, each process held to 7 GB) beside the engine's route (R19). A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
 of one thread), beside the engine's detailed route on twelve threads; 5732042 passed in 49 min 37 s,
 08de9b9 passed in 49 min 54 s
 the same way, 85666e1 in 44 min 50 s
