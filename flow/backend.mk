@@ -42,11 +42,12 @@ endef
 
 # ECO ROUNDS
 # Each round extracts the routed database in a session of its own and repairs in the next. The stage
-# ends when a round starts with no miss, and fails when the rounds run out or a round gains nothing
-# (eco_extract.tcl).
+# ends when a round starts with no miss, or when the rounds run out or a round gains nothing, and then
+# keeps the round with the fewest misses (eco_extract.tcl). A round repairs in one session (eco.tcl) and
+# routes in the next (eco_route.tcl). A round that leaves router markers fails.
 define eco_rounds
 	@echo "== $(1) eco"
-	@rm -f $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/eco.log $(BUILD)/$(1)/eco_misses $(BUILD)/$(1)/eco_*.odb
+	@rm -f $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/eco.log $(BUILD)/$(1)/eco_misses $(BUILD)/$(1)/eco_keep $(BUILD)/$(1)/eco_*.odb
 	@cp $(BUILD)/$(1)/route_drt.odb $(BUILD)/$(1)/eco_0.odb
 	@round=0; while :; do \
 	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco_extract.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
@@ -54,14 +55,16 @@ define eco_rounds
 	  if [ "$$(cat $(BUILD)/$(1)/eco_next)" = done ]; then break; fi; \
 	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }; \
+	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco_route.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }; \
 	  round=$$((round + 1)); \
 	done; \
-	mv $(BUILD)/$(1)/eco_$$round.odb $(BUILD)/$(1)/route.odb
-	@rm -f $(BUILD)/$(1)/eco_*.odb
+	mv $(BUILD)/$(1)/eco_$$(cat $(BUILD)/$(1)/eco_keep).odb $(BUILD)/$(1)/route.odb
+	@rm -f $(BUILD)/$(1)/eco_*.odb $(BUILD)/$(1)/eco_*.changed
 	@cat $(BUILD)/$(1)/eco.rpt
 endef
 
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/lib/eco.tcl flow/lib/detours.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/detours.tcl
 $(ENGINE)/eco.key: $(ENGINE)/route_drt.odb FORCE
 	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
 $(ENGINE)/route.odb: $(ENGINE)/eco.key

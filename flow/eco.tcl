@@ -1,10 +1,12 @@
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 source flow/lib/detours.tcl
 source flow/lib/eco.tcl
 
 # One round: repair on the extracted wires of the routed nets (eco_extract.tcl), place the new and
-# resized cells in the sites that the fillers free, and route only the nets whose pins changed. Every
-# other net keeps its wires.
+# resized cells in the sites that the fillers free, and take the wires off the nets whose pins changed.
+# The route runs in a session of its own (eco_route.tcl), so that the timing data and parasitics of the
+# repair do not stand beside the router's 40 GB on the engine.
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
 load_stage eco_$round
@@ -22,6 +24,12 @@ foreach corner {slow fast} {
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
+# Clock leaves first, where the level sets a clock slew target, so that the repairs after them see
+# the registers' new clock arrivals.
+if {[info exists eco_clock_slew_ps]} {
+  lassign [split_slow_clock_leaves $eco_clock_slew_ps $eco_clock_span_um $eco_clock_buffer] nets buffers
+  puts "eco: round $round, $buffers clock buffers on $nets clock nets with pins over $eco_clock_slew_ps ps"
+}
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 if {$eco_timing} {
   repair_timing -setup -setup_margin 0 -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}]
@@ -31,35 +39,17 @@ if {$eco_timing} {
 settle_detours [cells_not_in $before]
 legalize_changed $before
 
-# INCREMENTAL ROUTE
+# RELEASE
 lassign [release_changed_nets $before] changed rerouted
-puts "eco: round $round, $changed cells new or changed, $rerouted nets to route again"
+# The route stage may hand its last round's markers to the first ECO round (route_markers_to_eco):
+# their nets lose their wires too.
+set carried 0
+if {$round == 0 && [file exists $level_dir/route_eco_markers.rpt]} {
+  set carried [release_marker_nets $level_dir/route_eco_markers.rpt]
+}
+puts "eco: round $round, $changed cells new or changed, $rerouted nets to route again, $carried more named by the route's markers"
 global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
-# The router can stop on a pin without access point (DRT-1231) on a net that the round did not touch,
-# once a new cell stands beside its cell (R14). Every signal wire then goes, the guides stay, and the
-# router takes the whole level again from them.
-# The route keeps every other net's wires and goes step by step (incremental_detailed_route).
-set route_steps [expr {[info exists eco_route_steps] ? $eco_route_steps : 20}]
-if {[catch {incremental_detailed_route $level_dir/eco_drc.rpt $level_dir/eco_maze.log $route_steps} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "eco: round $round, detailed route stopped ($message), routing every net again from its guides"
-  set released [release_all_wires]
-  puts "eco: round $round, $released nets lost their wires"
-  detailed_route -output_drc $level_dir/eco_drc.rpt -output_maze $level_dir/eco_maze.log -verbose 1
-  set report [open $level_dir/eco.rpt a]
-  puts $report "round $round: incremental route stopped on DRT-1231, $released nets routed again from their guides"
-  close $report
-}
-
-fill_and_connect
-set drc_markers [drc_marker_count $level_dir/eco_drc.rpt]
-set report [open $level_dir/eco.rpt a]
-puts $report "round $round: $changed cells new or changed, $rerouted nets routed again, $drc_markers DRC markers"
+set report [open $level_dir/eco_$round.changed w]
+puts $report [list $changed $rerouted $carried]
 close $report
-if {$drc_markers > 0} {
-  write_stage eco_markers
-  error "eco: $drc_markers DRC markers left after round $round"
-}
-write_stage eco_[expr {$round + 1}]
+write_stage eco_${round}_repaired

@@ -16,7 +16,8 @@ if {[file exists flow/$level/route.tcl]} {
 # a session of its own so that the router reads the wires as the database holds them.
 set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 0}]
 set rounds [expr {[info exists route_marker_rounds] ? $route_marker_rounds : 0}]
-file delete -force $level_dir/route_next
+set to_eco [expr {[info exists route_markers_to_eco] && $route_markers_to_eco}]
+file delete -force $level_dir/route_next $level_dir/route_eco_markers.rpt
 set ::clock_tree_built 1
 if {$round == 0} {
   load_stage grt
@@ -63,8 +64,15 @@ if {$drc_markers > 0} {
     # The session ends here; make starts the next round (a script's top level has no return).
     exit 0
   }
-  write_stage route_markers
-  error "route: $drc_markers DRC markers left after detailed routing (round $round of $rounds)"
+  # A level may hand the last round's markers to the ECO stage, whose first round routes their nets
+  # again with the nets that it changes: that saves a session's reading of the database and the
+  # incremental step that builds every tile (R20). The ECO stage fails if its route leaves a marker.
+  if {!$to_eco} {
+    write_stage route_markers
+    error "route: $drc_markers DRC markers left after detailed routing (round $round of $rounds)"
+  }
+  file copy -force $level_dir/route_drc.rpt $level_dir/route_eco_markers.rpt
+  puts "route: round $round leaves $drc_markers markers, handed on to the ECO stage"
 }
 
 # ANTENNAS
@@ -81,16 +89,21 @@ write_db $level_dir/route_unfilled.odb
 fill_and_connect
 set drc_markers [drc_marker_count $level_dir/route_drc.rpt]
 
-# A route with markers is kept under another name for inspection, so make never takes it as done.
-if {$drc_markers > 0} {
+# A route with markers is kept under another name for inspection, so make never takes it as done,
+# unless the markers go to the ECO stage and no antenna round has routed since.
+if {$drc_markers > 0 && !($to_eco && $antenna_round == 0)} {
   write_stage route_markers
   error "route: $drc_markers DRC markers left after the antenna rounds"
+}
+# An antenna round routes every tile again, so the markers that it leaves are the route's own.
+if {$antenna_round > 0} {
+  file delete -force $level_dir/route_eco_markers.rpt
 }
 write_stage route
 estimate_parasitics -global_routing
 write_stage_report route
 set report [open $level_dir/route.rpt a]
 puts $report "route_rounds       $round"
-puts $report "drc_markers        $drc_markers"
+puts $report "drc_markers        $drc_markers[expr {$drc_markers > 0 ? " (handed on to the ECO stage)" : ""}]"
 puts $report "antenna_nets       $antenna_nets"
 close $report

@@ -1,3 +1,42 @@
+# NEAREST AND GROUPS
+# The candidate nearest to a point, of a list of {object x y}, with its distance (Manhattan).
+proc nearest_candidate {candidates x y} {
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    lassign $candidate object candidate_x candidate_y
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $object
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Sinks, each a list whose second and third items are x and y, cut into groups along x of at most a
+# span each.
+proc groups_along_x {sinks span} {
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 1 $sinks] {
+    if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  return $groups
+}
+
+# Mean location of a group of such sinks.
+proc group_centre {group} {
+  set count [llength $group]
+  return [list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / $count}]]
+}
+
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a macro tree of their own, clocked well apart from the registers
 # beside them, so their clock pins leave the clock net while the tree is built.
@@ -75,16 +114,7 @@ proc hang_macro_clocks {detached port} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set best {}
-    set best_distance {}
-    foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best_distance eq {} || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_candidate $leaves $x $y] best best_distance
     $iterm connect $best
     lappend joined [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$best getName] \
       [format %.1f [ord::dbu_to_microns $best_distance]]]

@@ -184,6 +184,46 @@ proc incremental_detailed_route {drc_report maze_log steps} {
   return $markers
 }
 
+# CLOCK LEAVES OVER THE SLEW LIMIT
+# A leaf that the tree builder drew across a macro column reaches registers in two channels; bank 0's
+# and bank 1's collar registers shared a leaf of three sinks, 70 um of wire from its buffer, and read
+# 105 ps of clock slew at TT against 60 (R19). The register sinks of each clock net with a clock pin over
+# the limit are cut into groups along x, a span at most each, and each group with a pin over the limit
+# gets a buffer of its own at its centre, so that the long wire ends at one buffer pin. Returns the
+# number of nets and of buffers. Groups come from flow/lib/clock.tcl, which the caller sources.
+proc split_slow_clock_leaves {limit_ps span_um cell} {
+  set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $span_um]
+  set nets 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set over 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slow [expr {[get_property $pin slew_max] > $limit_ps}]
+      incr over $slow
+      lassign [$inst getLocation] x y
+      lappend sinks [list $pin $x $y $slow]
+    }
+    if {!$over} continue
+    foreach group [groups_along_x $sinks $span] {
+      if {![tcl::mathop::+ {*}[lmap sink $group {lindex $sink 3}]]} continue
+      lassign [group_centre $group] x y
+      insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_leaf_$buffers -net_name eco_clock_leaf_${buffers}_net
+      incr buffers
+    }
+    incr nets
+  }
+  return [list $nets $buffers]
+}
+
 # FILL AND MARKERS
 # Plain fillers only: decap cells placed after routing can break spacing to the wires above them. A gap
 # takes the flavour of its neighbours, so every flavour's fillers are offered.

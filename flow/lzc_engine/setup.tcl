@@ -84,10 +84,21 @@ set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_v
 # ECO
 # Repair after detailed routing aims under the limits by a margin, since the rerouted nets' wires
 # differ from the estimate that repair sizes them with. Setup and hold are repaired in the rounds too.
-set eco_rounds 3
+# A round reads the database, repairs, and routes step by step: on the engine the route's first step
+# alone builds every tile (about 35 minutes at 40 GB), and marker repair steps take 20 to 25 minutes
+# each and gained little after the third (R19). One round runs until the first has been judged by
+# sign-off, with five route steps.
+set eco_rounds 1
+set eco_route_steps 5
 set eco_slew_margin_pct 10
 set eco_cap_margin_pct 10
 set eco_timing 1
+# Sign-off holds register clock pins to 60 ps of slew at TT. The flow times only SS and FF, and a pin
+# at SS is slower than at TT, so the ECO gives each leaf with a pin over 60 ps at SS a buffer at its far
+# group (flow/lib/eco.tcl, split_slow_clock_leaves).
+set eco_clock_slew_ps 60.0
+set eco_clock_span_um 20.0
+set eco_clock_buffer BUFx12_ASAP7_75t_$primary_vt
 
 # VIEWS
 set extra_lefs {}

@@ -16,11 +16,28 @@ proc create_buffer {name cell x y} {
 # sinks, so a leaf could reach 150 um and give 180 ps of clock slew at TT, against a limit of 60. The
 # sinks of a wider leaf are grouped along the band, a span at most per group, and each group gets a
 # buffer of its own.
-proc split_long_leaves {span_um cell} {
+# A group of the free tree whose leaf driver stands more than a span away hangs on the input net of
+# the free leaf buffer nearest to it instead, as deep in the tree as any leaf. Hung on its own leaf,
+# the test registers at the west edge were driven over 420 um from x 440 um: the wire's repair put
+# three buffers on it, they were clocked 160 ps after the registers that launch into them, and missed
+# hold at FF by 153 ps (T3f, R20). A leaf driver left with no load is removed.
+proc split_long_leaves {span_um cell port} {
   set block [ord::get_db_block]
   set span [ord::microns_to_dbu $span_um]
   set leaves 0
   set buffers 0
+  set moved 0
+  set free_nets [free_leaf_nets $port]
+  set free_drivers {}
+  foreach net $free_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend free_drivers [list [[[$iterm getInst] findITerm A] getNet] $x $y]
+      }
+    }
+  }
+  set emptied {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver {}
@@ -44,27 +61,46 @@ proc split_long_leaves {span_um cell} {
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$extent <= $span} continue
 
-    set groups {}
-    set group {}
-    foreach sink [lsort -integer -index 1 $sinks] {
-      if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > $span} {
-        lappend groups $group
-        set group {}
-      }
-      lappend group $sink
-    }
-    lappend groups $group
+    set groups [groups_along_x $sinks $span]
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set free [expr {$net in $free_nets}]
     foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      lassign [group_centre $group] x y
       insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell $cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_leaf_$buffers -net_name clock_leaf_${buffers}_net
+      if {$free && abs($x - $driver_x) + abs($y - $driver_y) > $span} {
+        lassign [nearest_candidate $free_drivers $x $y] best
+        # The buffer's name gets a number appended, so it is found from its first load.
+        set input {}
+        foreach iterm [[[sta::sta_to_db_pin [lindex $group 0 0]] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+          }
+        }
+        if {$best ne {} && $best ne [$input getNet]} {
+          $input disconnect
+          $input connect $best
+          incr moved
+          lappend emptied $driver_inst
+        }
+      }
       incr buffers
     }
     incr leaves
   }
-  return [list $leaves $buffers]
+  foreach inst [lsort -unique $emptied] {
+    set output [$inst findITerm Y]
+    set out_net [$output getNet]
+    if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1} {
+      [$inst findITerm A] disconnect
+      $output disconnect
+      odb::dbNet_destroy $out_net
+      odb::dbInst_destroy $inst
+    }
+  }
+  return [list $leaves $buffers $moved]
 }
 
 # PORT REGISTERS
@@ -196,8 +232,8 @@ puts "clock: [llength $port_registers] port registers, [llength $port_clocks] fr
 
 # REGISTER TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load
-lassign [split_long_leaves $clock_leaf_span $clock_trunk_buffer] leaves buffers
-puts "clock: $leaves long leaves split by $buffers buffers"
+lassign [split_long_leaves $clock_leaf_span $clock_trunk_buffer $clock_port] leaves buffers moved
+puts "clock: $leaves long leaves split by $buffers buffers, $moved of them hung on a nearer free leaf"
 repair_clock_nets
 set root_net [[$block findBTerm $clock_port] getNet]
 
