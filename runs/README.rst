@@ -59,4 +59,6 @@ R18    top, clock tree         58f13b8    -14.3       -0.98         -153.0      
 R18    top, global route       58f13b8    -72.4       -1.58         -162.2       0          \-        no   \-            round 1, T3f
 R19    engine, route round 1   91d5cb4    \-          \-            \-           0          18        no   \-            427 read back
 R19    engine, sign-off probe  91d5cb4    -112.4      -9.04         -44.0        0          18        no   11,296        before ECO
+R20    engine, route round 2   91d5cb4    \-          \-            \-           0          38        no   \-            555 read back
+R20    top, clock tree         0421f8a    -44.5       -7.20         -23.5        \-         \-        no   \-            far groups, T4p
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========
