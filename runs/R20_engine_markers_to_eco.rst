@@ -84,6 +84,49 @@ before slew and timing repair, so that those repairs see the new clock arrivals.
 FF only; a pin is slower at SS than at TT, so the engine's target is 60 ps at SS. The extraction
 session of each round counts the pins over it (eco.rpt, column clock_slew).
 
+ECO round 0 on round 2's route
+------------------------------
+
+``make -o build/lzc_engine/route_drt.odb NUM_THREADS=12 engine-eco`` (flow of 0421f8a; the extraction
+session began on the same scripts before the shared helpers were split out of them, with the same
+behaviour).
+
+The extraction session (3 min of extraction, 7 min in all) counted at the start of round 0:
+
+=======================  ======
+miss                     count
+=======================  ======
+route markers handed on  38
+slew (320 ps)            1,605
+capacitance              0
+clock pins over 60 ps    18
+setup endpoints at SS    469
+hold endpoints at FF     262
+=======================  ======
+
+with setup WNS -114.7 ps at SS, hold WNS -43.8 ps at FF and -19.3 ps at SS, within 2.3 ps of the R19
+sign-off probe's figures on round 1's route. Only 18 register clock pins are over 60 ps at SS, so the
+engine's clock slew target at SS is not much stricter than sign-off's at TT.
+
+The repair session (about 10 minutes to the release of the changed nets):
+
+- clock leaves: 4 buffers on 3 clock nets;
+- repair_design: 1,142 slew and 2 capacitance violations found, 111 cells resized and 654 buffers
+  inserted on 1,139 nets;
+- setup: 400 endpoints at -114.7 ps to one at -0.026 ps, on the resizer's estimate for the nets it
+  changed, by 193 resizes and 23 pin swaps;
+- hold: 764 endpoints, 1,290 hold buffers, +5.0 ps at the end;
+- 2,237 cells new or changed, 4,352 nets released, and 27 more released for the handed-on markers.
+
+The incremental global route of those nets (``global_route -end_incremental``) then ran on one
+thread in the global router's maze routing, in its dirty-net rounds, for over an hour and had not
+ended. A detailed route after it takes about two hours on this engine, so the round could not end in
+this session, and its route session was stopped as it started, so that nothing large ran beside the
+CI run on the machine. The ECO round has therefore not produced a routed database. In the global-route
+stage the same router ran with the level's layer adjustments and ended without overflow; the ECO
+session sets no adjustments. Why the incremental route takes so long was not traced; its congestion
+report is written only at its end.
+
 The top's test registers on the clock tree (run T4p)
 ----------------------------------------------------
 
@@ -117,5 +160,13 @@ report on the stage's database). Setup got worse: the worst path now runs from t
 ``m_tok0_data[4]_reg``, a port register clocked at 860 ps, 107 ps before the registers' mean. Its
 clock passes 116 ps of wire from the east branch buffer to its port leaf, and a trim buffer. The port
 registers' trim only delays early ones, and the stage reported all port registers trimmed at its
-own measure; why this one ends early of the mean in the report was not traced. The top has not been
-routed with this change.
+own measure; why this one ends early of the mean in the report was not traced.
+
+T4p's global route stage then ran on its tree database (flow of 0421f8a, three threads, 1 h 17 min):
+no overflow; before repair -81.6 ps of setup at SS and -66.1 ps of hold at FF (T3f: -72.7 ps and
+-162.2 ps); at the stage's end -58.2 ps of setup at SS (TNS -12.9 ns, ``m_tok0_data[27]_reg`` and the
+output stages' skid registers behind ``m_tok0_ready``) and -70.0 ps of hold at FF (TNS -2.61 ns, the
+token data registers of outputs 2 and 3, ``m_tok3_data[69]_reg`` worst), +0.3 ps of hold at SS.
+The stage's hold repair ended at -75.4 ps with 5 buffers. So the test registers' hold is gone, and
+the top's misses at global route are now both at the token output registers. The top has not been
+routed with this change, and its engine views are T3f's, not those of a routed engine.

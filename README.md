@@ -12,49 +12,33 @@ table and the integration notes.
 
 ## Status
 
-Neither level is signed off. The latest full sign-off runs are R08 (engine) and R09 (top), recorded
-in runs/signoff.csv: the engine passed 24 checks and failed slack (-706 ps), clocks and the slew limit;
-the top passed 18 and failed hold, port skew and IR drop.
+Neither level is signed off. The last full sign-off runs of record are R08 (engine) and R09 (top) in
+runs/signoff.csv, both on the first engine floorplan: the engine failed slack (-706 ps), clocks and the
+slew limit, the top hold, port skew and IR drop.
 
-Since then the engine's floorplan has been redrawn around its data flow (R11, plan section Floorplan):
-the macros stand in two groups at the ends of the core, the hash stacks beside a centre column, and
-every channel is a fence that holds only its own collars. R13 (commit f003190) moved the token pins to
-the east third of the pin edge and the BIST fail bits to its middle, ends each scan chain at its pins,
-keeps clock buffers of a channel's gate inside the channel, and routes globally with M4 to M6 whole:
-the engine's global route now converges with no overflow (run M), but read -187 ps of setup at SS after
-repair, on repeaters that legalizing moved from the macro columns to the band. R15 (commit b6b78e5)
-routes the worst tenth of the nets first and on the upper layers and ends with a round that only
-resizes: +2.2 ps of setup at SS and -77.2 ps of hold at FF after repair (run G1), the hold misses at
-bank 0's SRAM inputs, whose clock pins hang on a far leaf. R16 (commit 08de9b9) gives each channel's
-macros a clock buffer beside their pins while the tree is built: +10.1 ps of setup at SS and -1.1 ps of
-hold at FF after the global route's repair (run V2). V2's detailed route was stopped in its third
-iteration (21,796 violations after the second, 92 minutes in), since it would not have ended in the
-session; half of its markers lie at channel 4's mouth and at both groups' inner edges, where dense
-logic meets the macros' wires. A lower placement density (0.54, run P1) spreads those cells by a fifth
-to a half. Its global route had no overflow and read -33.6 ps before repair, but repair stopped in the
-incremental global router (GRT-0183); a probe's first detailed-route iteration on P1's unrepaired
-route left 38,552 violations, against 57,989 on V2's repaired one. R17 traced the stop to the state
-that the resistance-aware route leaves for the incremental router (without that assignment the repair
-runs, but setup ends 130 ps short), and now runs the first round's wire repair on placement parasitics
-and routes the whole design again: with density 0.54 taken, run P1g ends the global route at +10.1 ps
-of setup at SS and -43.0 ps of hold at FF (hash banks 2 and 3's register-file inputs), and the first two
-iterations of its detailed route left 42,389 and 13,508 violations, against V2's 57,989 and 21,796. V2's detailed route stalled at 21,505 violations after its third iteration, at the
-same three places. R18 ran P1g's detailed route again from its global-route database, and it
-converges: 12,234 violations after the third iteration, 1,850 after the fourth, 112 after the
-thirteenth, and one after the nineteenth, which the last three iterations did not clear (5 h 8 min on
-twelve threads, the stage's limit of 21 iterations). The route is kept but not taken. R19 found that the router keeps
-the wires it reads from a database, added marker rounds to the route stage that route the nets a
-marker names step by step, and ran one: the route as read back showed 427 markers, and the round left
-18. Round 1's route, filled by hand and taken through final and sign-off before any ECO round (a
-probe, not the flow's database), reads -112 ps of setup at SS on 466 endpoints and -44 ps of hold at
-FF, 1,582 pins over the slew limit, port skew 52 ps and clock slew 105 ps; LVS fails on the router's
-one short, and drc, IR drop, power and the logic checks pass. Its routing check, the router's rule
-check tile by tile, had listed 380 markers in its first ten tiles and had not ended when this was
-written. Its markers sat at both groups' inner edges, where the global route fills M4 to 80% to
-95% of its tracks (scripts/guide_demand.tcl). The top, on V2's early views, misses setup by 89 ps at global route, from `m_tok0_ready` to a dealer clock
-gate (R16); its ECO stage has not converged (R15). Sign-off has not judged either level on the new
-floorplan. The table gives each target with the run and commit that measured it; runs/ holds the
-records.
+Where each level stands now (run records in runs/, newest first):
+
+- Engine, redrawn floorplan (R11 to R20). Placement, tree and global route converge (run P1g: +10.1 ps
+  of setup at SS and -43.0 ps of hold at FF after the global route's repair, no overflow). The detailed
+  route falls to one marker in 21 iterations (R18); read back from disk it shows a few hundred markers
+  more, and two marker rounds (R19, R20) left 38, all in one window at the west macro group's inner
+  edge (x 120 to 130 um, y 80 to 90 um), where M4 is 80% to 95% full. The route stage now hands those
+  markers to the ECO stage's first round (R20).
+- Engine, judged once by sign-off as a probe (R19): round 1's route before any ECO round read -112.4 ps
+  of setup at SS, -44.0 ps of hold at FF, 1,582 pins over the slew limit, port skew 52 ps against 50 and
+  clock slew 105 ps against 60; LVS failed on the router's short; DRC (sampled), IR drop, power and the
+  logic checks passed. That run is not the flow's database and is not in runs/signoff.csv.
+- Engine ECO (R20): the first ECO round on round 2's route counted 469 setup and 262 hold endpoints,
+  1,605 slew pins, 18 clock pins over 60 ps at SS and the 38 handed-on markers, and repaired them on
+  the resizer's estimates (setup to -0.026 ps, hold to +5.0 ps, 654 slew buffers, 1,290 hold buffers,
+  4 clock leaf buffers). Its incremental global route of the 4,379 released nets ran for over an hour
+  on one thread without ending, so no ECO'd route exists and sign-off has not judged one.
+- Top: the tree now hangs far split leaf groups on the nearest free leaf, which took the tree stage's
+  hold at FF from -153 ps to -23.5 ps on T3f's placement, but setup from -14.3 ps to -44.5 ps (run T4p,
+  R20). The top has not been routed on the redrawn engine since R14, and sign-off has not judged it on
+  the redrawn engine.
+
+The table gives each target with the run and commit that measured it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -116,41 +100,26 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   `~cfg` in.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
-- The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold, and fails port skew,
-  clock slew and the slew limit (R08, tb/pending). Those figures are of the first floorplan, whose
-  worst cone crossed the macro row four times. The redrawn floorplan (R11) has no routed database:
-  its detailed routes do not converge in a session. G1's stalled at 479 violations after 18
-  iterations and five hours (R15), and V2's stalled at 21,505 after its third iteration and was
-  stopped (R16, R17). The markers gather where dense logic meets the macros' wires: channel 4's mouth
-  and both groups' inner edges. The spread placement's route (P1g, R17, R18) converged to one marker in 21 iterations and 5 h 8 min:
-  M2 spacing between history bank 2's parity macro and a wire of aligner 3, at the east group's inner
-  edge. The stage stops on any marker, so the engine has no routed database yet, and the ECO rounds,
-  final and sign-off have not run on it. The route stage now hands the markers left to marker rounds
-  (R19): a round takes the wires off the nets that the markers name and routes step by step, keeping
-  every other net. Round 1 read 427 markers in the route as read back from its database, where the
-  route in memory had ended with one, and its steps left 18 (1 h 28 min, 40.6 GB): 15 between clock
-  gates' nets and the rails or their neighbours at the west group's inner edge, 3 on the released net.
-  Round 2 has not run. Its last markers lie at both groups' inner edges, where the band is the
-  only horizontal way between a group and the logic (plan, section Floorplan).
+- The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold on the first floorplan
+  (R08, tb/pending). On the redrawn floorplan the detailed route does not reach zero markers: the route
+  in memory ended with one (R18), the database read back showed 427 and then 555 markers whose cause
+  was not traced, and marker rounds 1 and 2 left 18 and 38, all at the west macro group's inner edge
+  (R19, R20). The flow's route stage now hands them to the ECO stage, whose route must clear them. A
+  routing round does not remove the demand at that edge; spreading the logic there or widening the
+  band would, at the cost of a new placement and route.
 - The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
   at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
-- The top's worst path at global route, a port's ready into the enable of a port stage's clock gate,
-  is open: leaving the port stages ungated moved it to their D pins on an early leaf (-84.8 ps), and
-  giving those registers port leaves stopped the top's clock balancing (R17, trials T2 and T3, not
-  committed). With the balancing made to go on past a buffer that adds no delay and to size its chains
-  from an 18 ps floor (R18, T3d, not committed), the tree read -55.1 ps of setup but -175 ps of hold at
-  FF, and the global route's first repair ended at -94.6 ps: a branch per side gave -47.9 ps and -153 ps
-  after the tree (T3e). The port leaves were cut by height alone, so a leaf of the output stages'
-  registers, which lie spread in x, reached its registers with a 440 ps slew. Cut by both coordinates
-  (T3f, R18, now the committed top flow; the top has not been rebuilt with it in the main build), the
-  tree reads -14.3 ps of setup at SS and -153 ps of hold at FF, the hold misses now at the test
-  registers `bist_end_reg` and `bist_op_addr`, whose clocks arrive 150 to 210 ps after their launching
-  registers' (R19).
+- The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready`), is open
+  (R16 to R18). T3f, the committed top tree before R20, read -14.3 ps of setup at SS and -153 ps of
+  hold at FF at the test registers; with far leaf groups hung on the nearest free leaf (R20, T4p) hold
+  at FF is -23.5 ps and setup -44.5 ps, the worst path from `m_tok0_ready` into `m_tok0_data[4]_reg`,
+  a port register clocked 107 ps before the registers' mean at SS. Why the trim leaves it early was not
+  traced.
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
-- The ECO rounds are in the chain to final at both levels (flow/eco.tcl, flow/eco_extract.tcl), but
-  have not converged on any routed database: at the top (R14) the first round's incremental detailed
+- The ECO rounds are in the chain to final at both levels (flow/eco.tcl, flow/eco_route.tcl,
+  flow/eco_extract.tcl), but have not converged on any routed database: at the top (R14) the first round's incremental detailed
   route stopped on DRT-1231, a pin without access point on a net the round did not change, and in
   R15 the round's fallback, every net routed again from its guides, left 463 markers in the spine. On the
   engine of the first floorplan (R08) repair reached -109 ps and +5 ps, and its detailed route after
@@ -241,9 +210,11 @@ runs/flat_timing.rst from those reports; `HANDOFF_RUN` names the run they come f
 Other targets: each stage by name (`engine-place`, `engine-cts`, `engine-grt`, `engine-route`,
 `engine-final`, `top-place` to `top-final`). At both levels `*-route` writes the detailed route as
 route_drt.odb, and `*-eco` runs the ECO rounds that the final stage reads: each round extracts the
-routed database in a session of its own, then repairs slew, capacitance, setup and hold on those
-wires, places the changed cells in free sites and routes only their nets again, until a round starts
-with no miss (flow/eco.tcl, flow/eco_extract.tcl); `make top-bumps` to
+routed database in a session of its own, then splits clock leaves over the level's clock slew target
+and repairs slew, capacitance, setup and hold on those wires and places the changed cells in free
+sites (flow/eco.tcl), then routes only their nets again in a session of its own (flow/eco_route.tcl),
+until a round starts with no miss; when the rounds run out or a round gains nothing, the stage keeps
+the round with the fewest misses (flow/eco_extract.tcl); `make top-bumps` to
 regenerate the bump sources, `make dft-checks DFT_ODB=...` with their bad inputs in `make test-dft`,
 `make test-flat-timing`, and `make test-bist`, which plants a fault in the parity macros' models.
 Stages rerun when the content of their inputs changes. `COMPARE_BYTES` (default 9) and `NUM_THREADS`
