@@ -121,11 +121,36 @@ The repair session (about 10 minutes to the release of the changed nets):
 The incremental global route of those nets (``global_route -end_incremental``) then ran on one
 thread in the global router's maze routing, in its dirty-net rounds, for over an hour and had not
 ended. A detailed route after it takes about two hours on this engine, so the round could not end in
-this session, and its route session was stopped as it started, so that nothing large ran beside the
-CI run on the machine. The ECO round has therefore not produced a routed database. In the global-route
-stage the same router ran with the level's layer adjustments and ended without overflow; the ECO
-session sets no adjustments. Why the incremental route takes so long was not traced; its congestion
-report is written only at its end.
+this session. A watcher stops the round's route session as it starts, so that the repaired database
+is written but no 43 GB route runs beside the CI run; the ECO round has therefore not produced a
+routed database.
+
+Three probes on the round's input database (eco_0.odb, the route with fill; two to four threads each)
+looked for where the time goes:
+
+- A: ``global_route -start_incremental`` then ``-end_incremental`` with nothing changed: 18 s and 0 s.
+- B: a full ``global_route`` with the level's layer adjustments: 15 s, then the incremental pair 16 s.
+  So neither the global router's set-up nor nets that keep their wires cost the time.
+- C: flow/eco.tcl's repair up to the release of the changed nets, as the round runs it (the same
+  2,237 cells and 4,352 + 27 nets), then a full verbose ``global_route`` instead of the incremental
+  one. It routed the 4,378 nets without wires, found overflow after its first pass and ran all 50
+  extra iterations (about 40 minutes) without removing it, then stopped on GRT-0116: 179 gcells'
+  worth of overflow, 3 at most horizontally and 6 vertically in one gcell, 38 on M2, 38 on M3, 28 on
+  M4, 58 on M5 and 17 on M6.
+
+So the round's global route is held by overflow: the nets of the 2,237 new and changed cells (among
+them 1,290 hold buffers and 654 slew buffers) do not fit in the tracks that the kept wires leave.
+The congestion report of probe C lists 162 gcells, each over by one track. 52 of them lie at x 60 to
+70 um and y 80 to 90 um and 24 more beside them at x 50 to 80 um (history and aligner nets in the band
+above the west group), 25 at x 310 to 330 um, y 80 to 90 um (the same band above the east group), and
+43 at x 270 to 280 um along the east group's inner edge, down to the south margin; many of these read
+a capacity of 0, where the kept wires and the macros leave no track. The ECO round that make ran
+stood in the same route for 2 h 7 min before it was stopped at landing, at 04:07 UTC.
+
+What follows from it: the ECO round cannot route its changes where the routed engine has no track
+left. The next round should let its global route end with this small overflow (one track in a gcell)
+and leave it to the detailed router, or keep the repair's new cells out of the full gcells, and its
+hold repair should prefer resizing to 1,290 buffers.
 
 The top's test registers on the clock tree (run T4p)
 ----------------------------------------------------

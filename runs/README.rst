@@ -62,4 +62,5 @@ R19    engine, sign-off probe  91d5cb4    -112.4      -9.04         -44.0       
 R20    engine, route round 2   91d5cb4    \-          \-            \-           0          38        no   \-            555 read back
 R20    top, clock tree         0421f8a    -44.5       -7.20         -23.5        \-         \-        no   \-            far groups, T4p
 R20    top, global route       0421f8a    -58.2       -12.93        -70.0        0          \-        no   \-            far groups, T4p
+R20    engine, ECO round 0     0421f8a    -114.7      \-            -43.8        179        38        no   \-            ECO grt stopped
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

@@ -31,8 +31,10 @@ Where each level stands now (run records in runs/, newest first):
 - Engine ECO (R20): the first ECO round on round 2's route counted 469 setup and 262 hold endpoints,
   1,605 slew pins, 18 clock pins over 60 ps at SS and the 38 handed-on markers, and repaired them on
   the resizer's estimates (setup to -0.026 ps, hold to +5.0 ps, 654 slew buffers, 1,290 hold buffers,
-  4 clock leaf buffers). Its incremental global route of the 4,379 released nets ran for over an hour
-  on one thread without ending, so no ECO'd route exists and sign-off has not judged one.
+  4 clock leaf buffers). Its incremental global route of the 4,379 released nets ran for 2 h 7 min on
+  one thread without ending and was stopped; a probe of the same repair found the released nets do not
+  fit (179 tracks of overflow after 50 iterations, in the band above both macro groups and along the
+  east group's inner edge). No ECO'd route exists and sign-off has not judged one.
 - Top: the tree now hangs far split leaf groups on the nearest free leaf, which took the tree stage's
   hold at FF from -153 ps to -23.5 ps on T3f's placement, but setup from -14.3 ps to -44.5 ps (run T4p,
   R20). The top has not been routed on the redrawn engine since R14, and sign-off has not judged it on
@@ -180,7 +182,9 @@ engine, which has no guides, shows the detailed route's marker rounds (flow/lib/
 `release_marker_nets`) refusing a marker that names an unknown net or no net
 (scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 1b9f710 passed in 2 h 2 min as `make -j1 -Otarget ci
+A CI run from a fresh clone of commit 5349c13 passed in 1 h 13 min (4,354 s) as `make -j1 -Otarget ci
+NUM_THREADS=2` (one job, each process held to 7 GB, empty HOME) beside the engine's ECO probes; the
+clone stood outside the work tree, so its lock check found no lock to compare (N/A) (R20). A CI run from a fresh clone of commit 1b9f710 passed in 2 h 2 min as `make -j1 -Otarget ci
 NUM_THREADS=1` (one job, each process held to 7 GB) beside the engine's route (R19). A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
 of one thread), beside the engine's detailed route on twelve threads; 5732042 passed in 49 min 37 s,
 08de9b9 passed in 49 min 54 s
