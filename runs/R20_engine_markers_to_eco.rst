@@ -119,11 +119,10 @@ The repair session (about 10 minutes to the release of the changed nets):
 - 2,237 cells new or changed, 4,352 nets released, and 27 more released for the handed-on markers.
 
 The incremental global route of those nets (``global_route -end_incremental``) then ran on one
-thread in the global router's maze routing, in its dirty-net rounds, for over an hour and had not
-ended. A detailed route after it takes about two hours on this engine, so the round could not end in
-this session. A watcher stops the round's route session as it starts, so that the repaired database
-is written but no 43 GB route runs beside the CI run; the ECO round has therefore not produced a
-routed database.
+thread in the global router's maze routing, in its dirty-net rounds (seen in a stack sample), for
+2 h 7 min without ending, and was stopped at landing. A watcher was set to stop the round's route
+session as it started, so that no 43 GB route would run beside the CI run, but the round never reached
+it: no repaired database was written and the ECO round produced no routed database.
 
 Three probes on the round's input database (eco_0.odb, the route with fill; two to four threads each)
 looked for where the time goes:
@@ -145,7 +144,7 @@ The congestion report of probe C lists 162 gcells, each over by one track. 52 of
 above the west group), 25 at x 310 to 330 um, y 80 to 90 um (the same band above the east group), and
 43 at x 270 to 280 um along the east group's inner edge, down to the south margin; many of these read
 a capacity of 0, where the kept wires and the macros leave no track. The ECO round that make ran
-stood in the same route for 2 h 7 min before it was stopped at landing, at 04:07 UTC.
+stood in the same kind of route for 2 h 7 min before it was stopped.
 
 What follows from it: the ECO round cannot route its changes where the routed engine has no track
 left. The next round should let its global route end with this small overflow (one track in a gcell)
