@@ -44,10 +44,12 @@ endef
 # Each round extracts the routed database in a session of its own and repairs in the next. The stage
 # ends when a round starts with no miss, or when the rounds run out or a round gains nothing, and then
 # keeps the round with the fewest misses (eco_extract.tcl). A round repairs in one session (eco.tcl) and
-# routes in the next (eco_route.tcl). A round that leaves router markers fails.
+# routes in the next (eco_route.tcl). Router markers that a round's route leaves are misses of the next
+# round, whose repair takes their nets again.
 define eco_rounds
 	@echo "== $(1) eco"
-	@rm -f $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/eco.log $(BUILD)/$(1)/eco_misses $(BUILD)/$(1)/eco_keep $(BUILD)/$(1)/eco_*.odb
+	@rm -f $(BUILD)/$(1)/eco.rpt $(BUILD)/$(1)/eco.log $(BUILD)/$(1)/eco_misses $(BUILD)/$(1)/eco_keep $(BUILD)/$(1)/eco_*.odb \
+	  $(BUILD)/$(1)/eco_markers_*.rpt
 	@cp $(BUILD)/$(1)/route_drt.odb $(BUILD)/$(1)/eco_0.odb
 	@round=0; while :; do \
 	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco_extract.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \

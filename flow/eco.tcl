@@ -41,14 +41,19 @@ legalize_changed $before
 
 # RELEASE
 lassign [release_changed_nets $before] changed rerouted
-# The route stage may hand its last round's markers to the first ECO round (route_markers_to_eco):
-# their nets lose their wires too.
+# The markers that the route stage (route_markers_to_eco) or the previous round's route handed on: their
+# nets lose their wires too.
 set carried 0
-if {$round == 0 && [file exists $level_dir/route_eco_markers.rpt]} {
-  set carried [release_marker_nets $level_dir/route_eco_markers.rpt]
+if {[file exists [eco_marker_report $round]]} {
+  set carried [release_marker_nets [eco_marker_report $round]]
 }
 puts "eco: round $round, $changed cells new or changed, $rerouted nets to route again, $carried more named by the route's markers"
-global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
+# The incremental route ends with the overflow it has after one pass (-allow_congestion). Without the
+# flag it adds every net through an overflowed gcell and routes again, up to 30 times: on the engine's
+# round 0 (R20) that ran 2 h 7 min on one thread without ending, and a full route of the same repair
+# ended on 179 tracks of overflow, one track over in each of 162 gcells. The congestion report lists
+# those gcells, and the detailed router, which has the real tracks, takes their nets.
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/eco_congestion.rpt
 set report [open $level_dir/eco_$round.changed w]
 puts $report [list $changed $rerouted $carried]
 close $report

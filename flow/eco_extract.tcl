@@ -31,9 +31,10 @@ if {[info exists eco_clock_slew_ps]} {
     }
   }
 }
-# Markers that the route stage handed on (route_markers_to_eco) count in round 0, whose route takes
-# their nets again.
-set route_markers [expr {$round == 0 ? [drc_marker_count $level_dir/route_eco_markers.rpt] : 0}]
+# Router markers count as misses: in round 0 those that the route stage handed on
+# (route_markers_to_eco), in a later round those that the previous round's route left. The round's
+# repair takes their nets again.
+set route_markers [drc_marker_count [eco_marker_report $round]]
 set misses [expr {$slew + $capacitance + $clock_slew + $route_markers + ($eco_timing ? $setup + $hold : 0)}]
 report_check_types -max_slew -max_capacitance -violators > $level_dir/eco_electrical_$round.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $level_dir/eco_setup_ends_$round.rpt
@@ -45,7 +46,7 @@ if {$round == 0} {
 puts $report [format "%-5d  %-4d  %-11d  %-10d  %-10d  %-9d  %-17.1f  %-16.1f  %.1f" $round $slew $capacitance $clock_slew $setup $hold \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 if {$route_markers > 0} {
-  puts $report "round $round: $route_markers DRC markers handed on by the route stage"
+  puts $report "round $round: $route_markers DRC markers handed on by [expr {$round == 0 ? {the route stage} : {the previous round's route}}]"
 }
 close $report
 puts "eco: round $round starts with $route_markers route markers, $slew slew, $capacitance capacitance, $clock_slew clock slew, $setup setup and $hold hold misses"

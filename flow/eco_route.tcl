@@ -36,8 +36,12 @@ set drc_markers [drc_marker_count $level_dir/eco_drc.rpt]
 set report [open $level_dir/eco.rpt a]
 puts $report "round $round: $changed cells new or changed, [expr {$rerouted + $carried}] nets routed again ($carried named by the route's markers), $drc_markers DRC markers"
 close $report
+# Markers left go on to the next round as misses (eco_extract.tcl counts them and the stage keeps the
+# round with the fewest misses), and that round's repair takes their nets again (eco.tcl). A round that
+# failed on them would leave no database for the next round or for sign-off to judge.
+set next [expr {$round + 1}]
+file delete $level_dir/eco_markers_$next.rpt
 if {$drc_markers > 0} {
-  write_stage eco_markers
-  error "eco: $drc_markers DRC markers left after round $round"
+  file copy $level_dir/eco_drc.rpt $level_dir/eco_markers_$next.rpt
 }
-write_stage eco_[expr {$round + 1}]
+write_stage eco_$next

@@ -236,6 +236,13 @@ proc fill_and_connect {} {
   global_connect
 }
 
+# The router markers that an ECO round starts with: round 0 takes the route stage's last markers
+# (route_markers_to_eco), a later round those that the previous round's route left (eco_route.tcl).
+proc eco_marker_report {round} {
+  global level_dir
+  return [expr {$round == 0 ? "$level_dir/route_eco_markers.rpt" : "$level_dir/eco_markers_$round.rpt"}]
+}
+
 # Every marker that the router leaves is one entry of its DRC report.
 proc drc_marker_count {report} {
   set markers 0
