@@ -52,7 +52,7 @@ define eco_rounds
 	  $(BUILD)/$(1)/eco_markers_*.rpt
 	@cp $(BUILD)/$(1)/route_drt.odb $(BUILD)/$(1)/eco_0.odb
 	@round=0; while :; do \
-	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco_extract.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
+	  ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco_extract.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
 	    || { tail -5 $(BUILD)/$(1)/eco.log; cat $(BUILD)/$(1)/eco.rpt; exit 1; }; \
 	  if [ "$$(cat $(BUILD)/$(1)/eco_next)" = done ]; then break; fi; \
 	  ECO_ROUND=$$round LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(ENGINE) $(OPENROAD) flow/eco.tcl >> $(BUILD)/$(1)/eco.log 2>&1 \
@@ -66,9 +66,12 @@ define eco_rounds
 	@cat $(BUILD)/$(1)/eco.rpt
 endef
 
+# ECO_ROUNDS, when given, takes the place of the level's eco_rounds: ECO_ROUNDS=0 extracts and counts
+# the route's misses and hands the route on unchanged, so that sign-off can judge the route itself.
+ECO_ROUNDS ?=
 ECO_SCRIPTS = flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/detours.tcl
 $(ENGINE)/eco.key: $(ENGINE)/route_drt.odb FORCE
-	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc)
+	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_engine/setup.tcl constraints/lzc_engine.sdc,ECO_ROUNDS=$(ECO_ROUNDS))
 $(ENGINE)/route.odb: $(ENGINE)/eco.key
 	$(call eco_rounds,lzc_engine)
 

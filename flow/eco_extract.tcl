@@ -70,6 +70,10 @@ set file [open $level_dir/eco_misses w]
 puts $file [list [expr {$keep == $round ? $misses : $last}] $keep]
 close $file
 set next [expr {$misses == 0 ? "done" : "repair"}]
+# make's ECO_ROUNDS, when given, takes the place of the level's eco_rounds (flow/backend.mk).
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+  set eco_rounds $::env(ECO_ROUNDS)
+}
 if {$misses > 0 && ($round >= $eco_rounds || $keep != $round)} {
   set next done
   set report [open $level_dir/eco.rpt a]

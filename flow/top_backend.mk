@@ -33,7 +33,7 @@ $(TOP)/route_drt.odb: $(TOP)/route.key
 	@mv $(TOP)/route.odb $@
 
 $(TOP)/eco.key: $(TOP)/route_drt.odb FORCE
-	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc)
+	$(call stamp,$(ECO_SCRIPTS) $(FLOW_LIB) flow/lzc_top/setup.tcl constraints/lzc_top.sdc,ECO_ROUNDS=$(ECO_ROUNDS))
 $(TOP)/route.odb: $(TOP)/eco.key
 	$(call eco_rounds,lzc_top)
 
