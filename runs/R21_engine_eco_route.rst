@@ -51,8 +51,98 @@ Step 1 left 47,210 markers, against 555 in round 2's step 1, which released 27 n
 keep-outs and 2,143 end-of-line spacing, 3,795 metal spacing, 3,680 cut spacing on V3 to V5 and 7,384
 rechecks. The released nets were routed
 through the wires that the incremental mode keeps fixed, so the DRC steps that follow rip up both.
-Steps 2 to 5 were running when this part was written; step 2 stood at 40,850 markers at 30% of its
-tiles after 21 minutes.
+Step 2 (DRC rows, offset 0) stood at 40,850 markers at 50% of its tiles after 43 minutes, about
+three times as long per tile as round 2's DRC steps, and was stopped at 07:00. At that rate the four
+DRC steps would have taken about six hours, past the end of the session, and four DRC steps took
+round 2's 555 markers only to 38, so they would not have cleared 47,210. No ECO'd route exists.
+
+What follows from it: the repair's 2,237 new and changed cells cannot go into the routed engine as an
+ECO. The misses that the ECO had to repair come from the global route stage, which ends with misses
+that the detailed route keeps or enlarges (below), so they are now repaired there, before the
+detailed route.
+The engine's route judged by sign-off (run of record)
+-----------------------------------------------------
+
+With no ECO'd route, ``make -o build/lzc_engine/route_drt.odb ECO_ROUNDS=0 NUM_THREADS=8
+engine-handoff`` (commit fdd53c0) took round 2's route through the ECO stage with no round (its
+extraction counted the same misses and kept round 0), final (5 min 47 s), GDS and views, and
+``signoff run signoff/lzc_engine.toml --out build/signoff/lzc_engine --record -j 8`` judged it in
+56 minutes. This is the first sign-off run of record on the redrawn floorplan; runs/signoff.csv holds
+its figures. SIGNOFF FAIL: 22 checks passed; routing, DRC and LVS failed; slack, clocks and
+electrical are open (tb/pending).
+
+==================================  ==========================================================
+check                               result
+==================================  ==========================================================
+routing                             14 rule items fail, every marker at x 123 to 126 um, y 79 to
+                                    83 um (the 38 handed-on markers)
+DRC (102 of 507 windows)            M4.S.2 and M5.S.2, two each, in the same window
+LVS                                 5 shorts, the same window's nets
+setup at SS, func                   -114.7 ps, 468 of 18,038 endpoints (history bank to macro
+                                    write data and to the aligners)
+hold at FF, func                    -43.8 ps, 204 endpoints (hash bank 2 and 3 register-file write
+                                    pins); -19.3 ps at SS on 6
+output setup at SS                  -2.6 ps at ``bist_fail[11]`` (bank 3's ``fail_reg``)
+slew at SS                          1,587 pins over 320 ps, worst 586.5 ps (``u_history/_3837_/A1``)
+port skew                           51.6 ps at SS against 50, 2 of 1,415 port registers (bank 3's
+                                    ``fail_reg``)
+clock slew at TT                    105.5 ps against 60, 16 of 8,199 pins
+                                    (``u_history/g_bank[0].u_low/sel_q_reg``)
+IR drop                             0.49% VDD, 0.45% VSS against 1% (estimate: SRAM power from
+                                    Liberty)
+power                               131.0 mW (estimate)
+bench, gate simulation, equivalence pass
+coverage, mutants, crossings        pass
+placement, grid, macros, corners    pass
+==================================  ==========================================================
+
+Against R08 on the first floorplan, setup went from -706 ps to -114.7 ps, hold at FF from -79 ps to
+-43.8 ps (the csv's worst hold over every mode and corner from -90.3 ps to -43.8 ps), port skew from 102 ps to 51.6 ps and clock slew from 346 ps to
+105.5 ps; the slew misses grew from 739 to 1,587 pins. All three failed checks sit in the one window
+at the west macro group's inner edge.
+
+Where the ECO's misses come from: the global route stage's end
+-------------------------------------------------------------
+
+The stage reports of P1g's global route (flow of R17) after each of its steps:
+
+=================================  ==========  ==========  ==========
+after                              setup SS    hold FF     hold SS
+=================================  ==========  ==========  ==========
+global route, before repair        -33.6 ps    -12.1 ps    -10.8 ps
+repair round 1, rerouted           +2.7 ps     +4.7 ps     +10.7 ps
+repair round 2, rerouted           -76.5 ps    -43.0 ps    -18.0 ps
+sizing (setup only), rerouted      +10.1 ps    -43.0 ps    -18.0 ps
+=================================  ==========  ==========  ==========
+
+Round 2's repair_design found 579 slew pins and put 907 buffers on them, and its hold repair, on the
+estimate before those buffers were legalized and their nets routed again, found one endpoint. After
+the reroute hold at FF read -43.0 ps at the hash banks' register-file write pins, and the sizing that
+follows fixes setup only. The detailed route kept it (-43.8 ps on round 2's extraction, R20).
+
+A probe on the stage's database (grt.odb, global-route parasitics, two threads) counted 133 pins over
+the slew limit at the stage's end, and read the worst pins of the routed engine's extraction there:
+
+========================================  ============  ==========  ==========================================
+pin                                       global route  extracted   net
+========================================  ============  ==========  ==========================================
+``u_history/_3837_/A1``                   408.6 ps      586.5 ps    BUFx3 at (200, 62) to (358, 62), 43.3 fF
+``wire33737/A``                           427.3 ps      567.9 ps    INVx1 in history bank 1 at (69, 23) to
+                                                                    (79, 86), 25.3 fF
+``u_history/_4227_/A2``                   350.0 ps      563.5 ps    BUFx16f at (218, 73) to (357, 47), 42.3 fF
+========================================  ============  ==========  ==========================================
+
+So the stage hands the detailed route slew misses that it already sees, and the route makes them 35%
+to 60% worse: the 133 pins became 1,605. The ECO round's 654 slew buffers and 1,290 hold buffers were
+the repair of what the global route stage left.
+
+The global route stage now ends with last rounds (flow/grt.tcl, commit 51ceb87): slew and capacitance
+repaired to 25% under their limits, hold to a 10 ps margin at both corners, the new cells legalized
+and their nets routed again, up to three rounds, until none of these misses is left
+(flow/lzc_engine/routing.tcl). The hold margin is small since hold WNS at FF moved by 0.8 ps from
+the global route to the extracted route; the slew margin covers part of the route's 35% to 60%, and the buffers it adds shorten the
+longest nets. Run G1 judges it at global route.
+
 The top's port registers and the derate (probe on T4p)
 ------------------------------------------------------
 

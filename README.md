@@ -12,33 +12,31 @@ table and the integration notes.
 
 ## Status
 
-Neither level is signed off. The last full sign-off runs of record are R08 (engine) and R09 (top) in
-runs/signoff.csv, both on the first engine floorplan: the engine failed slack (-706 ps), clocks and the
-slew limit, the top hold, port skew and IR drop.
+Neither level is signed off. The sign-off runs of record are in runs/signoff.csv: R21 for the engine on
+the redrawn floorplan and R09 for the top, which was built on the first engine floorplan (R08).
 
 Where each level stands now (run records in runs/, newest first):
 
-- Engine, redrawn floorplan (R11 to R20). Placement, tree and global route converge (run P1g: +10.1 ps
-  of setup at SS and -43.0 ps of hold at FF after the global route's repair, no overflow). The detailed
-  route falls to one marker in 21 iterations (R18); read back from disk it shows a few hundred markers
-  more, and two marker rounds (R19, R20) left 38, all in one window at the west macro group's inner
-  edge (x 120 to 130 um, y 80 to 90 um), where M4 is 80% to 95% full. The route stage now hands those
-  markers to the ECO stage's first round (R20).
-- Engine, judged once by sign-off as a probe (R19): round 1's route before any ECO round read -112.4 ps
-  of setup at SS, -44.0 ps of hold at FF, 1,582 pins over the slew limit, port skew 52 ps against 50 and
-  clock slew 105 ps against 60; LVS failed on the router's short; DRC (sampled), IR drop, power and the
-  logic checks passed. That run is not the flow's database and is not in runs/signoff.csv.
-- Engine ECO (R20): the first ECO round on round 2's route counted 469 setup and 262 hold endpoints,
-  1,605 slew pins, 18 clock pins over 60 ps at SS and the 38 handed-on markers, and repaired them on
-  the resizer's estimates (setup to -0.026 ps, hold to +5.0 ps, 654 slew buffers, 1,290 hold buffers,
-  4 clock leaf buffers). Its incremental global route of the 4,379 released nets ran for 2 h 7 min on
-  one thread without ending and was stopped; a probe of the same repair found the released nets do not
-  fit (179 tracks of overflow after 50 iterations, in the band above both macro groups and along the
-  east group's inner edge). No ECO'd route exists and sign-off has not judged one.
-- Top: the tree now hangs far split leaf groups on the nearest free leaf, which took the tree stage's
-  hold at FF from -153 ps to -23.5 ps on T3f's placement, but setup from -14.3 ps to -44.5 ps (run T4p,
-  R20). The top has not been routed on the redrawn engine since R14, and sign-off has not judged it on
-  the redrawn engine.
+- Engine, sign-off of record (R21, commit fdd53c0): marker round 2's route, through the ECO stage with
+  no round (`ECO_ROUNDS=0`), final, GDS and views. SIGNOFF FAIL with 22 checks passed. Routing, DRC and
+  LVS fail on the 38 router markers, all in one window at the west macro group's inner edge (x 123 to
+  126 um, y 79 to 83 um). Setup is -114.7 ps at SS on 468 endpoints and hold -43.8 ps at FF on 204.
+  1,587 pins are over the slew limit. Port skew is 51.6 ps against 50, and clock slew 105.5 ps against
+  60 on 16 pins. IR drop (0.49%), power, the bench, coverage, mutants, equivalence and the logic checks
+  pass.
+- Engine ECO (R21): the first ECO round's global route now ends with its overflow and took 39 minutes,
+  but its detailed route left 47,210 markers after the first step. The second step ran at a pace of
+  about six hours for the round and was stopped. The round's 654 slew buffers and 1,290 hold buffers do
+  not fit into the routed engine.
+- Engine global route (R21, run G1 running): the misses the ECO had to repair are already there at the
+  end of the global route stage, which left 133 slew pins on its own estimate and -43.0 ps of hold at
+  FF after its second round's reroute. The stage now ends with rounds that repair slew to 25% under the
+  limit and hold to a 10 ps margin on the rerouted wires (commit 51ceb87).
+- Top: the worst port path (`m_tok0_ready` into `m_tok0_data[4]_reg`) is bound by the 5% OCV on the
+  unshared clock insertion. The port register's capture clock ends 94.5 ps before the reference
+  register's launch clock, because the two share only the clock port and its first buffer of about
+  960 ps of insertion (R21, probe on T4p). The top has not been routed on the redrawn engine since R14,
+  and sign-off has not judged it on the redrawn engine.
 
 The table gives each target with the run and commit that measured it.
 
@@ -52,11 +50,11 @@ The table gives each target with the run and commit that measured it.
 | engine mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors listed below) | signoff --only mutants, d85b339 |
 | top coverage, lines and branches | 90% | 99.2%, 98.6% | signoff --only coverage, d85b339 |
 | top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
-| engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints); -112.4 ps (466) on the redrawn floorplan's route before ECO, 18 router markers left (probe) | R08; R19, 91d5cb4 |
-| engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints); -44.0 ps (207) in the same probe | R08; R19, 91d5cb4 |
-| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 421 ps mean, 103 ps skew after the global route on the new floorplan (flow's estimate) | R08; R17 run P1g |
+| engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) on the first floorplan; -114.7 ps (468) on the redrawn floorplan's route, no ECO round | R08; R21, fdd53c0 |
+| engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) on the first floorplan; -43.8 ps (204) on the redrawn floorplan | R08; R21, fdd53c0 |
+| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 421 ps mean, 103 ps skew after the global route on the new floorplan (flow's estimate); 387 ps mean register arrival (sign-off) | R08; R17 run P1g; R21, fdd53c0 |
 | engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 54.5% after the global route, outline held to the 46,600 um2 goal | R16 run P1, R17 run P1g |
-| engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass; in the R19 probe pass (102 of 507 windows), fail (one short), pass | R08; R19, 91d5cb4 |
+| engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass (R08); on the redrawn floorplan DRC fails (102 of 507 windows, M4 and M5 spacing in one window), LVS fails (5 shorts), IR drop 0.49% passes | R08; R21, fdd53c0 |
 | SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
 | top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) | R09 |
 | top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) | R09 |
@@ -103,29 +101,34 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
 - The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold on the first floorplan
-  (R08, tb/pending). On the redrawn floorplan the detailed route does not reach zero markers: the route
-  in memory ended with one (R18), the database read back showed 427 and then 555 markers whose cause
-  was not traced, and marker rounds 1 and 2 left 18 and 38, all at the west macro group's inner edge
-  (R19, R20). The flow's route stage now hands them to the ECO stage, whose route must clear them. A
-  routing round does not remove the demand at that edge; spreading the logic there or widening the
-  band would, at the cost of a new placement and route.
-- The global route's second repair round of P1g loses hold on legalizing its 907 slew buffers: -43.0 ps
-  at FF on hash banks 2 and 3's register-file inputs, left to the ECO rounds (R17).
-- The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready`), is open
-  (R16 to R18). T3f, the committed top tree before R20, read -14.3 ps of setup at SS and -153 ps of
-  hold at FF at the test registers; with far leaf groups hung on the nearest free leaf (R20, T4p) hold
-  at FF is -23.5 ps and setup -44.5 ps, the worst path from `m_tok0_ready` into `m_tok0_data[4]_reg`,
-  a port register clocked 107 ps before the registers' mean at SS. Why the trim leaves it early was not
-  traced.
+  (R08), and by 114.7 ps and 43.8 ps on the redrawn floorplan's route without an ECO round (R21,
+  tb/pending). On the redrawn floorplan the detailed route does not reach zero markers: the route in
+  memory ended with one (R18), the database read back showed 427 and then 555 markers whose cause was
+  not traced, and marker rounds 1 and 2 left 18 and 38, all at the west macro group's inner edge (R19,
+  R20). Sign-off's routing, DRC and LVS fail on them (R21). A routing round does not remove the demand
+  at that edge; spreading the logic there or widening the band would, at the cost of a new placement
+  and route.
+- The global route stage of P1g ends with 133 slew pins on its own estimate and -43.0 ps of hold at FF,
+  lost when its second repair round's 907 slew buffers were legalized and routed again (R17, R21). The
+  detailed route keeps the hold and takes the slew misses to 1,587 pins. The stage now ends with last
+  rounds on the rerouted wires (R21, run G1); no route has been made from them yet.
+- The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready` into
+  `m_tok0_data[4]_reg`), is open (R16 to R21). With far leaf groups hung on the nearest free leaf (R20,
+  T4p) hold at FF is -23.5 ps and setup -44.5 ps after the tree. The port register is not early at the
+  latest arrival that the trim reads (985.6 ps against a mean of 967.8 ps). Its capture clock at the
+  early derate ends 94.5 ps before the reference register's launch clock, since the two share only the
+  clock port and one buffer of about 960 ps of insertion (R21). The levers are the engine's latency
+  (446 ps in the views), the top's trunk, and the ready input's 120 ps of wire; none has been tried.
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
 - The ECO rounds are in the chain to final at both levels (flow/eco.tcl, flow/eco_route.tcl,
-  flow/eco_extract.tcl), but have not converged on any routed database: at the top (R14) the first round's incremental detailed
-  route stopped on DRT-1231, a pin without access point on a net the round did not change, and in
-  R15 the round's fallback, every net routed again from its guides, left 463 markers in the spine. On the
-  engine of the first floorplan (R08) repair reached -109 ps and +5 ps, and its detailed route after
-  5,483 hold buffers was stopped at 1.2 million markers.
+  flow/eco_extract.tcl), but have not converged on any routed database. At the top (R14) the first
+  round's incremental detailed route stopped on DRT-1231, a pin without access point on a net the round
+  did not change, and in R15 the round's fallback, every net routed again from its guides, left 463
+  markers in the spine. On the engine of the first floorplan (R08) the detailed route after 5,483 hold
+  buffers was stopped at 1.2 million markers. On the redrawn engine (R21) the route after 1,944 repair
+  buffers left 47,210 markers after its first step and was stopped in its second.
 - The clock groups' rebalance on the routed wires (G2, G3) stopped the next repair on EST-0104 and
   stays off (R15). The macro clock buffers now come with the tree (R16) instead.
 - Two placement changes against the router's hot spots failed in the placer and are not kept (R16):
@@ -151,7 +154,7 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 
 ![P1g's detailed route of the engine with its one marker left, signal wires only, M6 on top (written by flow/picture_final.tcl from route_unfilled.odb; run record R18)](doc/images/engine_route_P1g.png)
 
-![The engine's route after marker round 1, filled and taken through final by hand before the ECO rounds (written by flow/picture_final.tcl from final.odb; run record R19)](doc/images/engine_final_R19.png)
+![The engine's final database of R21: marker round 2's route with its 38 markers, through the ECO stage with no round (ECO_ROUNDS=0), judged by sign-off (written by flow/picture_final.tcl from final.odb; run record R21)](doc/images/engine_final_R21.png)
 
 ![Routed engine on the first floorplan (run record R08)](doc/images/engine_route.png)
 
