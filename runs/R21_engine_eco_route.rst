@@ -140,8 +140,23 @@ The global route stage now ends with last rounds (flow/grt.tcl, commit 51ceb87):
 repaired to 25% under their limits, hold to a 10 ps margin at both corners, the new cells legalized
 and their nets routed again, up to three rounds, until none of these misses is left
 (flow/lzc_engine/routing.tcl). The hold margin is small since hold WNS at FF moved by 0.8 ps from
-the global route to the extracted route; the slew margin covers part of the route's 35% to 60%, and the buffers it adds shorten the
-longest nets. Run G1 judges it at global route.
+the global route to the extracted route; the slew margin covers part of the route's 35% to 60%, and
+the buffers it adds shorten the longest nets.
+
+Run G1 (commit 51ceb87, four threads, on a copy of P1g's tree database) ran the stage through its
+repair rounds and sizing with P1g's figures again, then the first last round: it started with 133
+slew pins and hold at -43.0 ps (FF) and -18.0 ps (SS), and its repair_design at 25% under the limits
+found 936 slew pins and one capacitance pin and put 1,200 buffers on 823 nets (+1.2% area, 126 cells
+resized) in about 14 minutes. The hold repair that followed found 1,697 endpoints under the 10 ps
+margin (WNS -43.0 ps, TNS -3.49 ns) and ran 40 minutes without a second progress line. A stack sample
+showed why: on global-route parasitics the resizer routes the dirty nets again after each hold buffer
+it adds (``RepairHold::makeHoldDelay`` into ``GlobalRouter::updateDirtyRoutes``). G1 was stopped at
+2 h 30 min.
+
+The last rounds now repair hold on placement estimates and judge it on the rerouted wires of the next
+round (flow/lib/routed.tcl, ``last_rounds``, which the stage calls). Run G1b runs them on P1g's
+grt.odb, whose state is the stage's after its sizing (it reads the same 133 slew pins and -43.0 ps),
+eight threads.
 
 The top's port registers and the derate (probe on T4p)
 ------------------------------------------------------

@@ -1,6 +1,7 @@
 # ROUTED WIRES
-# Steps that only the global-route stage takes, on global-route parasitics: clock groups balanced again
-# and repeaters kept beside their drivers. Sourced after flow/lib/clock.tcl and flow/lib/detours.tcl.
+# Steps that only the global-route stage takes, on global-route parasitics: clock groups balanced again,
+# repeaters kept beside their drivers, wire repair that legalizes its own buffers, and the last rounds
+# of slew, capacitance and hold repair. Sourced after flow/lib/clock.tcl and flow/lib/detours.tcl.
 
 # GROUP BALANCE ON ROUTED WIRES
 # The tree stage balances the groups on estimated wires, and on global-route wires they part again: in
@@ -129,3 +130,67 @@ proc fence_driver_repeaters {insts} {
   return $joined
 }
 
+# REPAIR ON ROUTED WIRES
+# With global-route parasitics, repair_design legalizes the buffers that it adds itself. A long-wire
+# buffer over a macro column then found no site within the legalizer's 100 rows and stopped the stage
+# (DPL-0036, run record R13). Without wire repair (run M) the detours kept slews of 350 ps and wire
+# segments of 200 ps (-187 ps). So a stopped repair is legalized by the flow's own rules, which send a
+# cell over a macro to the band and retry with the whole core in reach, and the moved cells' nets are
+# routed again before repair goes on.
+proc repair_design_legal {args} {
+  for {set try 1} {$try <= 5} {incr try} {
+    if {![catch {repair_design {*}$args} message]} {
+      return
+    }
+    puts "grt: repair_design stopped ($message), legalizing before try [expr {$try + 1}]"
+    global_route -start_incremental
+    fence_new_cells
+    legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  error "grt: repair_design stopped five times"
+}
+
+# LAST ELECTRICAL AND HOLD ROUNDS
+# Each repair round fixes slew and hold before its cells are legalized and their nets routed again,
+# and the sizing after the rounds fixes setup only. On the engine (R21) the stage ended with 133 pins
+# over the slew limit on its own estimate, and hold at FF went from +4.7 ps after round 1 to -43.0 ps
+# after round 2's reroute, at the hash banks' macro write pins; the detailed route kept the hold
+# (-43.8 ps) and took the slew misses to 1,605 pins (a history read net at 409 ps on the global
+# route's estimate read 586 ps extracted). The first ECO round then put 654 slew and 1,290 hold
+# buffers into the routed engine, and their nets did not fit. A level may end with rounds on the
+# rerouted wires (grt_last_rounds) that repair slew and capacitance with a margin for the detailed
+# route (grt_slew_margin_pct, grt_cap_margin_pct) and hold with a margin (grt_hold_margin_ps), each
+# legalized and routed again, until none of these misses is left.
+proc last_round_misses {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+}
+proc last_rounds {} {
+  global grt_last_rounds grt_slew_margin_pct grt_cap_margin_pct grt_hold_margin_ps max_utilization level_dir
+  set hold_buffers [expr {[info exists ::hold_buffer_percent] ? $::hold_buffer_percent : 20}]
+  for {set round 1} {$round <= $grt_last_rounds} {incr round} {
+    lassign [last_round_misses] slew capacitance fast slow
+    puts [format "grt: last round %d starts with %d slew and %d capacitance pins, hold %.1f ps (FF) and %.1f ps (SS)" \
+      $round $slew $capacitance $fast $slow]
+    if {$slew == 0 && $capacitance == 0 && $fast >= 0 && $slow >= 0} break
+    set cells_before_repair [cell_states]
+    repair_design_legal -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
+    # On global-route parasitics hold repair routes the dirty nets again after each buffer it adds (a
+    # stack sample in run G1, R21); with 1,697 endpoints under the margin it ran 40 minutes without a
+    # second progress line and was stopped. So the last rounds repair hold on placement estimates, and
+    # the next round judges it on the rerouted wires.
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+    global_route -start_incremental
+    settle_detours [cells_not_in $cells_before_repair]
+    legalize_changed $cells_before_repair
+    global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    write_stage_report grt_last$round
+  }
+  lassign [last_round_misses] slew capacitance fast slow
+  puts [format "grt: after the last rounds %d slew and %d capacitance pins, hold %.1f ps (FF) and %.1f ps (SS)" \
+    $slew $capacitance $fast $slow]
+}
