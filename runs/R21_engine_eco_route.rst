@@ -153,10 +153,23 @@ showed why: on global-route parasitics the resizer routes the dirty nets again a
 it adds (``RepairHold::makeHoldDelay`` into ``GlobalRouter::updateDirtyRoutes``). G1 was stopped at
 2 h 30 min.
 
-The last rounds now repair hold on placement estimates and judge it on the rerouted wires of the next
-round (flow/lib/routed.tcl, ``last_rounds``, which the stage calls). Run G1b runs them on P1g's
-grt.odb, whose state is the stage's after its sizing (it reads the same 133 slew pins and -43.0 ps),
-eight threads.
+Run G1b (commit 3b6471a, eight threads) then ran the last rounds with the hold repair on placement
+estimates (flow/lib/routed.tcl, ``last_rounds``) on P1g's grt.odb, whose state is the stage's after
+its sizing (it read the same 133 slew pins and -43.0 ps). Its repair_design gave G1's 1,200 buffers
+again. On placement estimates the hold repair saw 3,476 endpoints under the margin, down to -65.6 ps
+(TNS -11.4 ns, ``u_ctrl/op_write_q_reg/SE`` worst), against 1,697 and -43.0 ps on the global route's
+wires, and added 4,768 hold buffers (+1.4% area). The legalization after it then crashed: signal 11
+in ``GlobalRouter::addDirtyNet`` from the incremental global route's callback, as ``settle_detours``
+moved a cell (15 min 12 s, 2.7 GB). So placement estimates ask for four times the hold buffers that
+the round needs, and the round did not finish on either kind of parasitics.
+
+The engine therefore runs no last round (``grt_last_rounds 0``, flow/lzc_engine/routing.tcl, listed
+with the other settings not yet taken), and the round's hold repair is back on global-route
+parasitics (flow/lib/routed.tcl). The global route stage's end is still P1g's: 133 slew pins and
+-43.0 ps of hold at FF. What the next attempt needs is a hold repair at this stage whose cost is
+bounded: fewer endpoints under the margin (nine of the ten worst at the stage's end are hash banks 2
+and 3's register-file write pins; the other 194 of sign-off's 204 at FF were not listed), or a repair
+that changes the few nets that matter rather than every endpoint under the margin.
 
 The top's port registers and the derate (probe on T4p)
 ------------------------------------------------------

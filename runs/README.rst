@@ -65,4 +65,6 @@ R20    top, global route       0421f8a    -58.2       -12.93        -70.0       
 R20    engine, ECO round 0     0421f8a    -114.7      \-            -43.8        179        38        no   \-            ECO grt stopped
 R21    engine, ECO round 0     2731722    -114.7      \-            -43.8        \-         47,210    no   \-            route stopped
 R21    engine, sign-off        fdd53c0    -114.7      -9.07         -43.8        0          38        no   11,105        ECO_ROUNDS=0
+R21    engine, global route    51ceb87    \-          \-            -43.0        \-         \-        no   \-            G1, stopped
+R21    engine, global route    3b6471a    \-          \-            -65.6        \-         \-        no   \-            G1b, crashed
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

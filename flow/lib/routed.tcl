@@ -179,9 +179,9 @@ proc last_rounds {} {
     repair_design_legal -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
     # On global-route parasitics hold repair routes the dirty nets again after each buffer it adds (a
     # stack sample in run G1, R21); with 1,697 endpoints under the margin it ran 40 minutes without a
-    # second progress line and was stopped. So the last rounds repair hold on placement estimates, and
-    # the next round judges it on the rerouted wires.
-    estimate_parasitics -placement
+    # second progress line and was stopped. On placement estimates instead (run G1b) it saw 3,476
+    # endpoints down to -65.6 ps and added 4,768 buffers, and the legalization after it crashed
+    # (signal 11 in the incremental global route's callback). Neither finishes a round on the engine.
     repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
     global_route -start_incremental
     settle_detours [cells_not_in $cells_before_repair]

@@ -24,12 +24,14 @@ set grt_macro_clock_buffers 0
 set grt_clock_rebalance 0
 set grt_clock_step_ps 20.0
 set grt_driver_repeaters 0
-# Last rounds after the repair rounds and the sizing, on the rerouted wires (flow/grt.tcl, R21). Hold at
-# FF read -43.0 ps after the global route and -43.8 ps on the detailed route's extraction (R20), so the
-# detailed route moves it little and 10 ps of margin covers it. Slew moves more: two history read nets
-# went from 409 and 427 ps on the global route's estimate to 586 and 568 ps extracted, so slew and
-# capacitance are repaired to 25% under their limits.
-set grt_last_rounds 3
+# Not yet taken (R21, runs G1 and G1b): last rounds after the repair rounds and the sizing, on the
+# rerouted wires (flow/lib/routed.tcl, last_rounds). Hold at FF read -43.0 ps after the global route
+# and -43.8 ps on the detailed route's extraction (R20), so 10 ps of margin would cover the route.
+# Slew moves more: two history read nets went from 409 and 427 ps on the global route's estimate to
+# 586 and 568 ps extracted, so slew and capacitance would be repaired to 25% under their limits. The
+# slew repair of a round took 14 minutes (1,200 buffers), but its hold repair did not finish a round
+# on either kind of parasitics, so the engine runs none until hold repair at this stage is bounded.
+set grt_last_rounds 0
 set grt_slew_margin_pct 25
 set grt_cap_margin_pct 25
 set grt_hold_margin_ps 10

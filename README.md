@@ -28,10 +28,12 @@ Where each level stands now (run records in runs/, newest first):
   but its detailed route left 47,210 markers after the first step. The second step ran at a pace of
   about six hours for the round and was stopped. The round's 654 slew buffers and 1,290 hold buffers do
   not fit into the routed engine.
-- Engine global route (R21, run G1 running): the misses the ECO had to repair are already there at the
-  end of the global route stage, which left 133 slew pins on its own estimate and -43.0 ps of hold at
-  FF after its second round's reroute. The stage now ends with rounds that repair slew to 25% under the
-  limit and hold to a 10 ps margin on the rerouted wires (commit 51ceb87).
+- Engine global route (R21): the misses the ECO had to repair are already there at the end of the global
+  route stage, which left 133 slew pins on its own estimate and -43.0 ps of hold at FF after its second
+  round's reroute. Last rounds that repair slew to 25% under the limit and hold to a 10 ps margin on the
+  rerouted wires were tried. The slew repair worked (1,200 buffers in 14 minutes). The hold repair
+  stalled on global-route parasitics (G1). On placement estimates it added 4,768 buffers, and the
+  legalization after it crashed (G1b). The rounds are in flow/lib/routed.tcl but off for the engine.
 - Top: the worst port path (`m_tok0_ready` into `m_tok0_data[4]_reg`) is bound by the 5% OCV on the
   unshared clock insertion. The port register's capture clock ends 94.5 ps before the reference
   register's launch clock, because the two share only the clock port and its first buffer of about
@@ -110,8 +112,8 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   and route.
 - The global route stage of P1g ends with 133 slew pins on its own estimate and -43.0 ps of hold at FF,
   lost when its second repair round's 907 slew buffers were legalized and routed again (R17, R21). The
-  detailed route keeps the hold and takes the slew misses to 1,587 pins. The stage now ends with last
-  rounds on the rerouted wires (R21, run G1); no route has been made from them yet.
+  detailed route keeps the hold and takes the slew misses to 1,587 pins. Last rounds on the rerouted wires
+  did not finish (R21, runs G1 and G1b) and are off.
 - The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready` into
   `m_tok0_data[4]_reg`), is open (R16 to R21). With far leaf groups hung on the nearest free leaf (R20,
   T4p) hold at FF is -23.5 ps and setup -44.5 ps after the tree. The port register is not early at the
