@@ -49,10 +49,10 @@ if {[file exists [eco_marker_report $round]]} {
 }
 puts "eco: round $round, $changed cells new or changed, $rerouted nets to route again, $carried more named by the route's markers"
 # The incremental route ends with the overflow it has after one pass (-allow_congestion). Without the
-# flag it adds every net through an overflowed gcell and routes again, up to 30 times: on the engine's
+# flag it adds the nets through overflowed gcells and routes again, round after round: on the engine's
 # round 0 (R20) that ran 2 h 7 min on one thread without ending, and a full route of the same repair
-# ended on 179 tracks of overflow, one track over in each of 162 gcells. The congestion report lists
-# those gcells, and the detailed router, which has the real tracks, takes their nets.
+# ended on 179 tracks of overflow, one track over in each of 162 gcells. With the flag the same route
+# ended in 39 minutes (R21), and the detailed router, which has the real tracks, takes their nets.
 global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/eco_congestion.rpt
 set report [open $level_dir/eco_$round.changed w]
 puts $report [list $changed $rerouted $carried]

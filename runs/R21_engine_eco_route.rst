@@ -10,9 +10,9 @@ estimate.
 The ECO round's global route ends with its overflow
 ---------------------------------------------------
 
-Without ``-allow_congestion`` the global router's incremental route adds every net through an
-overflowed gcell to its dirty nets and routes them again, up to 30 times, and each pass runs its 50
-overflow iterations; that is where R20's round stood for two hours. The round now ends its
+Without ``-allow_congestion``, once a pass leaves overflow, the global router's incremental route
+adds the nets through overflowed gcells to its dirty nets and routes them again, round after round;
+that is where R20's round stood for two hours (its dirty-net rounds, seen in a stack sample). The round now ends its
 incremental route with ``global_route -end_incremental -allow_congestion`` (flow/eco.tcl, commit
 2731722): one pass, and the overflow it leaves goes to the detailed router, which has the real
 tracks.
@@ -49,17 +49,18 @@ step                                   markers   time
 Step 1 left 47,210 markers, against 555 in round 2's step 1, which released 27 nets: 19,822 shorts
 (4,669 on M2, 5,509 on M3, 4,411 on M4, 2,384 on M5, 2,095 on M6, 754 on vias), 10,386 end-of-line
 keep-outs and 2,143 end-of-line spacing, 3,795 metal spacing, 3,680 cut spacing on V3 to V5 and 7,384
-rechecks. The released nets were routed
-through the wires that the incremental mode keeps fixed, so the DRC steps that follow rip up both.
+rechecks. The released nets were routed through the wires that the incremental mode keeps fixed, so
+the DRC steps that follow rip up both.
 Step 2 (DRC rows, offset 0) stood at 40,850 markers at 50% of its tiles after 43 minutes, about
 three times as long per tile as round 2's DRC steps, and was stopped at 07:00. At that rate the four
-DRC steps would have taken about six hours, past the end of the session, and four DRC steps took
+DRC steps would have taken about six hours, more than the time left for the run, and four DRC steps took
 round 2's 555 markers only to 38, so they would not have cleared 47,210. No ECO'd route exists.
 
 What follows from it: the repair's 2,237 new and changed cells cannot go into the routed engine as an
 ECO. The misses that the ECO had to repair come from the global route stage, which ends with misses
-that the detailed route keeps or enlarges (below), so they are now repaired there, before the
+that the detailed route keeps or enlarges (below), so they have to be repaired there, before the
 detailed route.
+
 The engine's route judged by sign-off (run of record)
 -----------------------------------------------------
 
@@ -78,10 +79,11 @@ routing                             14 rule items fail, every marker at x 123 to
                                     83 um (the 38 handed-on markers)
 DRC (102 of 507 windows)            M4.S.2 and M5.S.2, two each, in the same window
 LVS                                 5 shorts, the same window's nets
-setup at SS, func                   -114.7 ps, 468 of 18,038 endpoints (history bank to macro
-                                    write data and to the aligners)
-hold at FF, func                    -43.8 ps, 204 endpoints (hash bank 2 and 3 register-file write
-                                    pins); -19.3 ps at SS on 6
+setup at SS, func                   -114.7 ps, 468 of 18,038 endpoints (worst from the row
+                                    writer to history bank 1's macro write data; in bist mode
+                                    history bank 0 to aligner 3)
+hold at FF, func                    -43.8 ps, 204 endpoints (worst at hash bank 2's register-file
+                                    write data); -19.3 ps at SS on 6
 output setup at SS                  -2.6 ps at ``bist_fail[11]`` (bank 3's ``fail_reg``)
 slew at SS                          1,587 pins over 320 ps, worst 586.5 ps (``u_history/_3837_/A1``)
 port skew                           51.6 ps at SS against 50, 2 of 1,415 port registers (bank 3's
@@ -97,8 +99,9 @@ placement, grid, macros, corners    pass
 ==================================  ==========================================================
 
 Against R08 on the first floorplan, setup went from -706 ps to -114.7 ps, hold at FF from -79 ps to
--43.8 ps (the csv's worst hold over every mode and corner from -90.3 ps to -43.8 ps), port skew from 102 ps to 51.6 ps and clock slew from 346 ps to
-105.5 ps; the slew misses grew from 739 to 1,587 pins. All three failed checks sit in the one window
+-43.8 ps (the csv's worst hold over every mode and corner from -90.3 ps to -43.8 ps), port skew from
+102 ps to 51.6 ps and clock slew from 346 ps to 105.5 ps; the slew misses grew from 739 to 1,587
+pins. All three failed checks sit in the one window
 at the west macro group's inner edge.
 
 Where the ECO's misses come from: the global route stage's end
@@ -132,15 +135,15 @@ pin                                       global route  extracted   net
 ``u_history/_4227_/A2``                   350.0 ps      563.5 ps    BUFx16f at (218, 73) to (357, 47), 42.3 fF
 ========================================  ============  ==========  ==========================================
 
-So the stage hands the detailed route slew misses that it already sees, and the route makes them 35%
-to 60% worse: the 133 pins became 1,605. The ECO round's 654 slew buffers and 1,290 hold buffers were
+So the stage hands the detailed route slew misses that it already sees, and the route makes them 33%
+to 61% worse: the 133 pins became 1,605. The ECO round's 654 slew buffers and 1,290 hold buffers were
 the repair of what the global route stage left.
 
-The global route stage now ends with last rounds (flow/grt.tcl, commit 51ceb87): slew and capacitance
+The global route stage was given last rounds (flow/grt.tcl, commit 51ceb87): slew and capacitance
 repaired to 25% under their limits, hold to a 10 ps margin at both corners, the new cells legalized
 and their nets routed again, up to three rounds, until none of these misses is left
 (flow/lzc_engine/routing.tcl). The hold margin is small since hold WNS at FF moved by 0.8 ps from
-the global route to the extracted route; the slew margin covers part of the route's 35% to 60%, and
+the global route to the extracted route; the slew margin covers part of the route's 33% to 61%, and
 the buffers it adds shorten the longest nets.
 
 Run G1 (commit 51ceb87, four threads, on a copy of P1g's tree database) ran the stage through its
@@ -160,8 +163,9 @@ again. On placement estimates the hold repair saw 3,476 endpoints under the marg
 (TNS -11.4 ns, ``u_ctrl/op_write_q_reg/SE`` worst), against 1,697 and -43.0 ps on the global route's
 wires, and added 4,768 hold buffers (+1.4% area). The legalization after it then crashed: signal 11
 in ``GlobalRouter::addDirtyNet`` from the incremental global route's callback, as ``settle_detours``
-moved a cell (15 min 12 s, 2.7 GB). So placement estimates ask for four times the hold buffers that
-the round needs, and the round did not finish on either kind of parasitics.
+moved a cell (15 min 12 s, 2.7 GB). So placement estimates see twice the endpoints and a 22.6 ps
+worse hold than the global route's wires and ask for 4,768 buffers, and the round did not finish on
+either kind of parasitics.
 
 The engine therefore runs no last round (``grt_last_rounds 0``, flow/lzc_engine/routing.tcl, listed
 with the other settings not yet taken), and the round's hold repair is back on global-route
