@@ -175,6 +175,18 @@ bounded: fewer endpoints under the margin (nine of the ten worst at the stage's 
 and 3's register-file write pins; the other 194 of sign-off's 204 at FF were not listed), or a repair
 that changes the few nets that matter rather than every endpoint under the margin.
 
+A probe on the stage's database (global-route parasitics, FF, two threads) read the two worst hold
+paths. Both launch from gated register groups of the hash unit and the hash banks
+(``u_hash/look3_bucket[22]_reg`` clocked at 215.5 ps, ``u_hash_banks/g_bank[2].fwd_data_q[38]_reg``
+at 210.3 ps) into a register file whose write clock arrives at 328.1 ps and 310.0 ps, through
+``clkbuf_3_4_0_clk_regs`` (76.1 ps at FF, driving nine loads) and the macro clock buffers
+``macro_clock_1`` and ``macro_clock_2`` (about 51 fF each). With the register file's 50 ps hold time
+(the kit's typical-only view) and 8 ps of uncertainty, the data, 115 to 128 ps after its clock, needs
+158 to 171 ps. So the misses come from the register files' write clock standing 100 to 113 ps after
+their write-data registers' clocks, which hold buffers pay for one path at a time. Bringing those
+macro clocks toward the launching groups at the tree stage would remove the cause; its effect on the
+register files' read paths (setup) has not been looked at.
+
 The top's port registers and the derate (probe on T4p)
 ------------------------------------------------------
 

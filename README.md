@@ -34,6 +34,8 @@ Where each level stands now (run records in runs/, newest first):
   rerouted wires were tried. The slew repair worked (1,200 buffers in 14 minutes). The hold repair
   stalled on global-route parasitics (G1). On placement estimates it added 4,768 buffers, and the
   legalization after it crashed (G1b). The rounds are in flow/lib/routed.tcl but off for the engine.
+  The two worst hold paths come from the hash banks' register-file write clock, which stands 100 to
+  113 ps after the clocks of the registers that write it (probe on P1g's grt.odb).
 - Top: the worst port path (`m_tok0_ready` into `m_tok0_data[4]_reg`) is bound by the 5% OCV on the
   unshared clock insertion. The port register's capture clock ends 94.5 ps before the reference
   register's launch clock, because the two share only the clock port and its first buffer of about
