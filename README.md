@@ -189,9 +189,10 @@ engine, which has no guides, shows the detailed route's marker rounds (flow/lib/
 `release_marker_nets`) refusing a marker that names an unknown net or no net
 (scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit d33d336 passed in 31 min 39 s (1,899 s) as `.ci/run` with
-`NUM_THREADS=2` (three jobs of two threads, empty HOME) beside the engine's global route trial G1 on four
-threads; the clone stood outside the work tree, so its lock check was N/A (R21). A CI run from a fresh clone of commit 5349c13 passed in 1 h 13 min (4,354 s) as `make -j1 -Otarget ci
+A CI run from a fresh clone of commit 2f5ef59 passed in 29 min 11 s (1,751 s) as `.ci/run` with
+`NUM_THREADS=4` (three jobs of four threads, empty HOME), and one of d33d336 in 31 min 39 s with
+`NUM_THREADS=2` beside the engine's global route trial G1; the clones stood outside the work tree, so
+their lock check was N/A (R21). A CI run from a fresh clone of commit 5349c13 passed in 1 h 13 min (4,354 s) as `make -j1 -Otarget ci
 NUM_THREADS=2` (one job, each process held to 7 GB, empty HOME) beside the engine's ECO probes; the
 clone stood outside the work tree, so its lock check found no lock to compare (N/A) (R20). A CI run from a fresh clone of commit 1b9f710 passed in 2 h 2 min as `make -j1 -Otarget ci
 NUM_THREADS=1` (one job, each process held to 7 GB) beside the engine's route (R19). A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
