@@ -69,8 +69,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max $scan_budget $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
-  set_input_delay {*}$outside -max 500 $inputs
+  # Before the tree the clock is ideal, and a port path loses nothing to the derates. With the tree, its
+  # launch is the reference register's late arrival and its capture the port register's early one, and
+  # the 5% derates set them a tenth of the insertion apart, which reconvergence pessimism removal does
+  # not give back: 108 ps at 909 ps of insertion in run T5 (R22). Placement and its repair see the
+  # budgets less that loss, so that they keep the port logic short; the tree stage on times them as
+  # sign-off does.
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set tree_loss [expr {$mode eq "flow" && !$built ? 100 : 0}]
+  set_input_delay {*}$outside -max [expr {500 + $tree_loss}] $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 400 $outputs
+  set_output_delay {*}$outside -max [expr {400 + $tree_loss}] $outputs
   set_output_delay {*}$outside -min 0 $outputs
 }

@@ -68,7 +68,12 @@ set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt]
 set clock_delay_buffer BUFx2_ASAP7_75t_$primary_vt
 set clock_balance_tolerance_ps 6.0
 set clock_wire_layer M5
-set clock_min_layer M4
+# The tree is sized and balanced on M5's resistance, so its wires are routed on M5 and M6 alone. With
+# M4 allowed, the global route put the east tree buffers' wires on M3 and M4 (clknet_3_4_0_clk_regs:
+# 59 um of M3 in the channel between hash banks 2 and 3; clknet_1_1_1_clk_regs: 124 um of M4), and the
+# macro clocks behind them came 42 to 49 ps later at FF than the tree stage had estimated, which took
+# hash banks 2 and 3 to -43 ps of hold (probe on P1g, R22).
+set clock_min_layer M5
 set cts_setup_margin_ps 10
 set hold_margin_ps 5
 

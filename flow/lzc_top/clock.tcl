@@ -1,5 +1,8 @@
 source flow/lzc_top/latency.tcl
 
+# Leaves that a port branch buffer drives through each of its sub-branches (port_leaves).
+set clock_port_branch_fanout 8
+
 proc create_buffer {name cell x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -59,12 +62,20 @@ proc split_long_leaves {span_um cell port} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent <= $span} continue
-
-    set groups [groups_along_x $sinks $span]
     set driver_inst [$driver getInst]
     lassign [$driver_inst getLocation] driver_x driver_y
     set free [expr {$net in $free_nets}]
+    # A free leaf whose sinks lie close together but far from their driver is one group, hung on the
+    # nearest free leaf as a wide leaf's groups are. Three test registers at the west edge were left on
+    # a leaf driven from far off, whose wire repair put two buffers on it: clocked 158 ps after the
+    # register that launches into them at FF, they missed hold by 74 ps after the tree (run T5, R22).
+    if {$extent <= $span} {
+      lassign [group_centre $sinks] x y
+      if {!$free || abs($x - $driver_x) + abs($y - $driver_y) <= $span} continue
+      set groups [list $sinks]
+    } else {
+      set groups [groups_along_x $sinks $span]
+    }
     foreach group $groups {
       lassign [group_centre $group] x y
       insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell $cell \
@@ -181,6 +192,7 @@ proc port_leaves {side iterms port} {
     lassign [create_buffer clock_ports_${side}_branch $clock_trunk_buffer $x $y] inst branch_net
     [$inst findITerm A] connect $branch_parent
   }
+  set leaves {}
   foreach run $runs {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / [llength $run]}]
@@ -190,8 +202,30 @@ proc port_leaves {side iterms port} {
     foreach sink $run {
       [lindex $sink 0] connect $net
     }
+    lappend leaves [list $inst $x $y]
     lappend parents [$parent getName]
     incr index
+  }
+  # The branch drives its leaves through sub-branches of at most a fanout each, cut along x. Driving
+  # 39 leaves alone, the east branch carried 167.5 fF of wire, and a leaf behind it took 320.5 ps at
+  # FF, so the token registers were clocked 275 ps after the reference register and missed hold by
+  # 109 ps after the tree (run T5b, R22).
+  global clock_port_branch_fanout
+  if {[info exists branch_net] && [llength $leaves] > $clock_port_branch_fanout} {
+    set leaves [lsort -real -index 1 $leaves]
+    set count [expr {int(ceil([llength $leaves] / double($clock_port_branch_fanout)))}]
+    for {set sub 0} {$sub < $count} {incr sub} {
+      set part [lrange $leaves [expr {$sub * [llength $leaves] / $count}] [expr {($sub + 1) * [llength $leaves] / $count - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
+      lassign [create_buffer clock_ports_${side}_sub_$sub $clock_trunk_buffer $x $y] inst net
+      [$inst findITerm A] connect $branch_net
+      foreach leaf $part {
+        set input [[lindex $leaf 0] findITerm A]
+        $input disconnect
+        $input connect $net
+      }
+    }
   }
   return [list [llength $iterms] $index [lsort -unique $parents]]
 }

@@ -100,7 +100,9 @@ set clock_port_outputs {s_axis_tready m_tok*}
 set clock_port_window_ps 20.0
 set clock_port_branch 1
 set clock_wire_layer M5
-set clock_min_layer M4
+# The tree is sized and balanced on M5's resistance, so its wires are routed on M5 to M7 alone, as in
+# the engine, where wires on M3 and M4 made the routed tree up to 49 ps later than its estimate (R22).
+set clock_min_layer M5
 set cts_setup_margin_ps 10
 # The engine's views are written before its final database exists, and its routed tree can come out
 # later than the view said, so hold is repaired with more margin than in the engine.
