@@ -116,14 +116,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # on the wires that they then drive (R13: -17.6 ps before legalizing, -187.2 ps after). A level may end
 # with a round that only resizes, since a resized cell stays where it stands.
 if {[info exists grt_final_sizing] && $grt_final_sizing} {
-  set cells_before_repair [cell_states]
-  repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}] \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  global_route -start_incremental
-  legalize_changed $cells_before_repair
-  global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  write_stage_report grt_sizing
+  sizing_round grt_sizing
 }
 # LAST ELECTRICAL AND HOLD ROUNDS
 # A level may end with rounds that repair slew, capacitance and hold on the rerouted wires

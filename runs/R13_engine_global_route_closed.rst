@@ -116,7 +116,7 @@ back to the mean.
 Not run
 -------
 
-No detailed route was started: the issue's threshold for one is about 30 ps of setup and 50 ps of
+No detailed route was started: the threshold for one is about 30 ps of setup and 50 ps of
 hold at global route after repair, and M reads -187 ps. The ECO rounds, now shared by both levels
 (flow/eco.tcl, flow/eco_extract.tcl) and in the chain to final at both, have not run on a routed
 engine. Sign-off has not judged this floorplan; its latest figures are still R08's and R09's.

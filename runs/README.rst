@@ -67,4 +67,12 @@ R21    engine, ECO round 0     2731722    -114.7      \-            -43.8       
 R21    engine, sign-off        fdd53c0    -114.7      -9.07         -43.8        0          38        no   11,105        ECO_ROUNDS=0
 R21    engine, global route    51ceb87    \-          \-            -43.0        \-         \-        no   \-            G1, stopped
 R21    engine, global route    3b6471a    \-          \-            -65.6        \-         \-        no   \-            G1b, crashed
+R22    engine, global route    f67625e    +10.0       0             -15.8        0          \-        no   \-            clock M5-M6, E1
+R22    engine, global route    f67625e    \-          \-            \-           \-         \-        no   \-            E2, stopped
+R22    engine, global route    f67625e    -46.5       -0.29         -19.3        \-         \-        no   \-            last round, E3
+R22    top, clock tree         3668646    -56.5       -11.29        -74.0        \-         \-        no   \-            R21 views, T5
+R22    top, clock tree         3668646    -252.4      -26.42        -109.2       \-         \-        no   \-            one branch, T5b
+R22    top, clock tree         3668646    -231.0      -2.41         -95.3        \-         \-        no   \-            token fence, T6
+R22    top, clock tree         f67625e    -31.9       -2.07         -82.5        \-         \-        no   \-            sub-branches, T5c
+R22    top, global route       f67625e    -85.8       -18.84        +2.0         0          \-        no   \-            T5c
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

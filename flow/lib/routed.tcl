@@ -167,6 +167,19 @@ proc last_round_misses {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 }
+# A round that only resizes for setup, so that no cell moves far: a resized cell stays where it stands.
+proc sizing_round {name} {
+  global cts_setup_margin_ps repair_passes max_utilization level_dir
+  set cells_before_repair [cell_states]
+  repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -max_utilization [expr {100 * $max_utilization}] \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  global_route -start_incremental
+  legalize_changed $cells_before_repair
+  global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  write_stage_report $name
+}
+
 proc last_rounds {} {
   global grt_last_rounds grt_slew_margin_pct grt_cap_margin_pct grt_hold_margin_ps max_utilization level_dir
   set hold_buffers [expr {[info exists ::hold_buffer_percent] ? $::hold_buffer_percent : 20}]
@@ -182,13 +195,23 @@ proc last_rounds {} {
     # second progress line and was stopped. On placement estimates instead (run G1b) it saw 3,476
     # endpoints down to -65.6 ps and added 4,768 buffers, and the legalization after it crashed
     # (signal 11 in the incremental global route's callback). Neither finishes a round on the engine.
-    repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+    # A level may leave hold to the ECO stage: with the clock wires on M5 and above the stage ended at
+    # -15.8 ps of hold at FF (run E1), and this repair stalled again in run E2 (R22).
+    if {![info exists ::grt_last_hold] || $::grt_last_hold} {
+      repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffers -max_utilization [expr {100 * $max_utilization}]
+    }
     global_route -start_incremental
     settle_detours [cells_not_in $cells_before_repair]
     legalize_changed $cells_before_repair
     global_route -end_incremental -congestion_report_file $level_dir/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
     write_stage_report grt_last$round
+    # The slew buffers lengthen paths: in run E3 setup went from +10.0 ps to -46.5 ps at the aligners'
+    # history inputs (R22), so a level that ends its repair rounds with a sizing round ends each last
+    # round with one too.
+    if {[info exists ::grt_final_sizing] && $::grt_final_sizing} {
+      sizing_round grt_last${round}_sizing
+    }
   }
   lassign [last_round_misses] slew capacitance fast slow
   puts [format "grt: after the last rounds %d slew and %d capacitance pins, hold %.1f ps (FF) and %.1f ps (SS)" \

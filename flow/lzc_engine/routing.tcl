@@ -24,14 +24,16 @@ set grt_macro_clock_buffers 0
 set grt_clock_rebalance 0
 set grt_clock_step_ps 20.0
 set grt_driver_repeaters 0
-# Not yet taken (R21, runs G1 and G1b): last rounds after the repair rounds and the sizing, on the
-# rerouted wires (flow/lib/routed.tcl, last_rounds). Hold at FF read -43.0 ps after the global route
-# and -43.8 ps on the detailed route's extraction (R20), so 10 ps of margin would cover the route.
-# Slew moves more: two history read nets went from 409 and 427 ps on the global route's estimate to
-# 586 and 568 ps extracted, so slew and capacitance would be repaired to 25% under their limits. The
-# slew repair of a round took 14 minutes (1,200 buffers), but its hold repair did not finish a round
-# on either kind of parasitics, so the engine runs none until hold repair at this stage is bounded.
-set grt_last_rounds 0
+# The stage ends with one last round on the rerouted wires (flow/lib/routed.tcl, last_rounds): slew
+# and capacitance repaired to 25% under their limits, since the detailed route took two history read
+# nets from 409 and 427 ps on the global route's estimate to 586 and 568 ps extracted (R20), then a
+# sizing round. With the clock on M5 and M6 the stage ended at +10.0 ps of setup, -15.8 ps of hold at
+# FF and 197 slew pins (run E1); the last round's 1,131 buffers left 40 slew pins and -46.5 ps of
+# setup (run E3), and the sizing round brought setup back to +10.0 ps with 25 resized cells (run E4),
+# hold -19.3 ps at FF (R22). Its hold repair stalled on global-route parasitics in runs G1 (R21) and E2
+# (R22), so hold is left to the ECO stage.
+set grt_last_rounds 1
+set grt_last_hold 0
 set grt_slew_margin_pct 25
 set grt_cap_margin_pct 25
 set grt_hold_margin_ps 10
