@@ -69,7 +69,8 @@ R21    engine, global route    51ceb87    \-          \-            -43.0       
 R21    engine, global route    3b6471a    \-          \-            -65.6        \-         \-        no   \-            G1b, crashed
 R22    engine, global route    f67625e    +10.0       0             -15.8        0          \-        no   \-            clock M5-M6, E1
 R22    engine, global route    f67625e    \-          \-            \-           \-         \-        no   \-            E2, stopped
-R22    engine, global route    f67625e    -46.5       -0.29         -19.3        \-         \-        no   \-            last round, E3
+R22    engine, global route    f41478b    -46.5       -0.29         -19.3        \-         \-        no   \-            last round, E3
+R22    engine, global route    f41478b    +10.0       0             -19.3        \-         \-        no   \-            sizing, E4
 R22    top, clock tree         3668646    -56.5       -11.29        -74.0        \-         \-        no   \-            R21 views, T5
 R22    top, clock tree         3668646    -252.4      -26.42        -109.2       \-         \-        no   \-            one branch, T5b
 R22    top, clock tree         3668646    -231.0      -2.41         -95.3        \-         \-        no   \-            token fence, T6

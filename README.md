@@ -28,14 +28,13 @@ Where each level stands now (run records in runs/, newest first):
   but its detailed route left 47,210 markers after the first step. The second step ran at a pace of
   about six hours for the round and was stopped. The round's 654 slew buffers and 1,290 hold buffers do
   not fit into the routed engine.
-- Engine global route (R21): the misses the ECO had to repair are already there at the end of the global
-  route stage, which left 133 slew pins on its own estimate and -43.0 ps of hold at FF after its second
-  round's reroute. Last rounds that repair slew to 25% under the limit and hold to a 10 ps margin on the
-  rerouted wires were tried. The slew repair worked (1,200 buffers in 14 minutes). The hold repair
-  stalled on global-route parasitics (G1). On placement estimates it added 4,768 buffers, and the
-  legalization after it crashed (G1b). The rounds are in flow/lib/routed.tcl but off for the engine.
-  The two worst hold paths come from the hash banks' register-file write clock, which stands 100 to
-  113 ps after the clocks of the registers that write it (probe on P1g's grt.odb).
+- Engine global route (R22, commits f67625e and f41478b): the hash banks' late write clock at global
+  route came from clock wires on M3 and M4 (the tree is balanced on M5's resistance); the east macro
+  clocks were 42 to 49 ps later at FF than the tree stage's estimate. With the clock nets held to M5
+  and M6 (run E1), the stage ends at +10.0 ps of setup and -15.8 ps of hold at FF (P1g: +10.1 ps and
+  -43.0 ps), and its macro clock skew at FF is 30.8 ps (59.7). A last round of slew repair to 25% under
+  the limit and a sizing round then leave 40 slew pins, +10.0 ps of setup and -19.3 ps of hold at FF
+  (E3, E4, run on E1's database). The engine has not been routed with these changes.
 - Top: the worst port path (`m_tok0_ready` into `m_tok0_data[4]_reg`) is bound by the 5% OCV on the
   unshared clock insertion. The port register's capture clock ends 94.5 ps before the reference
   register's launch clock, because the two share only the clock port and its first buffer of about
@@ -112,10 +111,14 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   R20). Sign-off's routing, DRC and LVS fail on them (R21). A routing round does not remove the demand
   at that edge; spreading the logic there or widening the band would, at the cost of a new placement
   and route.
-- The global route stage of P1g ends with 133 slew pins on its own estimate and -43.0 ps of hold at FF,
-  lost when its second repair round's 907 slew buffers were legalized and routed again (R17, R21). The
-  detailed route keeps the hold and takes the slew misses to 1,587 pins. Last rounds on the rerouted wires
-  did not finish (R21, runs G1 and G1b) and are off.
+- The global route stage of P1g ended with 133 slew pins on its own estimate and -43.0 ps of hold at FF
+  (R17, R21), and the detailed route took the slew misses to 1,587 pins. The hold came from clock wires
+  that the global router put on M3 and M4 against the tree's M5 estimate; with the clock held to M5 and
+  M6 the stage ends at -15.8 ps of hold (R22, E1). Its new last round repairs slew to 25% under the
+  limit and then sizes: +10.0 ps of setup, -19.3 ps of hold at FF and 40 slew pins (E3, E4). Those
+  parts ran on each other's databases; the stage has not yet run in one piece with them, and no
+  detailed route has run on it. The rounds' hold repair on global-route parasitics stalls (G1, E2), so
+  hold is left to the ECO stage.
 - The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready` into
   `m_tok0_data[4]_reg`), is open (R16 to R21). With far leaf groups hung on the nearest free leaf (R20,
   T4p) hold at FF is -23.5 ps and setup -44.5 ps after the tree. The port register is not early at the
