@@ -109,9 +109,15 @@ pins were not counted again after E4; resizing 6 cells up and 19 to a faster thr
 So the engine's global route stage now ends, as E1, E3 and E4 in sequence, at +10.0 ps of setup,
 -19.3 ps of hold at FF and 40 slew pins: within the criteria for starting a detailed route (setup
 within about 30 ps and hold within about 50 ps, R17). The engine takes the last round with its sizing
-round and without hold repair (flow/lzc_engine/routing.tcl). The stage has not been run as one piece
-in this form; E1, E3 and E4 ran its parts on each other's databases. No detailed route was run: one
-takes about five hours (R18), more than this session had left.
+round and without hold repair (flow/lzc_engine/routing.tcl).
+
+E5 ran the stage in one piece with the flow of f41478b on E1's tree database (four threads): the
+repair rounds gave E1's figures again (+10.0 ps, -15.8 ps, 197 slew pins after the sizing step). The
+last round's slew repair found 897 pins and added 1,134 buffers on 777 nets; after they were legalized
+and routed, setup stood at -79.1 ps (TNS -1.36 ns), and the sizing round brought it to +10.0 ps (TNS
+0). The stage ends at +10.0 ps of setup, -19.3 ps of hold at FF, -18.9 ps at SS, 108 slew pins on its
+own estimate (counted after the sizing round, which E3's 40 were not), and 98,342 cells. No detailed
+route was run: one takes about five hours (R18), more than this session had left.
 
 The top on R21's engine views
 -----------------------------
@@ -209,3 +215,40 @@ The ready paths stay the top's open setup class. Their cause is now in two parts
 about 900 ps of insertion (a tenth of it, 90 to 108 ps), which sets the top's insertion through the
 engines' latency and the trunk, and the ready input's fanout to the output stage, which the placer
 keeps between the pins and the engines because the stage passes the ready on to its engine.
+
+The top routed and signed off on R21's engine views (T5c)
+---------------------------------------------------------
+
+T5c's global route database went through the flow's detailed route, the ECO stage with no round,
+final, GDS and views (``make -o build/lzc_top/grt.odb ECO_ROUNDS=0 top-final`` with the engine's views
+and GDS held by ``-o``, eight threads, flow of f41478b; the global route stage's database is T5c's, made
+by the flow of f67625e, whose top stages are the same). The detailed route ended with no violation
+after four iterations (6,843, 751, 461, 0) in 62 minutes at a peak of 12.0 GB. The ECO stage's
+extraction read 23 slew pins, -122.6 ps of setup at SS and -36.6 ps of hold at FF in its own analysis;
+the final stage's report read -49.1 ps of setup at SS, -20.4 ps of hold at FF and -3.4 ps at SS.
+
+Sign-off of record for the top (``signoff run signoff/lzc_top.toml --out build/signoff/lzc_top --record
+-j 8`` at commit 5c00a56, the first on the redrawn engine):
+
+SIGNOFF FAIL, 22 checks passed, in 88 minutes (5,308 s).
+
+- Slack (open): setup -44.5 ps at SS in func and bist, on 328 of 10,416 endpoints, all on the token
+  streams' ready paths (``m_tok1_ready`` into ``g_output[1].u_output_stage.skid_data[29]_reg/D``).
+  Hold -20.4 ps at FF on 108 endpoints (``g_engine[3].g_east.mid_data[32]_reg`` into
+  ``g_engine[3].g_east.u_word_stage1.skid_data[32]_reg/D``), -3.4 ps at SS on 4 and -4.4 ps at TT on 10.
+- Clocks (open): port skew 57.1 ps at SS against 50, on one of 1,242 port registers
+  (``u_reset_pipeline.band_reset_q_reg``); clock slew up to 87.0 ps at TT against 60 on 285 of 5,002
+  clock pins (``g_output[1].u_output_stage.skid_data[12]_reg/CLK`` worst), the port leaves.
+- Electrical (open): 23 pins over the 320 ps slew limit at SS (worst 362.8 ps, ``_23888_/A2``).
+- DRC (fail): two markers of M5.S.2 (vertical spacing of M5, 40 nm) at (148.43, 190.83) um, in the
+  north-west engine's outline; 460 of the die's 2,296 windows drawn. Their cause was not traced.
+- Macros (fail): the engine's abstract now matches its routed layout, so the pending row for it fails
+  as empty; the row is removed from tb/pending.
+- IR drop 1.49% on VDD and 1.33% on VSS against 2%, with each engine at its own run's 131 mW; power
+  539.2 mW. LVS, routing (no marker), placement, grid, parasitics, corners, power, bench, structure,
+  equivalence, coverage, gatesim, crossings, RTL, constraints and exceptions pass. Mutants stay open
+  (24 of 30, listed), and levels is open because the engine's own run fails.
+
+Against R09 (the first engine floorplan): setup -5.4 to -44.5 ps, hold at FF -106.1 to -20.4 ps,
+power 539.8 to 539.2 mW, wire length 265,249 to 361,204 um. runs/signoff.csv holds the figures, and
+doc/images/top_final_R22.png is this run's final database (flow/picture_final.tcl).

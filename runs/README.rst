@@ -71,9 +71,12 @@ R22    engine, global route    f67625e    +10.0       0             -15.8       
 R22    engine, global route    f67625e    \-          \-            \-           \-         \-        no   \-            E2, stopped
 R22    engine, global route    f41478b    -46.5       -0.29         -19.3        \-         \-        no   \-            last round, E3
 R22    engine, global route    f41478b    +10.0       0             -19.3        \-         \-        no   \-            sizing, E4
+R22    engine, global route    f41478b    +10.0       0             -19.3        0          \-        no   \-            one piece, E5
 R22    top, clock tree         3668646    -56.5       -11.29        -74.0        \-         \-        no   \-            R21 views, T5
 R22    top, clock tree         3668646    -252.4      -26.42        -109.2       \-         \-        no   \-            one branch, T5b
 R22    top, clock tree         3668646    -231.0      -2.41         -95.3        \-         \-        no   \-            token fence, T6
 R22    top, clock tree         f67625e    -31.9       -2.07         -82.5        \-         \-        no   \-            sub-branches, T5c
 R22    top, global route       f67625e    -85.8       -18.84        +2.0         0          \-        no   \-            T5c
+R22    top, detailed route     f41478b    \-          \-            \-           0          0          no   \-            62 min, T5c
+R22    top, sign-off           5c00a56    -44.5       -6.27         -20.4        0          2          no   4,185         R21 views
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

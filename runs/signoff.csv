@@ -16,19 +16,20 @@ lzc_engine,wire_length_um,1.26706e+06
 lzc_top,bench_bist_cycles,2644
 lzc_top,bench_cycles,3877
 lzc_top,bench_largest_offset,32720
+lzc_top,bench_record_copies,1
 lzc_top,bench_single_engine_gbps,8
-lzc_top,bench_split_offsets,177
+lzc_top,bench_split_offsets,166
 lzc_top,bench_throughput_gbps,32
-lzc_top,cell_area_um2,3941.46
-lzc_top,core_area_um2,216823
-lzc_top,die_area_um2,217981
+lzc_top,cell_area_um2,4184.71
+lzc_top,core_area_um2,221039
+lzc_top,die_area_um2,222213
 lzc_top,excepted_endpoints,152
 lzc_top,exceptions,4
-lzc_top,hold_slack_ns,-0.106095
+lzc_top,hold_slack_ns,-0.020353
 lzc_top,multicycles,19
 lzc_top,period_ns,1
-lzc_top,power_mw,539.844
-lzc_top,setup_slack_ns,-0.005353
-lzc_top,synth_cells,13669
-lzc_top,timed_endpoints,32373
-lzc_top,wire_length_um,265249
+lzc_top,power_mw,539.193
+lzc_top,setup_slack_ns,-0.044514
+lzc_top,synth_cells,16238
+lzc_top,timed_endpoints,32343
+lzc_top,wire_length_um,361204

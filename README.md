@@ -8,12 +8,12 @@ and both levels carry scan chains. The specification is in `doc/`: the plan (flo
 budgets), the interface specification (ports, registers, tokens, every ordering rule), the design review
 table and the integration notes.
 
-![Placed top around the fenced engines (run record R12)](doc/images/top_place.png)
+![Routed top with its four engines (run record R22)](doc/images/top_final_R22.png)
 
 ## Status
 
 Neither level is signed off. The sign-off runs of record are in runs/signoff.csv: R21 for the engine on
-the redrawn floorplan and R09 for the top, which was built on the first engine floorplan (R08).
+the redrawn floorplan and R22 for the top, built on the views of R21's routed engine.
 
 Where each level stands now (run records in runs/, newest first):
 
@@ -33,13 +33,20 @@ Where each level stands now (run records in runs/, newest first):
   clocks were 42 to 49 ps later at FF than the tree stage's estimate. With the clock nets held to M5
   and M6 (run E1), the stage ends at +10.0 ps of setup and -15.8 ps of hold at FF (P1g: +10.1 ps and
   -43.0 ps), and its macro clock skew at FF is 30.8 ps (59.7). A last round of slew repair to 25% under
-  the limit and a sizing round then leave 40 slew pins, +10.0 ps of setup and -19.3 ps of hold at FF
-  (E3, E4, run on E1's database). The engine has not been routed with these changes.
-- Top: the worst port path (`m_tok0_ready` into `m_tok0_data[4]_reg`) is bound by the 5% OCV on the
-  unshared clock insertion. The port register's capture clock ends 94.5 ps before the reference
-  register's launch clock, because the two share only the clock port and its first buffer of about
-  960 ps of insertion (R21, probe on T4p). The top has not been routed on the redrawn engine since R14,
-  and sign-off has not judged it on the redrawn engine.
+  the limit and a sizing round then leave +10.0 ps of setup, -19.3 ps of hold at FF and 108 slew pins
+  (the stage in one piece, run E5). The engine has not been routed with these changes.
+- Top, sign-off of record (R22, commit 5c00a56): the first on the redrawn engine, built from synthesis
+  on the views of R21's routed engine and routed with no violation. SIGNOFF FAIL with 22 checks passed. DRC fails on two M5 spacing markers at one point (148.43, 190.83 um, M5.S.2) in 460 sampled windows, and the macros check fails only because its pending row now passes, so the row is removed. Setup is -44.5 ps at
+  SS on 328 endpoints, all on the token streams' ready paths; hold is -20.4 ps at FF on 108. Port skew
+  is 57.1 ps against 50 on one of 1,242 port registers, and clock slew up to 87.0 ps against 60 on 285
+  pins. 23 pins are over the slew limit. The engine's abstract now matches its routed layout, so the
+  macros check passes on it. IR drop (1.49% VDD, 1.33% VSS), LVS, routing, power (539.2 mW), the bench,
+  coverage, equivalence and the logic checks pass.
+- Top ready paths (R21, R22): the 5% derate on about 900 ps of insertion takes 90 to 108 ps of the
+  500 ps input budget, with no reconvergence credit against the reference register. Placement now
+  sees the budgets less that loss before the tree. A fence that pulled the output stages to their pins
+  (T6) broke the stages' ready to their engines (-231 ps), so the stages stay where the placer puts
+  them.
 
 The table gives each target with the run and commit that measured it.
 
@@ -59,17 +66,17 @@ The table gives each target with the run and commit that measured it.
 | engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 54.5% after the global route, outline held to the 46,600 um2 goal | R16 run P1, R17 run P1g |
 | engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass (R08); on the redrawn floorplan DRC fails (102 of 507 windows, M4 and M5 spacing in one window), LVS fails (5 shorts), IR drop 0.49% passes | R08; R21, fdd53c0 |
 | SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
-| top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) | R09 |
-| top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) | R09 |
+| top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) on the first engine; -44.5 ps (328) on the redrawn engine | R09; R22, 5c00a56 |
+| top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) on the first engine; -20.4 ps (108) on the redrawn engine | R09; R22, 5c00a56 |
 | flat timing, both final netlists, every mode | 0 | setup -706 ps at SS, hold -99 ps at SS and -125 ps at FF | R09 |
-| top clock insertion at SS (plan 650 ps) | see plan | 921 ps mean, 206 ps skew | R09 |
+| top clock insertion at SS (plan 650 ps) | see plan | 921 ps mean, 206 ps skew (R09); 883.2 ps mean, 139.6 ps skew (flow's estimate after final) | R09; R22 |
 | top outline | 3:1 | 816.5 x 272.2 um, 3.000:1, 222,213 um2 | R10, 2c5a2cc |
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
 | scan shift through every chain, final netlists | pass | pass, 8 engine chains and 38 through the top | R08, R09 |
 | engine cells (planned 27,000) | 81,000 (sign-off size bar) | 75,359 synthesized, 86,756 placed | R11 run D, cecbe73 |
-| top IR drop, engines at their own runs' power | 2% top share | 1.09% VDD, 1.23% VSS (13.2% and 13.7% in R09) | R10, a7aba6f |
-| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes | R09 |
+| top IR drop, engines at their own runs' power | 2% top share | 1.09% VDD, 1.23% VSS (13.2% and 13.7% in R09); 1.49% VDD, 1.33% VSS on the redrawn engine | R10, a7aba6f; R22, 5c00a56 |
+| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes (R09); on the redrawn engine DRC fails on 2 M5 spacing markers in 460 of 2,296 windows, LVS passes | R09; R22, 5c00a56 |
 | four-state reset check, final netlists | no unknown control output | pass | R09 |
 | hand-off SDC in plain OpenSTA against the project's timing, 6 SDCs | within 3 ps | 0.00 ps | R08, R09 |
 
@@ -115,10 +122,9 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   (R17, R21), and the detailed route took the slew misses to 1,587 pins. The hold came from clock wires
   that the global router put on M3 and M4 against the tree's M5 estimate; with the clock held to M5 and
   M6 the stage ends at -15.8 ps of hold (R22, E1). Its new last round repairs slew to 25% under the
-  limit and then sizes: +10.0 ps of setup, -19.3 ps of hold at FF and 40 slew pins (E3, E4). Those
-  parts ran on each other's databases; the stage has not yet run in one piece with them, and no
-  detailed route has run on it. The rounds' hold repair on global-route parasitics stalls (G1, E2), so
-  hold is left to the ECO stage.
+  limit and then sizes: +10.0 ps of setup, -19.3 ps of hold at FF and 108 slew pins on its own
+  estimate (E5). No detailed route has run on it. The rounds' hold repair on global-route parasitics
+  stalls (G1, E2), so hold is left to the ECO stage.
 - The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready` into
   `m_tok0_data[4]_reg`), is open (R16 to R21). With far leaf groups hung on the nearest free leaf (R20,
   T4p) hold at FF is -23.5 ps and setup -44.5 ps after the tree. The port register is not early at the
