@@ -125,13 +125,17 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   limit and then sizes: +10.0 ps of setup, -19.3 ps of hold at FF and 108 slew pins on its own
   estimate (E5). No detailed route has run on it. The rounds' hold repair on global-route parasitics
   stalls (G1, E2), so hold is left to the ECO stage.
-- The top's worst path at global route, a port's ready into the port stage (`m_tok0_ready` into
-  `m_tok0_data[4]_reg`), is open (R16 to R21). With far leaf groups hung on the nearest free leaf (R20,
-  T4p) hold at FF is -23.5 ps and setup -44.5 ps after the tree. The port register is not early at the
-  latest arrival that the trim reads (985.6 ps against a mean of 967.8 ps). Its capture clock at the
-  early derate ends 94.5 ps before the reference register's launch clock, since the two share only the
-  clock port and one buffer of about 960 ps of insertion (R21). The levers are the engine's latency
-  (446 ps in the views), the top's trunk, and the ready input's 120 ps of wire; none has been tried.
+- The top's token ready paths (a stream's ready into its output stage's skid registers) miss setup at
+  sign-off by 44.5 ps on 328 endpoints (R22). The capture clock at the early derate ends about 100 ps
+  before the reference register's late launch clock, a tenth of the 880 to 910 ps insertion, and
+  OpenSTA gives no common-path credit against the reference register (R21, R22). Placement now sees
+  the budgets less that loss, and a fence at the pins was tried and dropped (T6). Left: a lower
+  insertion (the engines' latency, 384 ps in R21's views, and the trunk to the east taps, 496 to
+  528 ps) and the ready's fanout inside the output stage.
+- The top's port leaves exceed the 60 ps clock slew limit (87.0 ps at TT on 285 pins), one port
+  register is 57.1 ps from the mean, and hold after the detailed route is -20.4 ps at FF on 108
+  endpoints with 23 slew pins, since the top's ECO stage ran no round (R22). Two M5 spacing markers at
+  (148.43, 190.83) um fail the top's DRC; their cause was not traced.
 - The engine's clock insertion after the tree is 458 ps at SS with the macro clock buffers (V2) and
   411 ps with the placer's lower density (P1), against the plan's 300 ps, because every clock group is
   raised to the latest group's mean (R11, R16).
