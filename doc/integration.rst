@@ -100,11 +100,11 @@ not with the pin. The hand-off SDC names the register that stands for the mean.
 
 ``rst_n`` is active low and synchronous to ``clk``. The block has no synchronizer, so the chip must
 deliver it already synchronous. It is registered at the pin, and each engine gets a copy from the reset
-pipeline. Held low for at least 4 cycles, it gives ``s_axis_tready`` high 160 cycles after the first
-cycle in which it is sampled high, and no beat is taken before then. After reset ``test_bist_done`` and
-``test_bist_fail`` are 0 and every token output is invalid. The four-state reset check on the final
-netlists of run R09 (``make dft-reset-x-netlist``, both levels linked) finds no control output unknown
-after reset.
+pipeline. If it is first sampled high at edge m, after at least 4 edges that sampled it low,
+``s_axis_tready`` is high after edge m+160, and no beat is taken before then. After reset
+``test_bist_done`` and ``test_bist_fail`` are 0 and every token output is invalid. The four-state reset
+check on the final netlists of run R09 (``make dft-reset-x-netlist``, both levels linked) finds no
+control output unknown after reset.
 
 Source and sink
 ---------------
@@ -114,7 +114,8 @@ The source must:
 - interleave the four engines' packets beat by beat with ``s_axis_tdest`` rotating 0, 1, 2, 3 to reach
   32 GB/s, since one engine fed alone takes one beat every four cycles
 - start a new packet for every engine after reset, because ``rst_n`` resets its packet state too
-- send no configuration beat for an engine inside that engine's open packet, where the beat is dropped
+- send no configuration beat other than BIST_START for an engine inside that engine's open packet,
+  where the beat is dropped (BIST_START is obeyed whatever its ``s_axis_tdest``)
 - hold each beat and its valid until it is taken
 
 A token sink may drop ready at any time for any length. The input stalls and no token is lost, and a
@@ -301,7 +302,9 @@ A run goes as follows.
    the controller must send the block again.
 3. March C- runs at speed on all 64 macros.
 4. ``test_bist_done`` rises and ``test_bist_fail`` is valid. Both hold until the next BIST_START or
-   reset. Each engine sends CTRL BIST, and then ``s_axis_tready`` rises again.
+   reset. Each engine sends CTRL BIST and clears its hash banks. ``s_axis_tready`` rises again in the
+   cycle after ``test_bist_done`` rises, and beats taken then wait in the spine until the engines have
+   cleared their hash banks.
 
 The token sinks must keep taking tokens during the run, because the engines must drain before March C-
 starts. ``test_bist_done`` rises within 20,000 cycles of the cycle in which the start beat is taken. The

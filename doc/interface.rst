@@ -86,8 +86,13 @@ other   (none)         the beat is taken and has no effect
 A configuration beat for an engine is passed to that engine as one configuration word behind the words
 of the blocks received before it. It takes effect exactly between the block before it and the block after
 it: an injection armed by it can only hit a later block, and a STATUS token follows every token of the
-blocks before it. Each injection is armed once and hits once. A configuration beat for an engine that has
-an open packet (a data beat without ``tlast`` was the last one received for it) is dropped.
+blocks before it. Each injection is armed once and hits once. Arming an injection that is already armed
+has no further effect. When INJ_RESIDUE and INJ_POSITION hit the same match, the position is replaced
+first, so its START carries offset 0 with residue 1 and its ERROR has payload 6 (residue and window).
+
+A configuration beat for an engine that has an open packet (a data beat without ``tlast`` was the last one
+received for it) is dropped. BIST_START is obeyed whatever its ``tdest``, also inside that engine's open
+packet. The drop rule applies to the other opcodes.
 
 Token format
 ------------
@@ -124,7 +129,8 @@ code  name        payload
 ====  ==========  ==============================================================================
 
 ERROR replaces the END of a failing copy and ends the block: no further token of that block is sent, so a
-controller that sees ERROR stores the block uncompressed. ABORT ends a block that was cut by a BIST start.
+controller that sees ERROR stores the block uncompressed. If a BIST start then cuts the packet, CTRL ABORT
+still follows the ERROR, and STATUS counts the block once. ABORT ends a block that was cut by a BIST start.
 Both count as the block's last token. The counters in STATUS wrap at 65,536. A block counts as completed
 when its last token (of any kind) is pushed into the engine's token FIFO.
 
@@ -252,7 +258,7 @@ error flag is set when any of its first ``length`` source bytes fails its parity
 
 A candidate at byte i is a START candidate when its length is at least ``9 - i`` (it reaches into the next
 word) and word k is not the last word of its block. The best START candidate has the greatest length, then
-the lowest i, then the lowest first bank.
+the lowest i, then the lowest bank of the row that holds S.
 
 Decision
 ~~~~~~~~
@@ -342,8 +348,9 @@ A BIST_START beat is obeyed by the top:
    the macro's sticky fail bit. The fail bits are cleared when the run starts.
 6. After the last compare the selects return to the functional side, ``test_bist_done`` rises and
    ``test_bist_fail`` shows the OR of all 64 fail bits. Both hold until the next BIST_START or reset.
-   Each engine sends CTRL BIST with its 16 fail bits and clears its hash banks as after reset, and then
-   ``s_axis_tready`` rises again.
+   Each engine sends CTRL BIST with its 16 fail bits and clears its hash banks as after reset.
+   ``s_axis_tready`` rises again in the cycle after ``test_bist_done`` rises. Beats taken then wait in the
+   spine until the engines have cleared their hash banks.
 
 ``test_bist_done`` rises within 20,000 cycles of the cycle in which the BIST_START beat is taken (about
 2,700 in this design). The macros of engine e are numbered for its fail bits:
@@ -359,14 +366,16 @@ bits    macro
 Reset
 -----
 
-``rst_n`` is registered at its pin before it acts, so ``s_axis_tready`` is low from the first cycle
-after ``rst_n`` is sampled low and every ``m_tokN_valid`` from the second (the east output registers
-take the registered copy). Both stay low while ``rst_n`` is low and until the engines have released
-their reset and cleared their hash banks: ``s_axis_tready`` first rises 160 cycles
-after the first cycle in which ``rst_n`` is sampled high, if the reset was held for at least 4 cycles. A
-reset loses every block in flight and every token not yet taken, abandons a BIST run (``test_bist_done``
-and ``test_bist_fail`` return to 0), disarms every injection, clears the STATUS counters, and sets every
-engine's position to 0. No input is accepted while any part of the design is in reset or clearing.
+``rst_n`` is registered at its pin before it acts. If ``rst_n`` is first sampled low at edge n, a beat
+taken at edge n is lost with the reset, ``s_axis_tready`` is low after edge n, and every ``m_tokN_valid``
+is low after edge n+1. If ``rst_n`` is then first sampled high at edge m, after at least 4 edges that
+sampled it low, ``s_axis_tready`` is high after edge m+160. Until then both stay low, while the engines
+leave their reset and clear their hash banks.
+
+A reset loses every block in flight and every token not yet taken, abandons a BIST run
+(``test_bist_done`` and ``test_bist_fail`` return to 0), disarms every injection, clears the STATUS
+counters, and sets every engine's position to 0. No beat is accepted while any part of the design is in
+reset, nor during the hash bank clear that follows a reset.
 
 Where requests meet
 -------------------
@@ -388,8 +397,8 @@ token sink stall against the token FIFO       the input stalls through ``word_re
                                               the token stream is unchanged
 beats of the four engines                     each engine's tokens keep the order of its words; the order
                                               between engines is free
-reset against everything                      reset wins in its first cycle; see Reset
-a configuration beat inside an open packet    the beat is dropped
+reset against everything                      stated edge by edge under Reset
+a configuration beat inside an open packet    the beat is dropped, unless it is BIST_START
 ============================================  ==========================================================
 
 Engine ports
@@ -405,7 +414,8 @@ port                  dir   width  meaning
 ``rst_n``             in    1      reset, a registered copy from the top
 ``word_data``         in    64     word bytes, byte j in bits [8j+7:8j]; the configuration word for
                                    ``word_cfg``
-``word_bytes``        in    4      bytes in the word, 1 to 8; less than 8 only on a block's last word
+``word_bytes``        in    4      bytes in the word, 1 to 8, less than 8 only on a block's last word,
+                                   ignored on configuration and ABORT words
 ``word_last``         in    1      last word of a block (set on configuration and ABORT words too)
 ``word_cfg``          in    1      the word is a configuration word: ``word_data[7:0]`` is its opcode,
                                    0x01 to 0x04 as above, or 0x7F for ABORT
@@ -421,7 +431,9 @@ port                  dir   width  meaning
 ``bist_op_data``      in    1      data polarity: 0 all zeros, 1 all ones
 ``bist_op_compare``   in    1      compare this read's data with the polarity
 ``bist_clear``        in    1      clear the sticky fail bits
-``bist_end``          in    1      one-cycle pulse: the run is over; send CTRL BIST and clear the hash banks
+``bist_end``          in    1      one-cycle pulse: the run is over; send CTRL BIST and clear the hash
+                                   banks. The clear takes 128 cycles, and ``bist_sel`` must not rise
+                                   before it has ended.
 ``bist_fail``         out   16     sticky fail bits, one per macro
 ``test_se``           in    1      scan enable
 ``test_si``           in    8      scan inputs
@@ -430,7 +442,11 @@ port                  dir   width  meaning
 
 A configuration word or an ABORT word takes one slot of its own in the engine's pipeline, so its STATUS,
 ABORT or BIST token comes out in order with the tokens around it. An ABORT word received with no open
-block makes CTRL ABORT alone. The top's BIST broadcast reaches all four engines in the same cycle.
+block makes CTRL ABORT alone. STATUS does not count it. The top's BIST broadcast reaches all four engines
+in the same cycle.
+
+``word_ready`` falls one edge after the engine samples ``rst_n`` low, and a word taken at either edge is
+lost. The top offers no word while an engine's ``rst_n`` is low.
 
 Scan chains
 -----------

@@ -265,8 +265,9 @@ A BIST_START beat is handled as the interface specification describes in section
 3. Once every engine has taken every word sent to it, the engines get 32 cycles to drain.
 4. The collar selects move to the BIST side with every macro idle two cycles before and after.
 5. The 2,560 operations run, and the selects move back under the same idle rule.
-6. ``test_bist_done`` and ``test_bist_fail`` are set, every engine sends CTRL BIST with its 16 fail bits
-   and clears its hash banks, and ``s_axis_tready`` rises.
+6. ``test_bist_done`` and ``test_bist_fail`` are set, and every engine sends CTRL BIST with its 16 fail
+   bits and clears its hash banks. ``s_axis_tready`` rises in the cycle after ``test_bist_done`` rises,
+   and beats taken then wait in the spine until the engines have cleared their hash banks.
 
 The ABORT word is needed because the engine holds the last words of an open block until the next word
 of that block arrives. Without it, the drain in step 3 would wait for beats that stand behind the start
@@ -305,8 +306,9 @@ engines' insertion delay as their timing views give it. Each engine builds its o
 across both levels with extracted parasitics is the judge.
 
 ``rst_n`` is registered at the pin and pipelined to every engine, and the spine's own logic is reset by
-the registered copy. ``s_axis_tready`` first rises 160 cycles after ``rst_n`` is sampled high, which
-covers the reset pipeline and the 128-cycle clear of the hash banks.
+the registered copy. If ``rst_n`` is first sampled high at edge m, after at least 4 edges that sampled
+it low, ``s_axis_tready`` is high after edge m+160. The 160 cycles cover the reset pipeline and the
+128-cycle clear of the hash banks.
 
 Floorplan
 ---------
