@@ -77,8 +77,8 @@ First review
      - After reset the first block reads unwritten hash buckets, and X spreads to the history address,
        the SRAM model and token valid.
      - serious
-     - The engine clears every bucket after reset and after each BIST run, before ``word_ready`` first
-       rises, and ``s_axis_tready`` first rises 160 cycles after reset.
+     - The engine clears every bucket after reset and after each BIST run, and holds ``word_ready`` low
+       while it clears. ``s_axis_tready`` first rises 160 cycles after reset.
      - reset, and the four-state simulation after reset
    * - DR-8
      - The 400 ps output budget counted from the clock pin leaves no room after the insertion delay.
@@ -99,7 +99,7 @@ First review
        overtakes its tokens.
      - minor
      - Configuration words travel down the engine's word path. The interface specification adds that
-       a configuration beat inside an open packet is dropped.
+       a configuration beat inside an open packet is dropped, unless it is BIST_START.
      - config
    * - DR-11
      - The filter removes every out-of-window candidate, so the checker's window failure is unreachable.
