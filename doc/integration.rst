@@ -301,8 +301,8 @@ A run goes as follows.
    must still send the rest of each cut packet up to its ``tlast``. The block discards those beats, and
    the controller must send the block again.
 3. March C- runs at speed on all 64 macros.
-4. ``test_bist_done`` rises and ``test_bist_fail`` is valid. Both hold until the next BIST_START or
-   reset. Each engine sends CTRL BIST and clears its hash banks. ``s_axis_tready`` rises again in the
+4. ``test_bist_done`` rises and ``test_bist_fail`` is valid. Both hold until the next BIST_START beat
+   or reset, and are low after the edge that follows the start beat's take. Each engine sends CTRL BIST and clears its hash banks. ``s_axis_tready`` rises again in the
    cycle after ``test_bist_done`` rises, and beats taken then wait in the spine until the engines have
    cleared their hash banks.
 

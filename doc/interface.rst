@@ -347,7 +347,8 @@ A BIST_START beat is obeyed by the top:
 5. Each read is compared with its expected value after the functional read register, and a mismatch sets
    the macro's sticky fail bit. The fail bits are cleared when the run starts.
 6. After the last compare the selects return to the functional side, ``test_bist_done`` rises and
-   ``test_bist_fail`` shows the OR of all 64 fail bits. Both hold until the next BIST_START or reset.
+   ``test_bist_fail`` shows the OR of all 64 fail bits. Both hold until the next BIST_START beat or reset.
+   When a BIST_START beat is taken at edge n, both are low after edge n+1.
    Each engine sends CTRL BIST with its 16 fail bits and clears its hash banks as after reset.
    ``s_axis_tready`` rises again in the cycle after ``test_bist_done`` rises. Beats taken then wait in the
    spine until the engines have cleared their hash banks.
@@ -370,7 +371,8 @@ Reset
 taken at edge n is lost with the reset, ``s_axis_tready`` is low after edge n, and every ``m_tokN_valid``
 is low after edge n+1. If ``rst_n`` is then first sampled high at edge m, after at least 4 edges that
 sampled it low, ``s_axis_tready`` is high after edge m+160. Until then both stay low, while the engines
-leave their reset and clear their hash banks.
+leave their reset and clear their hash banks. For a reset of any width, every ``m_tokN_valid`` stays low
+from edge n+1 until ``s_axis_tready`` rises.
 
 A reset loses every block in flight and every token not yet taken, abandons a BIST run
 (``test_bist_done`` and ``test_bist_fail`` return to 0), disarms every injection, clears the STATUS

@@ -306,7 +306,9 @@ engines' insertion delay as their timing views give it. Each engine builds its o
 across both levels with extracted parasitics is the judge.
 
 ``rst_n`` is registered at the pin and pipelined to every engine, and the spine's own logic is reset by
-the registered copy. If ``rst_n`` is first sampled high at edge m, after at least 4 edges that sampled
+the registered copy. The band stages and the east output stages take a second pin register, which holds
+their reset until the engines' own port registers have taken theirs, so that a short reset can't let an
+engine that is still running pass old tokens on. If ``rst_n`` is first sampled high at edge m, after at least 4 edges that sampled
 it low, ``s_axis_tready`` is high after edge m+160. The 160 cycles cover the reset pipeline and the
 128-cycle clear of the hash banks.
 

@@ -3,6 +3,7 @@ module lzc_bist_controller (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       start,
+  input  logic       start_seen,
   output logic       idle,
   input  logic       lanes_idle,
   input  logic       fail_any,
@@ -88,8 +89,6 @@ module lzc_bist_controller (
         IDLE: begin
           wait_count <= 6'd0;
           if (start) begin
-            test_bist_done <= 1'b0;
-            test_bist_fail <= 1'b0;
             state <= DRAIN;
           end
         end
@@ -163,6 +162,12 @@ module lzc_bist_controller (
           state <= IDLE;
         end
       endcase
+
+      // The status falls with the start beat's take at the pins, which can lead the dealer's take by many cycles.
+      if (start_seen) begin
+        test_bist_done <= 1'b0;
+        test_bist_fail <= 1'b0;
+      end
     end
   end
 

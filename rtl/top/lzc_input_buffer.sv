@@ -12,6 +12,7 @@ module lzc_input_buffer (
   input  logic         s_axis_tuser,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
+  output logic         start_seen,
   output logic         beat_valid,
   input  logic         beat_ready,
   output logic [255:0] beat_data,
@@ -35,6 +36,7 @@ module lzc_input_buffer (
   logic             advance;
   logic             skid_valid_next;
   logic             start_taken;
+  logic             start_q;
   logic             hold_next;
 
   assign in_data = {s_axis_tuser, s_axis_tdest, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
@@ -62,8 +64,10 @@ module lzc_input_buffer (
   end
 
   // The raw pin clears ready in the first reset cycle, one cycle ahead of the registered reset.
+  // Ready is low in reset, so start_q needs no reset of its own.
   always_ff @(posedge clk) begin
     ready_q <= rst_n_pin & rst_n & input_enable & ~hold_next & ~skid_valid_next;
+    start_q <= start_taken;
   end
 
   // DATA
@@ -81,6 +85,7 @@ module lzc_input_buffer (
   end
 
   assign s_axis_tready = ready_q;
+  assign start_seen = start_q;
   assign beat_valid = main_valid;
   assign beat_data = main_data[255:0];
   assign beat_keep = main_data[287:256];

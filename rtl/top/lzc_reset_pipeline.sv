@@ -24,9 +24,14 @@ module lzc_reset_pipeline (
   // register can't reach from the west pins to the east output registers in a cycle.
   always_ff @(posedge clk) begin
     pin_q <= rst_n;
-    band_reset_q <= ~rst_n;
     engine_q1 <= pin_q;
     engine_q2 <= engine_q1;
+  end
+
+  // The band stays in reset until the engines' port registers have taken theirs, whatever the reset's width.
+  // Otherwise a short reset lets an engine still running push tokens of its old blocks into the band.
+  always_ff @(posedge clk) begin
+    band_reset_q <= ~(rst_n & pin_q & engine_q1 & engine_q2);
   end
 
   // RELEASE COUNT

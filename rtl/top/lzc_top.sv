@@ -48,6 +48,7 @@ module lzc_top (
 
   // INPUT BUFFER
   logic         release_hold;
+  logic         start_seen;
   logic         beat_valid;
   logic         beat_ready;
   logic [255:0] beat_data;
@@ -69,6 +70,7 @@ module lzc_top (
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
+    .start_seen    (start_seen),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data),
@@ -126,6 +128,7 @@ module lzc_top (
     .clk             (clk),
     .rst_n           (spine_rst_n),
     .start           (bist_start),
+    .start_seen      (start_seen),
     .idle            (bist_idle),
     .lanes_idle      (lanes_idle),
     .fail_any        (fail_any),
