@@ -1,9 +1,10 @@
 # HAND-OFF
 # make handoff gathers what chip integration receives in build/handoff: GDS, abstracts and timing views,
 # final and flat netlists, parasitics, an SDC for each level and mode, the scan and BIST maps and the
-# flat timing reports. HANDOFF_RUN names the run record whose databases the build folder holds.
+# flat timing reports. HANDOFF_RUN names the run record whose databases the build folder holds, and by
+# default the commit that built them.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_RUN ?= R09
+HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
 HANDOFF_MODES = func bist shift
 HANDOFF_STA = sta -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
 KIT_LIBS = $(shell echo 'source flow/lib/kit.tcl; puts [concat [kit_liberty $(1) {LVT RVT SLVT}] $$sram_libs]' \
@@ -130,11 +131,11 @@ endif
 $(HANDOFF)/flat_timing.rst: $(FLAT_REPORTS) scripts/flat_excerpt.tcl
 	@mkdir -p $(HANDOFF)/flat
 	cp -f $(FLAT_OUT)/*.txt $(FLAT_OUT)/*_paths.rpt $(FLAT_OUT)/*_clock.rpt $(HANDOFF)/flat/
-	tclsh scripts/flat_excerpt.tcl $(FLAT_OUT) $(HANDOFF_RUN) $@
+	tclsh scripts/flat_excerpt.tcl $(FLAT_OUT) "$(HANDOFF_RUN)" $@
 
 # The committed excerpt in runs/ is rewritten from the same reports.
 flat-excerpt: $(FLAT_REPORTS)
-	tclsh scripts/flat_excerpt.tcl $(FLAT_OUT) $(HANDOFF_RUN) runs/flat_timing.rst
+	tclsh scripts/flat_excerpt.tcl $(FLAT_OUT) "$(HANDOFF_RUN)" runs/flat_timing.rst
 
 # MARCH C-
 # The top bench's BIST run on the RTL and on the top's final netlist with the engine's inside. Each must
