@@ -54,31 +54,31 @@ The table gives each target with the run and commit that measured it.
 |---|---|---|---|
 | throughput, sustained workload | 32.0 GB/s | 32.0 GB/s | top bench workload, c759cd4 |
 | engine latency, word port to token port | 15 cycles | 12 cycles | engine bench latency, 21a96a9 |
-| March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles on the RTL and on the final netlists | top bench bist, R08, R09 |
+| March C- over 64 macros from the start beat | 20,000 cycles | 2,644 cycles on the RTL; not run on a final netlist of the current RTL (tb/pending) | top bench bist, d303408 |
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
 | engine coverage, lines and branches | 90% | 100%, 100% | signoff --only coverage, 9323fc9 |
 | engine mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors listed below) | signoff --only mutants, d85b339 |
 | top coverage, lines and branches | 90% | 99.2%, 98.6% | signoff --only coverage, d85b339 |
 | top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
-| engine setup WNS at SS, sign-off | 0 | -706 ps (729 endpoints) on the first floorplan; -114.7 ps (468) on the redrawn floorplan's route, no ECO round | R08; R21, fdd53c0 |
-| engine hold WNS at FF, sign-off | 0 | -79 ps (1,350 endpoints) on the first floorplan; -43.8 ps (204) on the redrawn floorplan | R08; R21, fdd53c0 |
-| engine clock insertion at SS (plan 300 ps) | see plan | 465 ps mean, 298 ps skew (sign-off); 421 ps mean, 103 ps skew after the global route on the new floorplan (flow's estimate); 387 ps mean register arrival (sign-off) | R08; R17 run P1g; R21, fdd53c0 |
+| engine setup WNS at SS, sign-off | 0 | -114.7 ps (468 endpoints), route with no ECO round | R21, fdd53c0 |
+| engine hold WNS at FF, sign-off | 0 | -43.8 ps (204 endpoints) | R21, fdd53c0 |
+| engine clock insertion at SS (plan 300 ps) | see plan | 387 ps mean register arrival (sign-off) | R21, fdd53c0 |
 | engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 54.5% after the global route, outline held to the 46,600 um2 goal | R16 run P1, R17 run P1g |
-| engine DRC, LVS, IR drop | no error beyond a stock block's | pass, pass, pass (R08); on the redrawn floorplan DRC fails (102 of 507 windows, M4 and M5 spacing in one window), LVS fails (5 shorts), IR drop 0.49% passes | R08; R21, fdd53c0 |
-| SLVT share | 32% | 3.4% engine, 0.3% top alone, 3.1% top with engines | R08, R09 |
-| top setup WNS at SS, top's own sign-off | 0 | -5.4 ps (6 endpoints) on the first engine; -44.5 ps (328) on the redrawn engine | R09; R22, 5c00a56 |
-| top hold WNS at FF, top's own sign-off | 0 | -106 ps (210 endpoints) on the first engine; -20.4 ps (108) on the redrawn engine | R09; R22, 5c00a56 |
-| flat timing, both final netlists, every mode | 0 | setup -706 ps at SS, hold -99 ps at SS and -125 ps at FF | R09 |
-| top clock insertion at SS (plan 650 ps) | see plan | 921 ps mean, 206 ps skew (R09); 883.2 ps mean, 139.6 ps skew (flow's estimate after final) | R09; R22 |
+| engine DRC, LVS, IR drop | no error beyond a stock block's | DRC fails (M4 and M5 spacing in one of 102 sampled windows), LVS fails (5 shorts), IR drop 0.49% passes | R21, fdd53c0 |
+| SLVT share | 32% | not measured on a final database of the current RTL (tb/pending) | |
+| top setup WNS at SS, top's own sign-off | 0 | -44.5 ps (328 endpoints) | R22, 5c00a56 |
+| top hold WNS at FF, top's own sign-off | 0 | -20.4 ps (108 endpoints) | R22, 5c00a56 |
+| flat timing, both final netlists, every mode | 0 | not run on the current RTL (tb/pending) | |
+| top clock insertion at SS (plan 650 ps) | see plan | 883.2 ps mean, 139.6 ps skew (flow's estimate after final) | R22, 5c00a56 |
 | top outline | 3:1 | 816.5 x 272.2 um, 3.000:1, 222,213 um2 | R10, 2c5a2cc |
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
-| scan chains, balance | 8 per engine, 6 top, 1.1 x mean | 8 of 954-955, 6 of 833-834 (1.001 x mean) | final databases, R08, R09 |
-| scan shift through every chain, final netlists | pass | pass, 8 engine chains and 38 through the top | R08, R09 |
+| scan chains, balance | 8 per engine, 6 top, 1.1 x mean | not counted on a final database of the current RTL (tb/pending) | |
+| scan shift through every chain, final netlists | pass | not run on the current RTL (tb/pending) | |
 | engine cells (planned 27,000) | 81,000 (sign-off size bar) | 75,359 synthesized, 86,756 placed | R11 run D, cecbe73 |
-| top IR drop, engines at their own runs' power | 2% top share | 1.09% VDD, 1.23% VSS (13.2% and 13.7% in R09); 1.49% VDD, 1.33% VSS on the redrawn engine | R10, a7aba6f; R22, 5c00a56 |
-| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC passes on 454 of 2,268 windows, LVS passes (R09); on the redrawn engine DRC fails on 2 M5 spacing markers in 460 of 2,296 windows, LVS passes | R09; R22, 5c00a56 |
-| four-state reset check, final netlists | no unknown control output | pass | R09 |
-| hand-off SDC in plain OpenSTA against the project's timing, 6 SDCs | within 3 ps | 0.00 ps | R08, R09 |
+| top IR drop, engines at their own runs' power | 2% top share | 1.49% VDD, 1.33% VSS | R22, 5c00a56 |
+| top DRC (sampled windows), LVS | no error beyond a stock block's | DRC fails on 2 M5 spacing markers in 460 of 2,296 windows, LVS passes | R22, 5c00a56 |
+| four-state reset check, final netlists | no unknown control output | not run on the current RTL's netlists (tb/pending); the RTL check runs in CI | |
+| hand-off SDC in plain OpenSTA against the project's timing, 6 SDCs | within 3 ps | not made from final databases of the current RTL (tb/pending) | |
 
 Figures that rest on the SRAM timing views are estimates, since those views are typical only.
 
@@ -110,9 +110,8 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   `~cfg` in.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
-- The engine misses timing at sign-off by 706 ps of setup and 79 ps of hold on the first floorplan
-  (R08), and by 114.7 ps and 43.8 ps on the redrawn floorplan's route without an ECO round (R21,
-  tb/pending). On the redrawn floorplan the detailed route does not reach zero markers: the route in
+- The engine misses timing at sign-off by 114.7 ps of setup and 43.8 ps of hold on the redrawn
+  floorplan's route without an ECO round (R21, tb/pending). On the redrawn floorplan the detailed route does not reach zero markers: the route in
   memory ended with one (R18), the database read back showed 427 and then 555 markers whose cause was
   not traced, and marker rounds 1 and 2 left 18 and 38, all at the west macro group's inner edge (R19,
   R20). Sign-off's routing, DRC and LVS fail on them (R21). A routing round does not remove the demand
@@ -152,18 +151,10 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
   density caps on eight strips (`create_blockage -max_density`) made it diverge (GPL-0305), and its
   routability estimate from the global router (`-routability_use_grt`) stopped on signal 8 in the
   resizer.
-- The top of R12 was built against the engine's timing views from its clock-tree database, so its
-  register tree is balanced to that latency. Its abstract is the same as the routed engine's will be
-  (R11), but no routed engine exists yet to merge into its GDS, and sign-off has not judged it. Its
-  global route misses setup by 94 ps on the engines' scan outputs in func mode (R12).
-- The top misses hold by 106 ps at FF at its input port registers, whose leaf stands 300 um from its
-  driver behind the free group's delay buffers, which also gives 136 ps of port skew (R09). The clock
-  script now gives the free port registers leaves near their pins and trims every port register to the
-  registers' mean (R10); that has not yet been judged by sign-off.
 - The top's timing views are written with the SDC's input drivers, so their arcs include the driver.
 - check_floorplan traces a scan hop through at most 32 buffers at either level. The routed engine
-  needed more than 8 on some hops over the macro row, which the scan shift on the final netlist
-  confirms are intact chains.
+  needed more than 8 on some hops over the macro row. The scan shift that would show those chains
+  intact has not run on a final netlist of the current RTL (tb/pending).
 
 ## Layout pictures
 
@@ -172,10 +163,6 @@ from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
 ![P1g's detailed route of the engine with its one marker left, signal wires only, M6 on top (written by flow/picture_final.tcl from route_unfilled.odb; run record R18)](doc/images/engine_route_P1g.png)
 
 ![The engine's final database of R21: marker round 2's route with its 38 markers, through the ECO stage with no round (ECO_ROUNDS=0), judged by sign-off (written by flow/picture_final.tcl from final.odb; run record R21)](doc/images/engine_final_R21.png)
-
-![Routed engine on the first floorplan (run record R08)](doc/images/engine_route.png)
-
-![Routed top with the routed engines of R08 (run record R09)](doc/images/top_route.png)
 
 ## Tools
 
