@@ -454,7 +454,7 @@ tracks.
 Top
 ~~~
 
-The top is 816.5 x 272.2 um (3:1) with the R08 engine. Its long edges face the neighbours and carry no pins.
+The top is 816.5 x 272.2 um (3:1). Its long edges face the neighbours and carry no pins.
 
 =================  ===========  ===========  ===========================
 instance           place        orientation  origin before snapping (um)
@@ -488,9 +488,9 @@ Power grid
   over the whole die.
 
 The top's share of the drop is 2% (section IR drop), 14 mV at 0.7 V. Sign-off counts each engine at its
-own run's power, 131.6 mW in R08 (SRAM Liberty power and the specification's estimates), and the top's
+own run's power, 131.0 mW in R21 (SRAM Liberty power and the specification's estimates), and the top's
 own logic at about 12 mW, so each rail carries 0.77 A and each engine 188 mA. Over the 816 x 272 um die
-there are 126 VDD and 133 VSS pads, about 6 mA a pad. An engine's path from the bumps to its M6 straps
+there are 120 VDD and 133 VSS pads, about 6 mA a pad. An engine's path from the bumps to its M6 straps
 must therefore stay under 14 mV / 188 mA = 0.074 ohm.
 
 The IR check draws each engine's current at the middle of every M6 pin strap of its abstract, so all
@@ -560,16 +560,16 @@ Utilization is (standard cells + macros) / core, measured by the project's floor
 target is 52%.
 
 - Macros: 8 x (16.72 x 84) + 4 x (8.36 x 42) + 4 x (8.36 x 33.6) = 11,236 + 1,404 + 1,124 = 13,764 um2.
-- Standard cells: 8,896 um2 in the scan netlist at ``COMPARE_BYTES`` = 9 (run R08's floorplan),
-  grown by 12% for the buffers, repair and clock tree that placement adds, so 9,964 um2. Synthesis
-  first counted 9,559 um2 (section Compare depth), and the plan first estimated 4,500 um2 from 27,000
-  cells.
-- Core: (13,764 + 9,964) / 0.52 = 45,629 um2.
+- Standard cells: 9,317 um2 in the scan netlist at ``COMPARE_BYTES`` = 9 (run R23's floorplan),
+  grown by 12% for the buffers, repair and clock tree that placement adds, so 10,435 um2. The plan
+  first estimated 4,500 um2 from 27,000 cells.
+- Core: (13,764 + 10,435) / 0.52 = 46,537 um2.
 - Height: the top must be 3:1 (next section), which sets the engine's height at 121.5 um, an even
   number of 0.27 um rows. The 84 um macro row leaves a 37 um strip along the pin edge for the hash unit,
   input registers, token FIFO and pin escapes.
-- Width: 45,629 / (121.5 - 2 x 0.54) + 2 x 0.54 = 380.0 um, snapped up to 380.160 um on the 0.432 um
-  grid. The die is then 46,189 um2, under the 46,600 um2 goal of the sign-off limits.
+- Width: 46,537 / (121.5 - 2 x 0.54) + 2 x 0.54 = 387.5 um, which would give a die over the 46,600 um2
+  goal of the sign-off limits. The width is therefore held to 383.184 um on the 0.432 um grid, a die of
+  46,557 um2, and the core runs at 52.6%.
 
 The floorplan script derives the width this way from the scan netlist's cell area at every run.
 
