@@ -36,7 +36,9 @@
       "+test=records",
       "+test=config",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=short_resets",
+      "+test=bist_restart"
     ],
     "timescale": "1ns/1ps"
   },

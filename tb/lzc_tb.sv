@@ -208,6 +208,9 @@ module lzc_tb;
   int          cycle;
   int          errors;
   bit          in_reset;
+  int          reset_edge_cycle;          // first edge that samples rst_n low
+  bit [3:0]    stale_valid;               // engines whose token valid was seen high after a reset
+  int          stale_cycles;
   int          reset_hold;
   int          reset_cycles;
   int          reset_count;
@@ -238,6 +241,7 @@ module lzc_tb;
   int          bist_done_cycle;
   bit          bist_running;
   bit          bist_done_low;
+  bit          bist_result_stale;
   int          reset_release_cycle;
   int          ready_rise_cycle;
   int          first_accept_cycle;
@@ -300,6 +304,7 @@ module lzc_tb;
         bist_start_cycle = cycle + 1;
         bist_done_cycle = -1;
         bist_done_low = 1'b0;
+        bist_result_stale = 1'b0;
         for (int e = 0; e < 4; e++) begin
           if (open_packet[e]) begin
             close_block(e, 1'b1);
@@ -460,6 +465,7 @@ module lzc_tb;
 
   always @(negedge clk) begin
     bit take;
+    bit settled;
 
     if (cycle > cycle_limit) begin
       $display("BENCH FAIL: watchdog at cycle %0d", cycle);
@@ -476,6 +482,9 @@ module lzc_tb;
     if (reset_hold > 0) begin
       if (!in_reset) begin
         in_reset = 1'b1;
+        reset_edge_cycle = cycle + 1;
+        stale_valid = '0;
+        stale_cycles = 0;
         reset_cycles = 0;
         reset_count++;
         ready_rise_cycle = -1;
@@ -492,18 +501,32 @@ module lzc_tb;
       reset_release_cycle = cycle + 1;
     end
 
-    if (ready_rise_cycle < 0 && (!in_reset || reset_cycles > (reset_power_on ? 5 : 1))) begin
-      if (in_reset && s_axis_tready !== 1'b0)
-        fail($sformatf("s_axis_tready high during reset (reset cycle %0d)", reset_cycles));
+    // A reset may be a single cycle, so the outputs are judged by the cycles since the reset edge.
+    if (ready_rise_cycle < 0 && cycle >= reset_edge_cycle + (reset_power_on ? 4 : 0)) begin
+      if ((in_reset || cycle < reset_release_cycle) && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high during reset (%0d cycles after the reset edge)", cycle - reset_edge_cycle));
       // Token valids take the registered reset, so they fall one cycle after s_axis_tready.
-      for (int e = 0; e < 4; e++)
-        if (tok_valid[e] !== 1'b0 && (!in_reset || reset_cycles > (reset_power_on ? 5 : 2)))
-          fail($sformatf("m_tok%0d_valid high %0s (reset cycle %0d)", e,
-                         in_reset ? "during reset" : "after reset before s_axis_tready rose", reset_cycles));
+      if (cycle >= reset_edge_cycle + (reset_power_on ? 4 : 1)) begin
+        for (int e = 0; e < 4; e++)
+          if (tok_valid[e] !== 1'b0 && !stale_valid[e]) begin
+            fail($sformatf("m_tok%0d_valid high %0s, %0d cycles after the reset edge (reset width %0d), with %s",
+                           e, in_reset ? "during reset" : "after reset before s_axis_tready rose",
+                           cycle - reset_edge_cycle, reset_cycles, token_text(tok_data[e])));
+            stale_valid[e] = 1'b1;
+          end
+        if (tok_valid[0] !== 1'b0 || tok_valid[1] !== 1'b0 || tok_valid[2] !== 1'b0 || tok_valid[3] !== 1'b0)
+          stale_cycles++;
+      end
       if (!in_reset && reset_release_cycle >= 0 && cycle >= reset_release_cycle && s_axis_tready === 1'b1) begin
         ready_rise_cycle = cycle;
         last_progress = cycle;
-        if (cycle - reset_release_cycle != RESET_TO_READY)
+        if (stale_cycles > 0)
+          $display("a token was valid in %0d cycles between the reset and the rise of s_axis_tready", stale_cycles);
+        // the release count is only stated for a reset of at least 4 cycles
+        if (reset_cycles < 4)
+          $display("s_axis_tready rose %0d cycles after rst_n was sampled high (reset width %0d)",
+                   cycle - reset_release_cycle, reset_cycles);
+        else if (cycle - reset_release_cycle != RESET_TO_READY)
           fail($sformatf("s_axis_tready rose %0d cycles after rst_n was sampled high, expected %0d",
                          cycle - reset_release_cycle, RESET_TO_READY));
       end else if (!in_reset && reset_release_cycle >= 0 && cycle - reset_release_cycle > RESET_TO_READY + 100) begin
@@ -521,6 +544,21 @@ module lzc_tb;
         if (test_bist_fail !== 1'b0)
           fail("test_bist_fail high after BIST");
       end
+
+      // the previous result is withdrawn in the cycle after the start beat is taken
+      if (bist_done_cycle < 0 && cycle > bist_start_cycle) begin
+        if (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0) begin
+          if (!bist_result_stale)
+            fail($sformatf("test_bist_done %b, test_bist_fail %b %0d cycles after the BIST_START beat taken at %0d",
+                           test_bist_done, test_bist_fail, cycle - bist_start_cycle, bist_start_cycle));
+          bist_result_stale = 1'b1;
+        end else if (bist_result_stale) begin
+          $display("test_bist_done and test_bist_fail fell %0d cycles after the BIST_START beat was taken",
+                   cycle - bist_start_cycle);
+          bist_result_stale = 1'b0;
+        end
+      end
+
       if (bist_done_cycle < 0 && cycle > bist_start_cycle && s_axis_tready !== 1'b0)
         fail("s_axis_tready high during BIST");
       if (bist_done_cycle < 0 && cycle - bist_start_cycle > BIST_LIMIT) begin
@@ -559,9 +597,12 @@ module lzc_tb;
     end
 
     // sinks
+    // A token still shown in the cycle after the reset edge belongs to the traffic before the reset,
+    // which the reset has lost, so it is not scored.
+    settled = !in_reset && cycle > reset_edge_cycle;
     for (int e = 0; e < 4; e++) begin
       bit ready;
-      if (!in_reset && held_valid[e]) begin
+      if (settled && held_valid[e]) begin
         if (tok_valid[e] !== 1'b1 || tok_data[e] !== held_data[e])
           fail($sformatf("m_tok%0d changed while valid and not ready", e));
       end
@@ -581,7 +622,7 @@ module lzc_tb;
       end
       tok_ready[e] = ready;
       held_valid[e] = 1'b0;
-      if (!in_reset && tok_valid[e] === 1'b1) begin
+      if (settled && tok_valid[e] === 1'b1) begin
         if (ready)
           token_taken(e, tok_data[e]);
         else begin
@@ -1165,6 +1206,151 @@ module lzc_tb;
     end
   endtask
 
+  // Resets of 1 to 3 cycles while every engine is inside a block and the sinks drop ready at random.
+  // The source restarts every engine, and its first beat waits on the bus through the reset.
+  task automatic test_short_resets();
+    byte unsigned data[$];
+    ready_mode = 1;
+    for (int round = 0; round < 12; round++) begin
+      int width;
+      width = 1 + round % 3;
+      for (int e = 0; e < 4; e++) begin
+        data.delete();
+        stim.add_mixed(data, stim.pick(300, 1200));
+        add_packet(e, data);
+      end
+      interleave();
+      repeat (stim.pick(30, 120)) @(negedge clk);
+
+      beat_queue.delete();
+      have_current = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        data.delete();
+        stim.add_mixed(data, stim.pick(300, 1200));
+        add_packet(e, data);
+        add_config(e, OP_STATUS);
+      end
+      interleave();
+      reset_dut(width, 1'b0);
+      @(negedge clk);
+      @(negedge clk);
+      if (first_accept_cycle != ready_rise_cycle + 1)
+        fail($sformatf("first beat after a reset of width %0d taken at cycle %0d, s_axis_tready rose at %0d", width,
+                       first_accept_cycle, ready_rise_cycle));
+      drain();
+    end
+    ready_mode = 0;
+  endtask
+
+  // Engines 1 and 2 are inside long blocks and engine 0 has just ended a short one when the start beat
+  // arrives after an idle gap. The beats go 0, 2, 1, so the start beat directly follows one of engine 1.
+  // When a stall is given, the sink of engine 1 drops ready from the first beat until that many cycles
+  // after the start beat is taken.
+  task automatic start_behind_open_blocks(int idle, int stall, int beats);
+    byte unsigned data[$];
+    beat_t start;
+    int first;
+    int started;
+    int aborted [4];
+
+    first = finished.size();
+    started = bist_start_cycle;
+    data.delete();
+    stim.add_mixed(data, stim.pick(1, 64));
+    add_packet(0, data);
+    data.delete();
+    stim.add_random(data, 2048);
+    add_packet(1, data);
+    data.delete();
+    stim.add_mixed(data, 2048);
+    add_packet(2, data);
+    for (int b = 0; b < beats; b++) begin
+      if (lane[0].size() > 0)
+        beat_queue.push_back(lane[0].pop_front());
+      beat_queue.push_back(lane[2].pop_front());
+      beat_queue.push_back(lane[1].pop_front());
+    end
+    start = config_beat(0, OP_BIST_START);
+    start.gap = idle;
+    beat_queue.push_back(start);
+    for (int e = 0; e < 4; e++) begin
+      data.delete();
+      stim.add_mixed(data, stim.pick(300, 1200));
+      add_packet(e, data);
+      add_config(e, OP_STATUS);
+    end
+    interleave();
+    if (stall > 0) begin
+      drop_left[1] = stall;
+      wait (bist_start_cycle != started);
+      drop_left[1] = stall;
+    end
+    drain();
+
+    if (bist_done_cycle < 0 || test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
+      fail("BIST behind open blocks did not pass");
+    $display("BIST behind open blocks (%0d beats of engine 1, %0d idle, engine 1 stalled %0d): %0d cycles", beats,
+             idle, stall, bist_done_cycle - bist_start_cycle);
+    aborted = '{0, 0, 0, 0};
+    for (int f = first; f < finished.size(); f++) begin
+      source_item item;
+      item = finished[f];
+      if (item.kind == ITEM_BLOCK && item.aborted) begin
+        aborted[item.engine]++;
+        if (item.error_token != ctrl_token(CODE_ABORT, 64'd0))
+          fail($sformatf("engine %0d: block cut by BIST ends with %s", item.engine, token_text(item.error_token)));
+      end
+    end
+    if (aborted[0] != 0 || aborted[1] != 1 || aborted[2] != 1 || aborted[3] != 0)
+      fail($sformatf("blocks ended by ABORT on engines 0 to 3: %0d %0d %0d %0d, expected 0 1 1 0", aborted[0],
+                     aborted[1], aborted[2], aborted[3]));
+  endtask
+
+  task automatic test_bist_restart();
+    byte unsigned data[$];
+    int held;
+
+    // Engine 1 alone, with its sink stalled, until the input stops taking beats. The beats taken then
+    // fill the path to engine 1 and the input buffer, and the start beats below are placed by that count.
+    data.delete();
+    stim.add_random(data, 2048);
+    add_packet(1, data);
+    interleave();
+    drop_left[1] = 100000;
+    begin
+      int mark;
+      int low;
+      mark = beats_taken;
+      low = 0;
+      while (low < 100 && (have_current || beat_queue.size() > 0)) begin
+        @(negedge clk);
+        low = (s_axis_tready === 1'b0) ? low + 1 : 0;
+      end
+      held = beats_taken - mark;
+    end
+    drop_left[1] = 0;
+    $display("input stopped after %0d beats for a stalled engine 1", held);
+
+    // the first run, so that the runs below follow a finished one
+    beat_queue.push_back(config_beat(0, OP_BIST_START));
+    for (int e = 0; e < 4; e++) begin
+      data.delete();
+      stim.add_mixed(data, 640);
+      add_packet(e, data);
+    end
+    interleave();
+    drain();
+    if (bist_done_cycle < 0 || test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
+      fail("first BIST run did not pass");
+
+    // Every sink ready, then the sink of engine 1 stalled. With one or two beats of engine 1 fewer than
+    // the input took above, the start beat is still taken while the path to engine 1 is full.
+    start_behind_open_blocks(0, 0, 24);
+    start_behind_open_blocks(stim.pick(1, 23), 0, 24);
+    start_behind_open_blocks(stim.pick(0, 23), 400, held - 2);
+    start_behind_open_blocks(stim.pick(0, 23), 400, held - 1);
+  endtask
+
   // RUN
   initial begin
     string test;
@@ -1189,11 +1375,13 @@ module lzc_tb;
     cycle = 0;
     errors = 0;
     in_reset = 1'b0;
+    reset_edge_cycle = -1;
     reset_hold = 0;
     reset_cycles = 0;
     reset_count = 0;
     reset_power_on = 1'b1;
     bist_done_low = 1'b0;
+    bist_result_stale = 1'b0;
     cycle_limit = 200000;
     last_progress = 0;
     beats_taken = 0;
@@ -1227,6 +1415,8 @@ module lzc_tb;
       "config":   test_config();
       "bist":     test_bist();
       "reset":    test_reset();
+      "short_resets": test_short_resets();
+      "bist_restart": test_bist_restart();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 
