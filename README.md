@@ -58,8 +58,8 @@ The table gives each target with the run and commit that measured it.
 | largest offset accepted | 32,735 | 32,720 seen | top bench matches, c759cd4 |
 | engine coverage, lines and branches | 90% | 100%, 100% | signoff --only coverage, 9323fc9 |
 | engine mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors listed below) | signoff --only mutants, d85b339 |
-| top coverage, lines and branches | 90% | 99.2%, 98.6% | signoff --only coverage, d85b339 |
-| top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, d85b339 |
+| top coverage, lines and branches | 90% | 99.45%, 99.07% | signoff --only coverage, 086250d |
+| top mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 (listed below) | signoff --only mutants, 086250d |
 | engine setup WNS at SS, sign-off | 0 | -114.7 ps (468 endpoints), route with no ECO round | R21, fdd53c0 |
 | engine hold WNS at FF, sign-off | 0 | -43.8 ps (204 endpoints) | R21, fdd53c0 |
 | engine clock insertion at SS (plan 300 ps) | see plan | 387 ps mean register arrival (sign-off) | R21, fdd53c0 |
@@ -96,6 +96,18 @@ word, which gave 6 copies where DR-4 expects one. The row writer, bank grant, ca
 history write select changed (c9105d1), and the reference model and benches follow the specification
 (37f98c0 to 21c8439). Both benches pass with it, the records run gives one copy, and the engine grew
 from 73,446 to 75,359 cells and from 7,634 to 8,199 flops in synthesis.
+
+A second change, in the top alone, was made against the freeze (d303408). The reason is two failing
+top bench runs. In short_resets, a reset of one or two cycles in mid-traffic let `m_tok3_valid` rise
+three cycles after the reset edge with a token of a block from before the reset, because the band's
+reset register released the band before the engines had taken their reset. In bist_restart, a
+BIST_START beat behind open packets left `test_bist_done` and `test_bist_fail` at the last run's
+result until the dealer took the beat, 4 cycles later with the sinks ready and up to 412 cycles later
+behind a stalled sink. The bist run, whose start beat stands behind an open block, failed with the same
+check. The band's reset now holds until the engines' port registers have taken theirs,
+and the BIST status falls at the edge after the start beat's take at the pins (interface
+specification, Reset and Memory BIST). All ten top bench runs pass with it, and the figures of the
+other runs did not move.
 
 ## Known misses
 
