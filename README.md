@@ -120,6 +120,12 @@ other runs did not move.
   stuck low, and the stage-move terms of `next_valid` and `next_e1_valid`. The hash banks' `~cfg` term
   in the insert slot is redundant, so its control mutant survives: the lookup valid bit already folds
   `~cfg` in.
+- The top bench has no way to fail a macro, so `test_bist_fail` is 0 before every start beat, and its
+  fall from 1 at the next start beat is not exercised.
+- At the engine port, `word_ready` is high for 4 cycles between the fall of `bist_sel` and `bist_end`,
+  before the hash bank clear holds it low. The top offers no word then, because its input is held
+  until the edge of `bist_end`, with no cycle to spare. The engine port rules do not forbid a word
+  there.
 - Forcing the candidate filter's left-over window select to "first try refused" fails the wrap run,
   but forcing it the other way fails no run. That fault is believed harmless and is not proved.
 - The engine misses timing at sign-off by 114.7 ps of setup and 43.8 ps of hold on the redrawn
