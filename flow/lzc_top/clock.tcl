@@ -3,12 +3,13 @@ source flow/lzc_top/latency.tcl
 # Leaves that a port branch buffer drives through each of its sub-branches (port_leaves).
 set clock_port_branch_fanout 8
 
+# The output net takes a name of its own, since Verilog gives instances and nets one name space.
 proc create_buffer {name cell x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return [list $inst $net]
