@@ -79,4 +79,7 @@ R22    top, clock tree         f67625e    -31.9       -2.07         -82.5       
 R22    top, global route       f67625e    -85.8       -18.84        +2.0         0          \-        no   \-            T5c
 R22    top, detailed route     f41478b    \-          \-            \-           0          0          no   \-            62 min, T5c
 R22    top, sign-off           5c00a56    -44.5       -6.27         -20.4        0          2          no   4,185         R21 views
+R23    engine, clock tree      bd4cde4    +4.6        0             +4.3         \-         \-        yes  10,996        empty build
+R23    engine, global route    bd4cde4    +10.0       0             -19.3        0          \-        no   11,787        as E5
+R23    top, global route       d303408    -73.8       -14.14        +6.8         0          \-        no   \-            cts views
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

@@ -13,10 +13,20 @@ table and the integration notes.
 ## Status
 
 Neither level is signed off. The sign-off runs of record are in runs/signoff.csv: R21 for the engine on
-the redrawn floorplan and R22 for the top, built on the views of R21's routed engine.
+the redrawn floorplan and R22 for the top, built on the views of R21's routed engine. The top's RTL has
+changed since R22 (the reset and BIST status repair, d303408), so the top needs a new layout on a routed
+engine and a new sign-off. Neither has run yet.
 
 Where each level stands now (run records in runs/, newest first):
 
+- Engine global route (R23, commit bd4cde4): rebuilt from an empty build folder to its global route in
+  1 h 42 min on eight threads. The stage ends at +10.0 ps of setup at SS, -19.3 ps of hold at FF, 108
+  slew pins on its own estimate and no overflow, exactly as run E5 of R22. The clock nets are held to M5
+  and M6 (f67625e), and the last round repairs slew to 25% under the limit and then sizes (f41478b).
+  Its detailed route started in R23 and has not ended.
+- Top on the repaired RTL (R23): built to its global route on views of the engine's clock-tree
+  database. The repair's new paths meet with at least 27.6 ps of setup and 35.7 ps of hold. The worst
+  setup is still on the token streams' ready paths (-73.8 ps at the global route stage).
 - Engine, sign-off of record (R21, commit fdd53c0): marker round 2's route, through the ECO stage with
   no round (`ECO_ROUNDS=0`), final, GDS and views. SIGNOFF FAIL with 22 checks passed. Routing, DRC and
   LVS fail on the 38 router markers, all in one window at the west macro group's inner edge (x 123 to
@@ -24,27 +34,16 @@ Where each level stands now (run records in runs/, newest first):
   1,587 pins are over the slew limit. Port skew is 51.6 ps against 50, and clock slew 105.5 ps against
   60 on 16 pins. IR drop (0.49%), power, the bench, coverage, mutants, equivalence and the logic checks
   pass.
-- Engine ECO (R21): the first ECO round's global route now ends with its overflow and took 39 minutes,
-  but its detailed route left 47,210 markers after the first step. The second step ran at a pace of
-  about six hours for the round and was stopped. The round's 654 slew buffers and 1,290 hold buffers do
-  not fit into the routed engine.
-- Engine global route (R22, commits f67625e and f41478b): the hash banks' late write clock at global
-  route came from clock wires on M3 and M4 (the tree is balanced on M5's resistance); the east macro
-  clocks were 42 to 49 ps later at FF than the tree stage's estimate. With the clock nets held to M5
-  and M6 (run E1), the stage ends at +10.0 ps of setup and -15.8 ps of hold at FF (P1g: +10.1 ps and
-  -43.0 ps), and its macro clock skew at FF is 30.8 ps (59.7). A last round of slew repair to 25% under
-  the limit and a sizing round then leave +10.0 ps of setup, -19.3 ps of hold at FF and 108 slew pins
-  (the stage in one piece, run E5). The engine has not been routed with these changes.
-- Top, sign-off of record (R22, commit 5c00a56): the first on the redrawn engine, built from synthesis
-  on the views of R21's routed engine and routed with no violation. SIGNOFF FAIL with 22 checks passed. DRC fails on two M5 spacing markers at one point (148.43, 190.83 um, M5.S.2) in 460 sampled windows, and the macros check fails only because its pending row now passes, so the row is removed. Setup is -44.5 ps at
-  SS on 328 endpoints, all on the token streams' ready paths; hold is -20.4 ps at FF on 108. Port skew
-  is 57.1 ps against 50 on one of 1,242 port registers, and clock slew up to 87.0 ps against 60 on 285
-  pins. 23 pins are over the slew limit. The engine's abstract now matches its routed layout, so the
-  macros check passes on it. IR drop (1.49% VDD, 1.33% VSS), LVS, routing, power (539.2 mW), the bench,
-  coverage, equivalence and the logic checks pass.
+- Top, sign-off of record (R22, commit 5c00a56), on the RTL before the repair: built on the views of
+  R21's routed engine and routed with no violation. SIGNOFF FAIL with 22 checks passed. DRC fails on two
+  M5 spacing markers at one point (148.43, 190.83 um, M5.S.2) in 460 sampled windows. Setup is -44.5 ps
+  at SS on 328 endpoints, all on the token streams' ready paths, and hold is -20.4 ps at FF on 108. Port
+  skew is 57.1 ps against 50 on one of 1,242 port registers, and clock slew up to 87.0 ps against 60 on
+  285 pins. 23 pins are over the slew limit. IR drop (1.49% VDD, 1.33% VSS), LVS, routing, power
+  (539.2 mW), the macros, the bench, coverage, equivalence and the logic checks pass.
 - Top ready paths (R21, R22): the 5% derate on about 900 ps of insertion takes 90 to 108 ps of the
-  500 ps input budget, with no reconvergence credit against the reference register. Placement now
-  sees the budgets less that loss before the tree. A fence that pulled the output stages to their pins
+  500 ps input budget, with no reconvergence credit against the reference register. Placement sees
+  the budgets less that loss before the tree. A fence that pulled the output stages to their pins
   (T6) broke the stages' ready to their engines (-231 ps), so the stages stay where the placer puts
   them.
 
@@ -63,7 +62,7 @@ The table gives each target with the run and commit that measured it.
 | engine setup WNS at SS, sign-off | 0 | -114.7 ps (468 endpoints), route with no ECO round | R21, fdd53c0 |
 | engine hold WNS at FF, sign-off | 0 | -43.8 ps (204 endpoints) | R21, fdd53c0 |
 | engine clock insertion at SS (plan 300 ps) | see plan | 387 ps mean register arrival (sign-off) | R21, fdd53c0 |
-| engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 54.5% after the global route, outline held to the 46,600 um2 goal | R16 run P1, R17 run P1g |
+| engine utilization | 52% | 52.2% after placement, 53.8% after the tree, 55.5% after the global route, outline held to the 46,600 um2 goal | R23, bd4cde4 |
 | engine DRC, LVS, IR drop | no error beyond a stock block's | DRC fails (M4 and M5 spacing in one of 102 sampled windows), LVS fails (5 shorts), IR drop 0.49% passes | R21, fdd53c0 |
 | SLVT share | 32% | not measured on a final database of the current RTL (tb/pending) | |
 | top setup WNS at SS, top's own sign-off | 0 | -44.5 ps (328 endpoints) | R22, 5c00a56 |
@@ -74,7 +73,7 @@ The table gives each target with the run and commit that measured it.
 | channels between engines | 10 um | 9.936 um | R04, c759cd4 |
 | scan chains, balance | 8 per engine, 6 top, 1.1 x mean | not counted on a final database of the current RTL (tb/pending) | |
 | scan shift through every chain, final netlists | pass | not run on the current RTL (tb/pending) | |
-| engine cells (planned 27,000) | 81,000 (sign-off size bar) | 75,359 synthesized, 86,756 placed | R11 run D, cecbe73 |
+| engine cells (planned 27,000) | 81,000 (sign-off size bar) | 75,359 synthesized, 87,247 placed, 98,342 after the global route | R23, bd4cde4 |
 | top IR drop, engines at their own runs' power | 2% top share | 1.49% VDD, 1.33% VSS | R22, 5c00a56 |
 | top DRC (sampled windows), LVS | no error beyond a stock block's | DRC fails on 2 M5 spacing markers in 460 of 2,296 windows, LVS passes | R22, 5c00a56 |
 | four-state reset check, final netlists | no unknown control output | not run on the current RTL's netlists (tb/pending); the RTL check runs in CI | |
@@ -207,19 +206,10 @@ engine, which has no guides, shows the detailed route's marker rounds (flow/lib/
 `release_marker_nets`) refusing a marker that names an unknown net or no net
 (scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 2f5ef59 passed in 29 min 11 s (1,751 s) as `.ci/run` with
-`NUM_THREADS=4` (three jobs of four threads, empty HOME), and one of d33d336 in 31 min 39 s with
-`NUM_THREADS=2` beside the engine's global route trial G1; the clones stood outside the work tree, so
-their lock check was N/A (R21). A CI run from a fresh clone of commit 5349c13 passed in 1 h 13 min (4,354 s) as `make -j1 -Otarget ci
-NUM_THREADS=2` (one job, each process held to 7 GB, empty HOME) beside the engine's ECO probes; the
-clone stood outside the work tree, so its lock check found no lock to compare (N/A) (R20). A CI run from a fresh clone of commit 1b9f710 passed in 2 h 2 min as `make -j1 -Otarget ci
-NUM_THREADS=1` (one job, each process held to 7 GB) beside the engine's route (R19). A CI run from a fresh clone of commit 7d628e7 passed in 46 min 14 s with `NUM_THREADS=1` (three jobs
-of one thread), beside the engine's detailed route on twelve threads; 5732042 passed in 49 min 37 s,
-08de9b9 passed in 49 min 54 s
-the same way, 85666e1 in 44 min 50 s
-and f003190 in 40 min 44 s the same way, and e419006 passed in 21 min 23 s with `NUM_THREADS=2`. The
-top's mutants take most of it. With the default of five threads a job the run is expected near 15
-minutes; that has not been timed.
+A CI run from a fresh clone of commit 20e9eeb passed in 21 min 52 s (1,312 s) as `.ci/run` with
+`NUM_THREADS=2` and an empty HOME, beside the engine's global route on eight threads and a top build on
+four (R23). The top's mutants take most of it. With the default of five threads a job the run is
+expected near 15 minutes; that has not been timed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
@@ -227,10 +217,11 @@ databases: floorplan targets, chains and SLVT share (`check_floorplan`, `vt_shar
 through every chain, the four-state reset check on the final netlists and flat timing over both levels
 in every mode at SS and FF (`make flat-timing`), the BIST run on the RTL and on the final netlists
 (`make bist-rtl bist-netlist`), and the hand-off below. `make -k signoff` goes on past a failing
-check. The engine takes about two and a half hours: 29 minutes at global route on 7 threads, most of
-it repair, and 59 minutes of detailed routing on 12 (35 GB). The top's global route took 15 minutes on
-3 threads and its detailed route 93 (R09). A sign-off run takes about 25 minutes for the engine and an
-hour for the top.
+check. The engine takes 1 h 42 min from synthesis to its global route on eight threads, 82 minutes of
+it in the global route stage's repair (R23), and its detailed route about five hours on twelve threads
+at up to 38 GB (R18). The top took 32 minutes from synthesis to its global route on four threads (R23) and 62 minutes
+of detailed routing on eight (R22). A sign-off run took 56 minutes for the engine (R21) and 88 for the
+top (R22).
 
 `make handoff` gathers what chip integration receives in build/handoff, as the integration notes list
 it: GDS, abstracts and Liberty views of both levels, final and flat netlists, SPEF, an SDC for each
