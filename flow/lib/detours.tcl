@@ -321,6 +321,8 @@ proc settle_fences {block} {
   }
   set row [ord::microns_to_dbu 0.27]
   set halo [ord::microns_to_dbu 1.0]
+  set band_exits [expr {[info exists ::fence_band_exits] && $::fence_band_exits}]
+  set core_top [[$block getCoreArea] yMax]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -343,7 +345,25 @@ proc settle_fences {block} {
         incr moved_in
         break
       } elseif {$group ne $fence_group && $inside} {
-        $inst setLocation $x [expr {$y1 + $row}]
+        # In a band between macro rows (fence_band_exits), a cell whose mouth stands over a macro leaves
+        # the fence sideways, by the nearer side.
+        set above_x $x
+        set above_y [expr {$y1 + $row}]
+        set blocked 0
+        foreach macro [expr {$band_exits ? $macros : {}}] {
+          lassign $macro mx0 my0 mx1 my1
+          if {$above_x >= $mx0 && $above_x < $mx1 && $above_y >= $my0 && $above_y < $my1} {
+            set blocked 1
+            break
+          }
+        }
+        if {!$blocked} {
+          $inst setLocation $x $above_y
+        } elseif {$x - $x0 < $x1 - $x} {
+          $inst setLocation [expr {$x0 - [[$inst getMaster] getWidth] - $row}] $y
+        } else {
+          $inst setLocation [expr {$x1 + $row}] $y
+        }
         incr moved_out
         break
       }
@@ -362,7 +382,8 @@ proc settle_fences {block} {
           break
         }
       }
-      if {$over eq {}} break
+      # Over a macro at the core's top edge, the legalizer finds the nearest site instead.
+      if {$over eq {} || ($band_exits && $over + $row >= $core_top)} break
       $inst setLocation $x [expr {$over + $row}]
       set climbed 1
     }

@@ -77,6 +77,9 @@ set setup_margin_ps 20
 set repair_passes 10
 # The engines are counted as placed area and already fill about 85% of the core.
 set max_utilization 0.92
+# The token stage fences span the band between the engine rows, so a cell pushed out of one leaves
+# sideways, and a cell over a north engine is left to the legalizer (flow/lib/detours.tcl).
+set fence_band_exits 1
 
 # CLOCK TREE
 # The register tree is built by the tree builder. The trunk to the engines' clk pins is the top's own
