@@ -90,39 +90,22 @@ check_all_ports_placed $all_pins
 # stage up to its token stage 1, 290 um from the east pins, and the ready port then spends 230 ps of its
 # budget on wire before the stage's enables. Each hop gets a fence along the band instead: stage 0 at the
 # engine's token pins, stage 1 midway, the output stage and the ready register it feeds at the pins.
-proc fence_stage {name x0 x1 prefixes} {
-  global engine_height row_y
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $engine_height] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $row_y(north)]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-    set cell [$inst getName]
-    foreach prefix $prefixes {
-      if {[string equal -length [string length $prefix] $prefix $cell]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  if {$members == 0} {
-    error "floorplan: fence $name holds no cell of [join $prefixes {, }]"
-  }
+set east_edge [expr {$column_x(east) + $engine_width}]
+foreach {name x0 x1 prefixes} [list \
+  token_output [expr {$east_edge - 31.0}] [expr {$east_edge - 1.0}] {
+    {g_output\[0\].u_output_stage.} {g_output\[1\].u_output_stage.} {m_tok0_} {m_tok1_}
+    {g_engine\[0\].g_west.u_token_stage1.out_ready} {g_engine\[1\].g_west.u_token_stage1.out_ready}
+  } \
+  token_stage1 [expr {$east_edge - 241.0}] [expr {$east_edge - 201.0}] {
+    {g_engine\[0\].g_west.u_token_stage1.skid_} {g_engine\[1\].g_west.u_token_stage1.skid_}
+    {g_engine\[0\].g_west.u_token_stage1.main_} {g_engine\[1\].g_west.u_token_stage1.main_}
+    {g_engine\[0\].g_west.mid_ready} {g_engine\[1\].g_west.mid_ready} {east_data\[}
+  } \
+  token_stage0 [expr {$east_edge - 531.0}] [expr {$east_edge - 491.0}] {
+    {g_engine\[0\].g_west.u_token_stage0.} {g_engine\[1\].g_west.u_token_stage0.}
+    {g_engine\[0\].g_west.mid_data} {g_engine\[1\].g_west.mid_data}
+    {g_engine\[0\].g_west.mid_valid} {g_engine\[1\].g_west.mid_valid}
+  }] {
+  set members [fence_channel $name $x0 $engine_height $x1 $row_y(north) $prefixes]
   puts [format "fence: %s from %.1f to %.1f um, %d cells" $name $x0 $x1 $members]
 }
-
-set east_edge [expr {$column_x(east) + $engine_width}]
-fence_stage token_output [expr {$east_edge - 31.0}] [expr {$east_edge - 1.0}] \
-  [list {g_output\[0\].u_output_stage.} {g_output\[1\].u_output_stage.} m_tok0_ m_tok1_ \
-    {g_engine\[0\].g_west.u_token_stage1.out_ready} {g_engine\[1\].g_west.u_token_stage1.out_ready}]
-fence_stage token_stage1 [expr {$east_edge - 241.0}] [expr {$east_edge - 201.0}] \
-  [list {g_engine\[0\].g_west.u_token_stage1.} {g_engine\[1\].g_west.u_token_stage1.} \
-    {g_engine\[0\].g_west.mid_ready} {g_engine\[1\].g_west.mid_ready} {east_data\[}]
-fence_stage token_stage0 [expr {$east_edge - 531.0}] [expr {$east_edge - 491.0}] \
-  [list {g_engine\[0\].g_west.u_token_stage0.} {g_engine\[1\].g_west.u_token_stage0.} \
-    {g_engine\[0\].g_west.mid_} {g_engine\[1\].g_west.mid_}]
