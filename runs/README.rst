@@ -82,4 +82,5 @@ R22    top, sign-off           5c00a56    -44.5       -6.27         -20.4       
 R23    engine, clock tree      bd4cde4    +4.6        0             +4.3         \-         \-        yes  10,996        empty build
 R23    engine, global route    bd4cde4    +10.0       0             -19.3        0          \-        no   11,787        as E5
 R23    top, global route       d303408    -73.8       -14.14        +6.8         0          \-        no   \-            cts views
+R23    top, global route       f78f8b0    -128.3      -0.39         +4.6         0          \-        no   \-            fences, T7c
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

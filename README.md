@@ -23,7 +23,8 @@ Where each level stands now (run records in runs/, newest first):
   1 h 42 min on eight threads. The stage ends at +10.0 ps of setup at SS, -19.3 ps of hold at FF, 108
   slew pins on its own estimate and no overflow, exactly as run E5 of R22. The clock nets are held to M5
   and M6 (f67625e), and the last round repairs slew to 25% under the limit and then sizes (f41478b).
-  Its detailed route started in R23 and has not ended.
+  Its detailed route (eleven threads) had 659 violations after iteration 10, against 369 for P1g's
+  route in R18, and had not ended when this was written.
 - Top on the repaired RTL (R23): built to its global route on views of the engine's clock-tree
   database. The repair's new paths meet with at least 27.6 ps of setup and 35.7 ps of hold. The worst
   setup is still on the token streams' ready paths (-73.8 ps at the global route stage).
@@ -41,11 +42,13 @@ Where each level stands now (run records in runs/, newest first):
   skew is 57.1 ps against 50 on one of 1,242 port registers, and clock slew up to 87.0 ps against 60 on
   285 pins. 23 pins are over the slew limit. IR drop (1.49% VDD, 1.33% VSS), LVS, routing, power
   (539.2 mW), the macros, the bench, coverage, equivalence and the logic checks pass.
-- Top ready paths (R21, R22): the 5% derate on about 900 ps of insertion takes 90 to 108 ps of the
-  500 ps input budget, with no reconvergence credit against the reference register. Placement sees
-  the budgets less that loss before the tree. A fence that pulled the output stages to their pins
-  (T6) broke the stages' ready to their engines (-231 ps), so the stages stay where the placer puts
-  them.
+- Top ready paths (R21 to R23): the 5% derate on about 900 ps of insertion takes 90 to 108 ps of the
+  500 ps input budget, with no reconvergence credit against the reference register, and the placer
+  drew the west streams' output stages 290 um from their pins. Each hop of a west stream now has a
+  fence across the band (T7): stage 0 at the engines' token pins, stage 1 midway, the output stage at
+  the pins. At the global route stage on the tree views, all four ready paths meet (+9.9 ps at worst,
+  from -73.8 ps) and the setup TNS falls from -14.14 ns to -0.39 ns, but five scan outputs of engine 2
+  miss by up to 128.3 ps in `func`. No routed top has these fences yet.
 
 The table gives each target with the run and commit that measured it.
 
@@ -141,13 +144,10 @@ other runs did not move.
   limit and then sizes: +10.0 ps of setup, -19.3 ps of hold at FF and 108 slew pins on its own
   estimate (E5). No detailed route has run on it. The rounds' hold repair on global-route parasitics
   stalls (G1, E2), so hold is left to the ECO stage.
-- The top's token ready paths (a stream's ready into its output stage's skid registers) miss setup at
-  sign-off by 44.5 ps on 328 endpoints (R22). The capture clock at the early derate ends about 100 ps
-  before the reference register's late launch clock, a tenth of the 880 to 910 ps insertion, and
-  OpenSTA gives no common-path credit against the reference register (R21, R22). Placement now sees
-  the budgets less that loss, and a fence at the pins was tried and dropped (T6). Left: a lower
-  insertion (the engines' latency, 384 ps in R21's views, and the trunk to the east taps, 496 to
-  528 ps) and the ready's fanout inside the output stage.
+- The top's token ready paths (a stream's ready into its output stage's skid registers) missed setup
+  at sign-off by 44.5 ps on 328 endpoints (R22). The token stage fences (T7, R23) meet them at the
+  global route stage, but engine 2's scan outputs (`test_so[22]` to `test_so[27]`) then miss by up to
+  128.3 ps in `func` on a long unbuffered run from the engine's pin, not traced.
 - The top's port leaves exceed the 60 ps clock slew limit (87.0 ps at TT on 285 pins), one port
   register is 57.1 ps from the mean, and hold after the detailed route is -20.4 ps at FF on 108
   endpoints with 23 slew pins, since the top's ECO stage ran no round (R22). Two M5 spacing markers at
@@ -180,6 +180,8 @@ other runs did not move.
 ![P1g's detailed route of the engine with its one marker left, signal wires only, M6 on top (written by flow/picture_final.tcl from route_unfilled.odb; run record R18)](doc/images/engine_route_P1g.png)
 
 ![The engine's final database of R21: marker round 2's route with its 38 markers, through the ECO stage with no round (ECO_ROUNDS=0), judged by sign-off (written by flow/picture_final.tcl from final.odb; run record R21)](doc/images/engine_final_R21.png)
+
+![The top placed with the token stage fences (dark boxes in the band: stage 0, stage 1 and the output stages of the west streams), on views of the engine's clock-tree database (written by the placement stage, flow/place.tcl; run record R23, T7)](doc/images/top_place_T7.png)
 
 ## Tools
 
