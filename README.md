@@ -26,8 +26,9 @@ Where each level stands now (run records in runs/, newest first):
   Its detailed route (eleven threads) had 659 violations after iteration 10, against 369 for P1g's
   route in R18, and had not ended when this was written.
 - Top on the repaired RTL (R23): built to its global route on views of the engine's clock-tree
-  database. The repair's new paths meet with at least 27.6 ps of setup and 35.7 ps of hold. The worst
-  setup is still on the token streams' ready paths (-73.8 ps at the global route stage).
+  database. The repair's new paths meet with at least 27.6 ps of setup and 35.7 ps of hold. Without
+  the token stage fences the worst setup is on the token streams' ready paths (-73.8 ps at the global
+  route stage); with them, on engine 2's scan outputs (below).
 - Engine, sign-off of record (R21, commit fdd53c0): marker round 2's route, through the ECO stage with
   no round (`ECO_ROUNDS=0`), final, GDS and views. SIGNOFF FAIL with 22 checks passed. Routing, DRC and
   LVS fail on the 38 router markers, all in one window at the west macro group's inner edge (x 123 to
