@@ -209,9 +209,8 @@ engine, which has no guides, shows the detailed route's marker rounds (flow/lib/
 `release_marker_nets`) refusing a marker that names an unknown net or no net
 (scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 20e9eeb passed in 21 min 52 s (1,312 s) as `.ci/run` with
-`NUM_THREADS=2` and an empty HOME, beside the engine's global route on eight threads and a top build on
-four (R23). The top's mutants take most of it. With the default of five threads a job the run is
+A CI run from a fresh clone of commit df0ae90 passed in 23 min 4 s (1,384 s) as `.ci/run` with
+`NUM_THREADS=2` and an empty HOME, beside the engine's detailed route on eleven threads (R23). The top's mutants take most of it. With the default of five threads a job the run is
 expected near 15 minutes; that has not been timed.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
