@@ -17,6 +17,10 @@ if {[file exists flow/$level/route.tcl]} {
 set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 0}]
 set rounds [expr {[info exists route_marker_rounds] ? $route_marker_rounds : 0}]
 set to_eco [expr {[info exists route_markers_to_eco] && $route_markers_to_eco}]
+# A level that hands markers to the ECO stage may hand them on at once when a round leaves no more
+# than route_markers_to_eco_at: a marker round reads the database and builds every tile before it
+# repairs anything, and the ECO stage's first round does the same for their nets.
+set eco_at [expr {$to_eco && [info exists route_markers_to_eco_at] ? $route_markers_to_eco_at : -1}]
 file delete -force $level_dir/route_next $level_dir/route_eco_markers.rpt
 set ::clock_tree_built 1
 if {$round == 0} {
@@ -45,6 +49,10 @@ if {$end_iteration > 0} {
 }
 if {$round == 0} {
   detailed_route {*}$route_args -drc_report_iter_step 1
+} elseif {[drc_marker_count $level_dir/route_drc.rpt] <= $eco_at} {
+  # The previous round's session ended to start this one; its markers are few enough to go on to the
+  # ECO stage, as they would have at the end of that round with this setting.
+  puts "route: round $round reads [drc_marker_count $level_dir/route_drc.rpt] markers, handed on to the ECO stage"
 } else {
   file copy -force $level_dir/route_drc.rpt $level_dir/route_drc_before_round$round.rpt
   set released [release_marker_nets $level_dir/route_drc.rpt]
@@ -56,7 +64,7 @@ if {$round == 0} {
 set drc_markers [drc_marker_count $level_dir/route_drc.rpt]
 if {$drc_markers > 0} {
   write_db $level_dir/route_unfilled.odb
-  if {$round < $rounds} {
+  if {$round < $rounds && $drc_markers > $eco_at} {
     set next [open $level_dir/route_next w]
     puts $next markers
     close $next

@@ -15,3 +15,8 @@ set route_marker_steps 4
 # of the last round go to the ECO's first round, which routes their nets again with the nets it changes.
 set route_marker_rounds 2
 set route_markers_to_eco 1
+# R23's round 0 ended with 31 markers at the macro groups' inner edges. A marker round spends about
+# 35 minutes reading the database and building every tile before its first repair step, and the ECO
+# stage's first round does the same and routes the markers' nets again with the nets that it changes,
+# so a round that leaves 50 markers or fewer hands them to the ECO stage at once.
+set route_markers_to_eco_at 50
