@@ -112,7 +112,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.key
 	$(call stage,lzc_top,pdn)
 
 $(TOP)/place.key: $(TOP)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/lib/scan.tcl flow/lib/detours.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl flow/lzc_top/picture.tcl constraints/lzc_top.sdc)
+	$(call stamp,flow/place.tcl flow/lzc_top/place.tcl flow/lib/scan.tcl flow/lib/detours.tcl $(FLOW_LIB) flow/lzc_top/setup.tcl flow/lzc_top/picture.tcl constraints/lzc_top.sdc)
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call stage,lzc_top,place)
 	@LEVEL=lzc_top LEVEL_DIR=$(TOP) $(OPENROAD) flow/lzc_top/picture.tcl > $(TOP)/picture.log 2>&1 \

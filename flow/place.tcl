@@ -15,6 +15,11 @@ remove_buffers
 # Every port that switches gets its own buffer, so the outside sees one known load and drive.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
 
+# A level's own steps before global placement (flow/LEVEL/place.tcl), such as repeaters at fixed places.
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
 # GLOBAL PLACEMENT
 # The placer reads the router's layer adjustments to inflate cells where routing would overflow.
 foreach {layers adjustment} [routing_adjustments] {
