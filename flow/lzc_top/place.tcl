@@ -85,6 +85,15 @@ proc repeat_long_port_nets {} {
       lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set supply [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [$net isSpecial]} {
+      dict set supply [$net getSigType] $net
+    }
+  }
+  if {[dict size $supply] != 2} {
+    error "place: no single supply and ground net for the repeaters"
+  }
   set occupied [dict create]
   foreach inst [$block getInsts] {
     if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -134,7 +143,12 @@ proc repeat_long_port_nets {} {
       set out_net [odb::dbNet_create $block ${name}_net]
       $out_net setSigType SIGNAL
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+          # global_connect skips a cell that is marked do-not-touch (ODB-0383), so its supply pins
+          # join the rails here.
+          $iterm connect [dict get $supply $type]
+        } elseif {[$iterm isInputSignal]} {
           $iterm connect $net
         } elseif {[$iterm isOutputSignal]} {
           $iterm connect $out_net
