@@ -1,18 +1,18 @@
 name,figure,value
 lzc_engine,bench_cycles,5652
 lzc_engine,bench_latency_cycles,12
-lzc_engine,cell_area_um2,11105.2
+lzc_engine,cell_area_um2,11596.3
 lzc_engine,core_area_um2,46013
 lzc_engine,die_area_um2,46556.9
 lzc_engine,excepted_endpoints,0
 lzc_engine,exceptions,4
-lzc_engine,hold_slack_ns,-0.043791
+lzc_engine,hold_slack_ns,-0.030039
 lzc_engine,period_ns,1
-lzc_engine,power_mw,131.005
-lzc_engine,setup_slack_ns,-0.114686
+lzc_engine,power_mw,131.444
+lzc_engine,setup_slack_ns,-0.154923
 lzc_engine,synth_cells,75343
 lzc_engine,timed_endpoints,54432
-lzc_engine,wire_length_um,1.26706e+06
+lzc_engine,wire_length_um,1.34019e+06
 lzc_top,bench_bist_cycles,2644
 lzc_top,bench_cycles,3877
 lzc_top,bench_largest_offset,32720
