@@ -1,6 +1,7 @@
 # usage: tclsh tests/cases/dft/bist_fail_reset_tied.tcl TOP_NETLIST OUTPUT
 # The gate that resets the test_bist_fail flop sees the spine reset tied off: its reset input is tied
-# to the value that the reset net has outside reset.
+# to the value that the reset net has outside reset. The gate is the first in the flop's fan-in cone,
+# nearest the flop first, that takes a net of the reset tree.
 lassign $argv input output
 set channel [open $input r]
 set text [read $channel]
@@ -104,18 +105,34 @@ if {$flag eq "" || ![is_flop $flag]} {
   puts "bist_fail_reset_tied: test_bist_fail is not driven by a flop"
   exit 1
 }
-set gate [source_cell [dict get $pins $flag D]]
+# The reset reaches the flag's D through a few gates: the first gate of its fan-in cone, nearest the
+# flop first, with an input on the reset tree takes the tie.
 set reset_pin ""
-if {$gate ne ""} {
-  dict for {pin net} [dict get $pins $gate] {
-    if {[dict exists $level $net] && $pin ni {Y QN Q}} {
-      set reset_pin $pin
-      set tie [expr {1 - [dict get $level $net]}]
+set gate ""
+set pending [list [dict get $pins $flag D]]
+set visited [dict create]
+for {set depth 0} {$depth < 6 && $reset_pin eq "" && [llength $pending]} {incr depth} {
+  set next {}
+  foreach net $pending {
+    set cell [source_cell $net]
+    if {$cell eq "" || [dict exists $visited $cell] || [is_flop $cell]} continue
+    dict set visited $cell 1
+    dict for {pin input} [dict get $pins $cell] {
+      if {$pin in {Y QN Q CON SN}} continue
+      if {[dict exists $level $input]} {
+        set gate $cell
+        set reset_pin $pin
+        set tie [expr {1 - [dict get $level $input]}]
+        break
+      }
+      lappend next $input
     }
+    if {$reset_pin ne ""} break
   }
+  set pending $next
 }
 if {$reset_pin eq ""} {
-  puts "bist_fail_reset_tied: the gate in front of $flag takes no net of the reset tree from $pin_register"
+  puts "bist_fail_reset_tied: no gate within six of $flag takes a net of the reset tree from $pin_register"
   exit 1
 }
 puts "bist_fail_reset_tied: $flag, $gate ([dict get $types $gate]) pin $reset_pin tied to $tie"
