@@ -7,13 +7,12 @@ controller carries two of these blocks. Inside are four hardened engines (``lzc_
 um each) around a spine, 64 SRAM macros with BIST collars, and 38 scan chains. Port behaviour is defined
 in the interface specification, and the floorplan and budgets in the plan.
 
-The outline, pin, abstract, drop and power figures below are those of the sign-off runs of record, R21
-for the engine (commit fdd53c0) and R22 for the top (commit 5c00a56), on the floorplans of runs R11
-(engine) and R12 (top). Neither level is signed off (see the README). The top's RTL has changed since
-R22, so the final databases of the current design are still to be built. The hand-off maps, the flat
-timing and the checks on the final netlists (BIST run, scan shift, four-state reset, floorplan and
-chains, SLVT share, hand-off SDC) have not been made for the current design, so these notes give the
-make target and the output of each in place of its results.
+The outline, pin, abstract, drop and power figures below are those of the sign-off runs of record of
+run R24, for the engine (flow of commit c6abf3c) and for the top (commit 1e63e0d to its global route,
+7aee305 to its final database), on the floorplans of runs R11 (engine) and R12 (top). Neither level is
+signed off (see the README). The hand-off maps, the flat timing and the checks on the final netlists
+(BIST run, scan shift, four-state reset, floorplan and chains, SLVT share, hand-off SDC) were made from
+the same final databases (run record R24).
 
 Outline and pins
 ----------------
@@ -65,11 +64,11 @@ from their Liberty views, so all are estimates:
 ==============  ==============  ======  ======  ======  =========
 level           run, commit     VDD     VSS     limit   power
 ==============  ==============  ======  ======  ======  =========
-``lzc_top``     R22, 5c00a56    1.49%   1.33%   2.0%    539.2 mW
-``lzc_engine``  R21, fdd53c0    0.49%   0.45%   1.0%    131.0 mW
+``lzc_top``     R24, 7aee305    1.49%   1.33%   2.0%    540.0 mW
+``lzc_engine``  R24, c6abf3c    0.48%   0.45%   1.0%    131.4 mW
 ==============  ==============  ======  ======  ======  =========
 
-The top's figure counts each engine at the 131.0 mW of R21.
+The top's figure counts each engine at the 131.4 mW of its own run.
 
 Clock and reset
 ---------------
@@ -89,8 +88,9 @@ Since the port budgets count from the mean register arrival, the chip's clock tr
 neighbours' registers on these ports in step with that mean, not with the pin. The hand-off SDC names
 the register that stands for the mean. The engine's insertion delays are in its Liberty views
 (``make engine-views``), and flat timing (``make flat-timing``) writes every register's clock arrival and
-the means of each level to ``build/flat/MODE_CORNER_clock.rpt`` and ``MODE_CORNER.txt``. Neither has been
-made from final databases of the current design.
+the means of each level to ``build/flat/MODE_CORNER_clock.rpt`` and ``MODE_CORNER.txt``. On R24's final
+databases at SS, the top's 5,003 registers arrive at a mean of 826.1 ps (742.5 to 910.3 ps), the engines'
+registers at 840.6 to 878.4 ps by copy, and all registers at 854.8 ps.
 
 ``rst_n`` is active low and synchronous to ``clk``. The block has no synchronizer, so the chip must
 deliver it already synchronous. It is registered at the pin, and each engine gets a copy from the reset
@@ -98,7 +98,10 @@ pipeline. If it is first sampled high at edge m, after at least 4 edges that sam
 ``s_axis_tready`` is high after edge m+160, and no beat is taken before then. After reset
 ``test_bist_done`` and ``test_bist_fail`` are 0 and every token output is invalid. The four-state reset
 check (``make dft-reset-x-netlist``) simulates the top's final netlist with the engine's linked in and
-fails if any control output is unknown after reset. It has not been run on the current design.
+fails if any control output is unknown after reset. On R24's netlists it fails: once the first blocks
+flow, from 180 cycles after reset, token valids and data are unknown. The first unknown traced is
+four-state pessimism in the engine's netlist (an unreset position register read on two paths that cancel
+for every 0 or 1), not an unknown of the gates; the RTL run passes. The README lists it as a miss.
 
 Source and sink
 ---------------
@@ -119,7 +122,7 @@ Engine abstract
 ---------------
 
 The engine's abstract (``lzc_engine.lef``) is a ``CLASS BLOCK`` of 383.184 x 121.5 um, written from the
-final database of run R21, and the top of run R22 was built on it and on the same database's Liberty
+final database of run R24, and the top of run R24 was built on it and on the same database's Liberty
 views. In its own R0 view all 204 signal pins are on the north edge, on M5, each 0.024 um wide and
 centred on an M5 track. ``clk`` is near the middle of the edge, beside the 16 ``bist_fail`` pins. The
 supply pins are the engine's M6 straps: 0.288 um wide on a 5.376 um pitch, VSS centred at y = 120.08 um
@@ -182,8 +185,13 @@ The top meets each engine pin with a register of its own:
 Flat timing (``make flat-timing``) reads both final netlists with their parasitics in one OpenSTA session
 for each mode and corner (``func``, ``bist`` and ``shift``, at SS and FF) and reports the five worst paths
 through the inputs and through the outputs of each copy. The summaries and paths are written to
-``build/flat``, and ``make flat-excerpt`` condenses them for the run records. Neither has been made for
-the current design.
+``build/flat``, and ``make flat-excerpt`` condenses them for the run records (runs/flat_timing.rst). On
+R24's databases the paths into the engines' inputs miss in two places: setup by 66.3 ps at SS from the
+east word stage (``g_engine[2].g_east.u_word_stage1.main_data[13]_reg``) into engine 2's row writer,
+through the engine's combinational row-done logic from its word pins, and hold by 3.7 ps at FF from the
+dealer's lane registers into engine 1's word register. The paths out of the engines meet (35.0 ps of setup
+at SS, 13.4 ps of hold at FF at worst). The worst slacks overall are the engines' own (-154.9 ps of setup
+at SS, -30.1 ps of hold at FF).
 
 Scan
 ----
@@ -203,7 +211,24 @@ gives each chain's length, whether it inverts, and its first and last flop, and 
 splits, ends at another port or misses a scan flop. It is written to ``build/handoff/scan_chains.csv`` and
 ``scan_chains.rst``. The scan shift through every chain (``make dft-scan-shift``, on the engine's final
 database and on the top's with the engine's linked in) and the floorplan and chain check of both final
-databases run under ``make final-checks``. None of these has been made for the current design.
+databases run under ``make final-checks``.
+
+On R24's final netlists (scan map by ``make handoff-maps``; each chain shifted its length in loads of 1s
+and 0s and came out whole at both levels):
+
+============  ====================================  ==============  ======  =======
+chains        ports                                 level           length  inverts
+============  ====================================  ==============  ======  =======
+0             ``test_si[0]``, ``test_so[0]``        ``lzc_top``     833     yes
+1 to 5        ``test_si[5:1]``, ``test_so[5:1]``    ``lzc_top``     834     no
+6 + 8e        engine e's chain 0                    ``lzc_engine``  1,024   no
+7 + 8e to     engine e's chains 1 to 7              ``lzc_engine``  1,025   yes
+13 + 8e
+============  ====================================  ==============  ======  =======
+
+The first and last flop of every chain are in ``scan_chains.rst``; in each engine, chains 0 to 6 end on a
+register of ``u_ctrl`` and chain 7 on ``u_history/g_bank[0].u_low/op_write_q_reg``. The chains' ends
+pass through the top only as wires and buffers, so a chain inverts exactly when its length is odd.
 
 Memory BIST
 -----------
@@ -235,7 +260,8 @@ A run goes as follows.
 The token sinks must keep taking tokens during the run, because the engines must drain before March C-
 starts. ``test_bist_done`` rises within 20,000 cycles of the cycle in which the start beat is taken. The
 top bench's BIST run checks this on the RTL (``make bist-rtl``) and on the top's final netlist with the
-engine's inside (``make bist-netlist``). The netlist run has not been made for the current design.
+engine's inside (``make bist-netlist``). On R24's final netlists March C- ran over all 64 macros in
+2,644 cycles, as on the RTL.
 
 A failing read sets the sticky fail flop in its macro's collar. That flop drives one bit of the engine's
 ``bist_fail`` through buffers alone. The top ORs each engine's 16 bits into a status register of that
@@ -248,7 +274,10 @@ fault in word 255 of every parity macro and checks that the bench then sees ``te
 The BIST map (``make handoff-maps``) is traced through the final netlists from each macro's collar fail
 flop to its ``bist_fail`` bit, and from every bit to the top's status register. It refuses a fail flop
 that reaches no bit or more than one, and a bit that two collars share. It is written to
-``build/handoff/bist_macros.csv`` and ``bist_macros.rst`` and has not been made for the current design.
+``build/handoff/bist_macros.csv`` and ``bist_macros.rst``. On R24's netlists it finds each engine's bits 0
+to 3 at its hash bank collars (``fakeregfile_128x64``), bits 4 to 11 at its history banks' low and high
+halves (``fakeram_256x128``, bank 0 low first), bits 12 to 15 at the parity macros
+(``fakeram7_256x32``), and every bit of engine e at ``u_bist_broadcast.fail_q1[e]_reg``.
 
 Hand-off views
 --------------

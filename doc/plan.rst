@@ -488,8 +488,8 @@ Power grid
   over the whole die.
 
 The top's share of the drop is 2% (section IR drop), 14 mV at 0.7 V. Sign-off counts each engine at its
-own run's power, 131.0 mW in R21 (SRAM Liberty power and the specification's estimates), and the top's
-own logic at about 12 mW, so each rail carries 0.77 A and each engine 188 mA. Over the 816 x 272 um die
+own run's power, 131.4 mW in R24 (SRAM Liberty power and the specification's estimates), and the top's
+own logic at about 14 mW (540.0 mW in all, R24), so each rail carries 0.77 A and each engine 188 mA. Over the 816 x 272 um die
 there are 120 VDD and 133 VSS pads, about 6 mA a pad. An engine's path from the bumps to its M6 straps
 must therefore stay under 14 mV / 188 mA = 0.074 ohm.
 

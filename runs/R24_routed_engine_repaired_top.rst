@@ -192,3 +192,103 @@ worst scan output (``test_so[37]``)            +32.1 ps    -128.3 ps
 T7c ran on the engine's tree views, this build on its routed views, so the columns differ in the engine
 too. The routed engine's view gives ``test_so[4]`` 560.5 ps from the engine's clock pin (663 to 678 ps in
 the tree views). On ``test_so[26]`` the chain's segments took 27 to 43 ps each.
+
+The top's route and final database
+----------------------------------
+
+``make -o build/lzc_engine/route.odb -o build/lzc_engine/route_drt.odb ECO_ROUNDS=0 NUM_THREADS=8
+top-final`` on that global route (commit 7aee305, whose flow is 1e63e0d's). The engine's route and
+final database are held by ``-o``, so the chain does not rebuild them.
+
+- Detailed route: 6,444, 741, 422, 17 and 0 violations in five iterations, 43 min 13 s at a peak of
+  12.1 GB (R22: 6,843, 751, 461, 0 in 62 minutes). No antenna net.
+- ECO stage with no round, as R22's: its extraction counted 64 slew pins, no capacitance or clock
+  slew pin, no setup endpoint, one hold endpoint, +13.0 ps of setup at SS, +0.4 ps of hold at FF and
+  -8.0 ps at SS.
+- Final (84 s): +13.0 ps of setup at SS, +0.4 ps of hold at FF, -8.0 ps at SS on one endpoint;
+  20,366 SLVT cells of 1,027,227 with fill (2.0%). The registers' mean clock arrival is 826.1 ps at SS
+  with 167.8 ps of skew; the engines' registers stand 3.7 to 31.3 ps later than that mean at SS.
+- GDS with the engine's layout in each of the four copies, and the top's abstract and three views,
+  each corner in a session of its own.
+
+doc/images/top_final_R24.png is this final database (flow/picture_final.tcl).
+
+The top's sign-off
+------------------
+
+``signoff run signoff/lzc_top.toml --out build/signoff/lzc_top --record -j 8`` on this final database,
+with R24's engine inside (commit 7aee305, 52 minutes):
+
+SIGNOFF FAIL, 23 checks passed; DRC fails; mutants, slack, clocks, electrical and levels are open
+(tb/pending).
+
+==================================  ==========================================================
+check                               result
+==================================  ==========================================================
+DRC (460 of 2,296 windows)          2 markers of M4.S.1 (M4 vertical spacing, 24 nm) at
+                                    (688.72, 162.01) um, in the band above engine 2; cause not
+                                    traced
+setup at SS                         -15.9 ps on 135 of 10,418 endpoints, all on the token ready
+                                    paths (``m_tok1_ready`` into ``m_tok1_data[57]_reg``)
+hold                                -8.0 ps at SS and -0.2 ps at TT on one scan hop
+                                    (``u_bist_broadcast.fail_q1[0]_reg`` into engine 2's word
+                                    stage 1); met at FF (+0.4 ps)
+port skew at SS                     75.4 ps against 50; 654 of 1,243 port registers over,
+                                    ``m_tok0_data[60]_reg`` earliest
+slew                                64 pins over 320 ps at SS (worst 432.1 ps,
+                                    ``place5063/Y``), 19 at TT, 20 at FF
+clock slew at TT                    pass, 35.0 ps (R22: 87.0 ps on 285 pins)
+IR drop                             1.49% VDD, 1.33% VSS against 2% (estimate)
+power                               540.0 mW (estimate)
+routing, LVS                        pass: no violation, short or open
+bench, gate sim., equivalence       pass
+coverage, crossings                 pass; mutants 24 of 30, open as before
+placement, grid, macros, corners    pass
+levels                              open: the engine's own run fails
+==================================  ==========================================================
+
+Against R22 (the RTL before the repair, on R21's engine): setup went from -44.5 ps on 328 endpoints to
+-15.9 ps on 135, hold at FF from -20.4 ps to met, clock slew from 87.0 ps to a pass, wire length from
+361,204 to 312,536 um, and the DRC markers from two of M5.S.2 to two of M4.S.1. Port skew went from
+57.1 ps on one register to 75.4 ps on 654, and slew from 23 pins to 64. The flow's analysis of the
+final database met setup by 13.0 ps; sign-off's derates on the port paths take about 29 ps more.
+runs/signoff.csv holds the figures, which replace R22's top rows.
+
+The project's own checks on the final databases
+-----------------------------------------------
+
+Each ran on this record's two final databases (make targets of the flow at 093a13f, with the routes held
+by ``-o``):
+
+=======================================  ================================================================
+check                                    result
+=======================================  ================================================================
+floorplan and chains, engine             fail: utilization 55.5% against 52% within 2 points; 8 chains
+(check_floorplan)                        of 1,024 or 1,025 flops, longest 1.000 of the mean
+floorplan and chains, top                pass: outline, channels, engine orientations, pins and straps on
+                                         the top's tracks, 6 chains of 833 or 834 flops
+scan shift, engine (dft-scan-shift)      pass: 8 chains, 28 loads of 1,025 shift cycles (build 195 s)
+scan shift, top with engines             pass: 38 chains at the top's ports (build 345 s, shift 55 s)
+SLVT share (make dft-vt-share)           engine 2.4%, top alone 1.0%, top with engines 2.3%; limit 32%
+BIST on the netlists (bist-netlist)      pass: March C- over 64 macros in 2,644 cycles
+four-state reset (make                   fail: token valids and data unknown from 180 cycles after
+dft-reset-x-netlist)                     reset (first at cycle 185); bad input refused
+flat timing (make flat-timing)           misses: -154.9 ps setup at SS and -30.1 ps hold at FF inside
+                                         the engines; at the engine pins -66.3 ps setup at SS into
+                                         engine 2, -3.7 ps hold at FF into engine 1
+scan and BIST maps (make handoff-maps)   38 chains (5,003 top flops, 8,199 in each engine), 64 macros
+=======================================  ================================================================
+
+The four-state reset check's first unknown was traced in a dump of engine 0 (Icarus, the same netlists
+and models): ``u_pipe/rel_q[4]_reg`` has no reset and is still unknown when the first word of a block
+loads the register bank beside it. The synthesized ``rel_next[4]`` is
+``NOR(NOR(x, AO21(open_q, ~rel_q[3], ~rel_q[4])), NOR(rel_q[4], y))``, with x and y 0 there, which is
+``open_q & ~rel_q[3] & rel_q[4]``: 0 for any value of ``rel_q[4]`` while ``open_q`` is 0. The models see
+``~rel_q[4] & rel_q[4]`` as X, so ``rel_q[4]`` loads X, the X runs down the word pipeline
+(``stage[475]``, a word's ``rel`` field) into the row writer, and from there reaches the token valids.
+This is four-state pessimism and not an unknown of the gates. Whether every later unknown has the same
+kind of cause was not shown. The check's bad input had to follow the repaired status logic: the case
+generator now ties the first reset input in the status flop's fan-in cone (093a13f), and the check
+refuses it with ``test_bist_fail`` unknown.
+
+The flat timing excerpt is runs/flat_timing.rst (make flat-excerpt, HANDOFF_RUN=R24).

@@ -83,4 +83,8 @@ R23    engine, clock tree      bd4cde4    +4.6        0             +4.3        
 R23    engine, global route    bd4cde4    +10.0       0             -19.3        0          \-        no   11,787        as E5
 R23    top, global route       d303408    -73.8       -14.14        +6.8         0          \-        no   \-            cts views
 R23    top, global route       f78f8b0    -128.3      -0.39         +4.6         0          \-        no   \-            fences, T7c
+R24    engine, detailed route  bd4cde4    \-          \-            \-           0          31        no   \-            21 iterations
+R24    engine, sign-off        c6abf3c    -154.9      -20.58        -30.0        0          31        no   11,596        ECO_ROUNDS=0
+R24    top, global route       1e63e0d    -0.7        0             -3.3         0          \-        no   \-            repeaters
+R24    top, sign-off           7aee305    -15.9       -0.50         +0.4         0          2         no   4,125         R24 views
 =====  ======================  =========  ==========  ============  ===========  =========  ========  ===  ============  ===========

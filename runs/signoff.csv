@@ -20,16 +20,16 @@ lzc_top,bench_record_copies,1
 lzc_top,bench_single_engine_gbps,8
 lzc_top,bench_split_offsets,166
 lzc_top,bench_throughput_gbps,32
-lzc_top,cell_area_um2,4184.71
+lzc_top,cell_area_um2,4124.94
 lzc_top,core_area_um2,221039
 lzc_top,die_area_um2,222213
 lzc_top,excepted_endpoints,152
 lzc_top,exceptions,4
-lzc_top,hold_slack_ns,-0.020353
+lzc_top,hold_slack_ns,-0.007977
 lzc_top,multicycles,19
 lzc_top,period_ns,1
-lzc_top,power_mw,539.193
-lzc_top,setup_slack_ns,-0.044514
-lzc_top,synth_cells,16238
-lzc_top,timed_endpoints,32343
-lzc_top,wire_length_um,361204
+lzc_top,power_mw,539.977
+lzc_top,setup_slack_ns,-0.015914
+lzc_top,synth_cells,17192
+lzc_top,timed_endpoints,32349
+lzc_top,wire_length_um,312536
