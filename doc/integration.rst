@@ -226,7 +226,7 @@ chains        ports                                 level           length  inve
 13 + 8e
 ============  ====================================  ==============  ======  =======
 
-The first and last flop of every chain are in ``scan_chains.rst``; in each engine, chains 0 to 6 end on a
+The first and last flop of every chain are in ``scan_chains.rst`` (R24's copy in runs/scan_chains.rst); in each engine, chains 0 to 6 end on a
 register of ``u_ctrl`` and chain 7 on ``u_history/g_bank[0].u_low/op_write_q_reg``. The chains' ends
 pass through the top only as wires and buffers, so a chain inverts exactly when its length is odd.
 
@@ -274,10 +274,11 @@ fault in word 255 of every parity macro and checks that the bench then sees ``te
 The BIST map (``make handoff-maps``) is traced through the final netlists from each macro's collar fail
 flop to its ``bist_fail`` bit, and from every bit to the top's status register. It refuses a fail flop
 that reaches no bit or more than one, and a bit that two collars share. It is written to
-``build/handoff/bist_macros.csv`` and ``bist_macros.rst``. On R24's netlists it finds each engine's bits 0
-to 3 at its hash bank collars (``fakeregfile_128x64``), bits 4 to 11 at its history banks' low and high
-halves (``fakeram_256x128``, bank 0 low first), bits 12 to 15 at the parity macros
-(``fakeram7_256x32``), and every bit of engine e at ``u_bist_broadcast.fail_q1[e]_reg``.
+``build/handoff/bist_macros.csv`` and ``bist_macros.rst`` (R24's copy in runs/bist_macros.rst). On
+R24's netlists it finds each engine's bits 0 to 3 at its hash bank collars (``fakeregfile_128x64``),
+bits 4 to 11 at its history banks' low and high halves (``fakeram_256x128``, bank 0 low first), bits 12
+to 15 at the parity macros (``fakeram7_256x32``), and every bit of engine e at
+``u_bist_broadcast.fail_q1[e]_reg``.
 
 Hand-off views
 --------------

@@ -109,6 +109,16 @@ $(HANDOFF_MAPS) &: $(TOP)/final.v $(ENGINE)/final.v scripts/pin_maps.tcl
 
 handoff-maps: $(HANDOFF_MAPS)
 
+# The committed copies in runs/ are the same maps under a title that names the run.
+MAP_RECORDS = runs/scan_chains.rst runs/bist_macros.rst
+map-records: $(HANDOFF_MAPS)
+	@for map in scan_chains bist_macros; do \
+	  title="$$( [ $$map = scan_chains ] && echo 'Scan chains' || echo 'BIST macros'), run $(HANDOFF_RUN)"; \
+	  { echo "$$title"; echo "$$title" | sed 's/./=/g'; echo; echo "Copied here by make map-records."; \
+	    echo; cat $(HANDOFF)/$$map.rst; } > runs/$$map.rst; \
+	  echo "map-records: wrote runs/$$map.rst"; \
+	done
+
 # FLAT TIMING REPORTS
 # One OpenSTA session for each mode and corner, as make flat-timing runs them. A missed slack (exit 2)
 # still leaves complete reports for the hand-off, while any other failure stops it.
@@ -167,4 +177,4 @@ handoff: $(HANDOFF_ALL)
 signoff: handoff test-handoff-sdc bist-rtl bist-netlist test-bist
 ci: bist-rtl test-bist
 
-.PHONY: handoff handoff-sdc test-handoff-sdc handoff-maps flat-excerpt bist-rtl bist-netlist test-bist
+.PHONY: handoff handoff-sdc test-handoff-sdc handoff-maps map-records flat-excerpt bist-rtl bist-netlist test-bist

@@ -250,7 +250,8 @@ it: GDS, abstracts and Liberty views of both levels, final and flat netlists, SP
 level and mode checked in a plain OpenSTA session against the project's timing (`make handoff-sdc`,
 bad input `make test-handoff-sdc`), the scan and BIST maps traced through the final netlists
 (`make handoff-maps`) and the flat timing reports. `make flat-excerpt` rewrites the excerpt in
-runs/flat_timing.rst from those reports; `HANDOFF_RUN` names the run they come from.
+runs/flat_timing.rst from those reports, and `make map-records` copies the scan and BIST maps to
+runs/scan_chains.rst and runs/bist_macros.rst; `HANDOFF_RUN` names the run they come from.
 
 Other targets: each stage by name (`engine-place`, `engine-cts`, `engine-grt`, `engine-route`,
 `engine-final`, `top-place` to `top-final`). At both levels `*-route` writes the detailed route as
