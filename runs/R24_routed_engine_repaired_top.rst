@@ -251,7 +251,12 @@ Against R22 (the RTL before the repair, on R21's engine): setup went from -44.5 
 -15.9 ps on 135, hold at FF from -20.4 ps to met, clock slew from 87.0 ps to a pass, wire length from
 361,204 to 312,536 um, and the DRC markers from two of M5.S.2 to two of M4.S.1. Port skew went from
 57.1 ps on one register to 75.4 ps on 654, and slew from 23 pins to 64. The flow's analysis of the
-final database met setup by 13.0 ps; sign-off's derates on the port paths take about 29 ps more.
+final database met setup by 13.0 ps. Sign-off times these paths with a 5% late and early derate (its
+effective SDC) and with its own choice of the register at the mean arrival
+(``g_engine[3].g_east.u_word_stage1.skid_data[0]_reg``, 826.8 ps at SS, against the flow's
+``g_engine[0].g_west.mid_valid_reg``), so the input's launch and the output stage's capture clock
+(1,658.6 ps through the east port branch) stand further apart there; how much each part takes was not
+split out.
 runs/signoff.csv holds the figures, which replace R22's top rows.
 
 The project's own checks on the final databases
