@@ -226,9 +226,10 @@ engine, which has no guides, shows the detailed route's marker rounds (flow/lib/
 `release_marker_nets`) refusing a marker that names an unknown net or no net
 (scripts/test_marker_nets.tcl), and runs `signoff run --early` on both levels.
 
-A CI run from a fresh clone of commit 7aee305 passed in 23 min 34 s (1,414 s) as `.ci/run` with
-`NUM_THREADS=2` and an empty HOME, beside the top's detailed route on eight threads (R24). The top's mutants take most of it. With the default of five threads a job the run is
-expected near 15 minutes; that has not been timed.
+A CI run from a fresh clone of commit 5adbb1c passed in 11 min 53 s (713 s) as `.ci/run` with the
+default of five threads a job and an empty HOME, alone on the machine. One from 7aee305 passed in
+23 min 34 s (1,414 s) with `NUM_THREADS=2`, beside the top's detailed route on eight threads. The top's
+mutants take most of a run.
 
 `make signoff` rebuilds both levels from synthesis to GDS and views (`engine-handoff`, `top-final`),
 runs `signoff run` on the engine and then on the top, and then the project's own checks on the final
