@@ -297,3 +297,26 @@ generator now ties the first reset input in the status flop's fan-in cone (093a1
 refuses it with ``test_bist_fail`` unknown.
 
 The flat timing excerpt is runs/flat_timing.rst (make flat-excerpt, HANDOFF_RUN=R24).
+
+Where the top's port registers stand
+------------------------------------
+
+After the sign-offs, the clock arrival at every register of the top's final database was read in
+OpenSTA at SS with the final SPEF (the flow's analysis, without sign-off's derate; probe script outside
+the repository), by group:
+
+======================================================  ==========  ==========
+registers                                               mean, ps    range, ps
+======================================================  ==========  ==========
+all 5,003 (flat timing, R24)                            826.1       742.5 to 910.3
+east: ``m_tokN_data``, ``m_tokN_valid``, output stages  744 to 754  742.5 to 755.6
+west: ``beat_data``, ``u_input_buffer``                 850.1       840.7 to 869.7
+dealer                                                  856.5       819.8 to 910.3
+``g_engine[0..1].g_west`` (west streams band)           762 to 780  746.6 to 865.5
+======================================================  ==========  ==========
+
+So the whole east port group, both its token output registers and the output stages behind the ready
+ports, is clocked about 75 to 80 ps before the registers' mean, which is the 75.4 ps of sign-off's port
+skew, and early capture there also shortens the ready paths. The flow trims port registers that come
+early at the tree stage on placement-estimated wires; why the east group ends this early after routing
+was not traced.
