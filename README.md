@@ -148,8 +148,10 @@ routed engine's views, and signed off (R24).
   fences (T7c), meet with fixed repeater chains (+32.1 ps at the global route stage, R24).
 - The top's port registers spread too far at SS: 654 of 1,243 are more than 50 ps from the mean, the
   worst (`m_tok0_data[60]_reg`) 75.4 ps before it (R24). In R22 one register was over (57.1 ps), and the
-  285 clock pins over the 60 ps slew limit then now pass. The cause has not been traced; since R22 the
-  token stage fences have moved the west streams' output stages to the east edge. 64 pins at SS are over
+  285 clock pins over the 60 ps slew limit then now pass. The whole east port group (token output
+  registers and output stages) arrives at 744 to 754 ps at SS against the registers' mean of 826.1 ps,
+  which also shortens the ready paths; why the tree stage's port trim leaves it that early after routing
+  has not been traced. 64 pins at SS are over
   the slew limit and one endpoint misses hold by 8.0 ps at SS, since the top's ECO stage ran no round.
   Two M4 spacing markers (M4.S.1) at (688.72, 162.01) um fail the top's DRC in its 460 sampled
   windows; their cause was not traced.
